@@ -1,0 +1,184 @@
+FEALE-ITP plan
+==============
+
+FEALE-ITP predicts the instruction-side page crossings of one core and walks their two-dimensional translations ahead of the iTLB. It sits in the front end of every core of a virtualized server CPU, between the branch predictor, the iTLB, the I-cache and the L2, and is built flat as one level, ``itp``, in the ASAP7 kit at 850 MHz (1.176 ns). What is seen at its ports and registers is specified in *FEALE-ITP interface*. This document is the specification of how it is built: units, pipelines, floorplan, clocks and resets, and the sizes and margins derived from them.
+
+Units and data flow
+-------------------
+
+Fetch addresses enter at the north edge. The crossing detector turns them into candidate pages, the recent-page table drops pages already seen, and the crossing queue hands the survivors to free walk contexts. Each context runs one two-dimensional walk. Its steps share one lookup pipeline into the three walk caches, and its misses go to the L2 through the L2 port. A finished walk that was not squashed fills the prefetch TLB, which the iTLB probes from the north edge. The instruction-fill bus passes through the block from south to north and has nothing to do with walks.
+
+============================ ============================== ==================================================================
+Unit                         Module (instance)              Content
+============================ ============================== ==================================================================
+Crossing detector            ``itp_crossing_detector``      Fetch port flops, taken-branch and sequential detection, candidate register
+                             (``u_crossing_detector``)
+Recent-page table            ``itp_recent_pages``           16 entries of 36-bit pages with a pending bit, FIFO replacement, the filter and its holding register
+                             (``u_recent_pages``)
+Crossing queue               ``itp_crossing_queue``         4 entries; the newest replaces the oldest when full
+                             (``u_crossing_queue``)
+Walk pipeline                ``itp_walk_pipeline``          Walk contexts, lookup arbiter, fill queue, clear sequencer, prefetch fill register
+                             (``u_walk_pipeline``)
+Walk context                 ``itp_walk_context``           ``WALK_CONTEXTS`` copies, one walk each
+                             (``gen_context[i].u_context``)
+Guest and host walk caches   ``itp_walk_cache``             256 entries, 4-way, 64 sets; tags and pointers in one ``fakeram7_64x256`` each
+                             (``u_guest_cache``, ``u_host_cache``)
+Nested TLB                   ``itp_nested_tlb``             1,024 entries, 4-way, 256 sets; tags in one ``fakeram_256x128``, translations in two
+                             (``u_nested_tlb``)
+L2 port                      ``itp_l2_port``                Port flops, request staging, 8-entry read table
+                             (``u_l2_port``)
+Prefetch TLB                 ``itp_prefetch_tlb``           Probe port flops, 16 entries in flops, fully associative
+                             (``u_prefetch_tlb``)
+Fill pipeline                ``itp_fill_pipeline``          552-bit fill bus, two clock-gated flop stages
+                             (``u_fill_pipeline``)
+Registers and counters       ``itp_registers``              APB4 slave on ``pclk``, handshake to ``clk``, registers and counters on ``clk``
+                             (``u_registers``)
+Wrappers                     ``itp_sram_64x256``,           The only modules that instantiate kit cells or macros
+                             ``itp_sram_256x128``,
+                             ``itp_clock_gate``,
+                             ``itp_synchronizer``,
+                             ``itp_reset_synchronizer``
+============================ ============================== ==================================================================
+
+The walk contexts, the L2 port and the three caches are instances inside ``u_walk_pipeline``. Each SRAM wrapper holds its macro as ``u_macro``, so the macros are ``u_walk_pipeline.u_guest_cache.u_tag_ram.u_macro`` and ``...u_pointer_ram.u_macro``, the same under ``u_host_cache``, and ``u_walk_pipeline.u_nested_tlb.u_tag_ram.u_macro``, ``...u_translation_ram_0.u_macro`` and ``...u_translation_ram_1.u_macro``.
+
+``WALK_CONTEXTS`` is a parameter of ``itp``, planned at 4 and accepted from 3 to 6. Four contexts each issuing one lookup every four cycles fill every lookup slot, which is why the contexts set the size.
+
+Front end
+---------
+
+The detector registers both fetch slots at the edge (cycle F) and forms at most one candidate per slot in the next cycle (D), which it registers. The filter compares both candidates and the holding register with all 16 table entries and with each other in cycle M, and registers the crossing it offers. The offered page is written into the table at the same edge, so a candidate in the next cycle already sees it. The queue takes the registered offer in the next cycle.
+
+Each table entry has a pending bit, set on insertion. An entry leaves the table when the queue drops its crossing (matched by page), or, on a redirect, when it is pending. A walk that ends, filled or faulted, clears the pending bit of its page, so the page stays as a filter until FIFO replacement pushes it out. An invalidate empties the table when its clear has finished.
+
+The crossing queue is a 4-entry FIFO. It takes the offer in every cycle that has one. When it is full, the oldest crossing is dropped in the same cycle, counted, and its page is sent back to the table for removal. A redirect empties it.
+
+Walks
+-----
+
+A context holds the guest virtual page, the guest level, the host level, the guest physical page being translated, the current table pointer, the accumulated user and permission bits, a squash flag, and its request register. It runs this sequence:
+
+1. Probe the guest walk cache deepest level first: level 2, then 3, then 4, one lookup each. A hit at level L gives the guest physical frame of the level L-1 table and the AND of the U/S bits from the root to that entry. A miss at level 4 starts from ``GCR3``.
+2. Translate the guest physical page of the next guest table. A host step looks up the nested TLB and the host walk cache's level 2 in one slot. A nested-TLB hit ends the host walk at once. Otherwise the host cache is probed at level 3, then 4, and the host walk reads the remaining host entries from the L2, starting below the deepest hit or at ``NCR3``.
+3. Read the guest entry from the L2 at the translated address. If it is a pointer, translate its frame (step 2) and read the next level. If it is a leaf, translate the final guest page (step 2), which gives the result.
+4. Write the result to the prefetch fill register, unless the walk is squashed or any entry failed.
+
+Before every host step, the context checks bits 51:48 of the guest physical address, and ends the walk as faulted if one is set. After every L2 response it checks present, executable and accessed, and ends as faulted if one fails. Large pages end their dimension's walk, and the 4 KiB translation inside them is formed from the frame and the address's low bits.
+
+A cold walk makes 24 dependent reads: four guest entries, and five host walks of four reads each. At a 60 ns L2 latency, that is about 1,450 ns (1,230 cycles), so a context is busy far longer than its lookups, and four contexts finish at most one walk every 300 cycles when cold. Walk-cache and nested-TLB hits cut this to a few lookups per walk when warm.
+
+Hit step and fills
+------------------
+
+A hitting step takes exactly four cycles. The macro's own input register is the first pipeline register, so the arbiter drives the macro pins from registered requests.
+
+===== ============================================================== ======================================
+Cycle Work                                                           Register at its end
+===== ============================================================== ======================================
+A     Arbitration among ready contexts and pending fills             Macro input register
+R     SRAM read, about 240 ps clock to output with derate            Capture flops beside the macro pins
+C     4-way tag compare with valid bits, way select (64 of 256       Hit, way and pointer; the cache's
+      bits); a fill's merge                                          write-data register
+N     Next address: the pointer and the next level's index, or the   The context's request register
+      finished translation
+===== ============================================================== ======================================
+
+A new row arrives in the capture flops every cycle, so everything that reads a row does so in cycle C. The next address is a concatenation of the frame and the index (the tables are 4 KiB aligned), so cycle N needs no adder.
+
+The kit's macros have no write mask, so a fill rewrites a whole row as a read-modify-write: a read slot, a merge of its way in C into the cache's write-data register, and a write slot in the cycle after C. The merged way is an existing way with the same tag first, then an invalid way, else the way that the cache's 8-bit LFSR gives. Fill writes have the highest priority, then lookups, then fill reads. A fill read may share a slot with a lookup of another cache. A lookup never waits for a fill in flight. Only a fill to a set that an earlier fill has read and not yet written waits.
+
+L2 responses are registered at the port. In the next cycle the read table gives the response's context, target, level, key and accumulated bits. The context takes the entry at once unless it was squashed, and the entry goes to the fill queue if the cache may hold it:
+
+* a present, executable and accessed non-leaf guest entry, reached through a walk whose entries so far all passed, fills the guest cache with its frame and the accumulated U/S bit;
+* such a non-leaf host entry fills the host cache;
+* such a host leaf (4 KiB, or a large page splintered to the guest physical page) fills the nested TLB.
+
+The fill queue holds 8 entries, and ``l2_rsp_ready`` is 1 while at least three are free, which covers the response being registered and the one being decoded.
+
+Cache layouts
+-------------
+
+============== ========= =================================================================================
+Cache          Macro     Row of a set (four ways)
+============== ========= =================================================================================
+Guest, host    tag       Per way 64 bits: valid (bit 63), level (bits 62:61), tag of the prefix above the index (bits 26:0)
+Guest, host    pointer   Per way 64 bits: frame (bits 39:0), accumulated U/S (bit 40; guest cache only)
+Nested TLB     tag       Per way 32 bits: guest physical page bits 35:8 (bits 27:0)
+Nested TLB     trans. 0  Ways 0 and 1, 64 bits each: host physical page (bits 39:0), valid (bit 63)
+Nested TLB     trans. 1  Ways 2 and 3, the same
+============== ========= =================================================================================
+
+A walk-cache entry at level L (4, 3 or 2) is keyed by the prefix of its address above level L's index, that is bits 47 down to 12+9(L-1), and is indexed by the prefix's low 6 bits. The nested TLB is indexed by bits 7:0 of the guest physical page. Only entries whose whole path from their dimension's root passed the present, executable and accessed checks are cached, so a hit never skips a failing entry, and the guest cache keeps the AND of the U/S bits above it so that a hit never loses a supervisor bit on a skipped level.
+
+Squash, invalidation and clearing
+---------------------------------
+
+A redirect is registered at the west edge and squashes in the next cycle. Every busy context is marked squashed, and is freed once none of its lookups is left in the pipeline, three cycles at most. Its request waiting in the L2 port's staging register is cancelled. Its issued reads stay in the read table and still fill the walk caches and the nested TLB, never the prefetch TLB. The prefetch fill register does not write while the squash is asserted.
+
+An invalidate is accepted when the register write reaches the ``clk`` domain. In that cycle the prefetch TLB is emptied, every walk is squashed, the fill queue is emptied, fills between their read and their write are cancelled, and every outstanding read is marked to fill nothing. Once the pipeline has drained, the clear sequencer writes zero rows to every set of the three caches in turn, 256 cycles, with lookups and new walks held (the walk caches' 64 sets are written in the first 64 of them). The recent-page table is then emptied and the register write is acknowledged.
+
+The same clear runs whenever the ``clk`` domain leaves reset, because the caches' valid bits are in the macros, which no reset clears.
+
+Registers and the clock crossing
+--------------------------------
+
+The APB slave lives in the ``pclk`` domain. For each transfer it loads address, write data, strobes and direction into held registers and raises a request level. The request crosses into the ``clk`` domain through a two-flop synchronizer, the ``clk`` side performs the access, loads the read data and error into held registers and raises an acknowledge level, which crosses back through a two-flop synchronizer. The slave then completes the transfer with ``apb_pready`` and lowers the request, and the ``clk`` side lowers the acknowledge when it sees the request low. A new request waits until the acknowledge is seen low. The held registers change only while their handshake level is low on the far side, so the data crossing is qualified by the synchronized levels. The ``clk`` domain's reset state also crosses to ``pclk`` through a two-flop synchronizer, so that the slave ends transfers with an error while that domain is in reset.
+
+A transfer takes about 2 ``pclk`` cycles of APB phases, 3 ``clk`` cycles to the register, and 3 ``pclk`` cycles back, about 5 ``pclk`` cycles in all. An invalidate adds the drain and the 256-cycle clear, about 260 ``clk`` cycles (306 ns), for about 36 ``pclk`` cycles.
+
+The counters are 32 bits in the ``clk`` domain. Each counts its event once per cycle, or by the number of contexts for ``WALKS_SQUASHED``.
+
+Clocks, resets and modes
+------------------------
+
+========== ============== ============ ===========
+Clock      Source         ``func``     ``shift``
+========== ============== ============ ===========
+``clk``    port ``clk``   1.176 ns     10 ns
+``pclk``   port ``pclk``  10 ns        10 ns
+========== ============== ============ ===========
+
+The clocks are asynchronous. Uncertainty is 35 ps for setup and 8 ps for hold on every clock in every mode, at the slow (SS, 0.63 V, 100 C) and fast (FF) corners. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and the tester drives ``clk`` and ``pclk`` at 100 MHz.
+
+Each domain has its own reset. The raw reset enters a two-flop synchronizer, and the domain uses synchronous reset only, because no ASAP7 scan flop has an asynchronous reset. ``test_mode`` selects the raw reset instead. The only paths between the domains are the register handshake and the reset state.
+
+The minimum length of ``rst_n`` follows from the handshake. The ``clk`` domain is in reset within 3 ``clk`` edges of ``rst_n`` falling. Its reset state reaches the APB slave within 3 ``pclk`` edges, and the slave lowers a pending request at the next edge, 4 ``pclk`` periods. The lowered request then needs 3 ``clk`` edges to pass the ``clk`` side's synchronizer, which must see it before the domain leaves reset, or it would start the cut access afresh. With one more period of each clock for the asynchronous phase, that makes 5 ``pclk`` plus 8 ``clk`` periods, 59.4 ns in ``func``. ``presetn`` needs only its synchronizer and one cycle of reset, 4 ``pclk`` periods, because the slave waits for the acknowledge to fall before it starts a new request.
+
+``rst_n`` is asserted only together with the reset of the L2's page-table port, so no L2 response outlives it, and the testbench's L2 model resets with it. The fill pipeline has no reset, so no fill is lost to a reset of this block.
+
+Clock gates are ``ICGx*`` cells behind ``itp_clock_gate``, with the test enable on ``scan_en``. Full scan uses the ``SDFH`` flops, with 8 chains, 7 on ``clk`` and 1 on ``pclk``, never mixed. OpenROAD's ``scan_replace`` crashes on ASAP7, so the flow swaps and stitches flops with its own database script. The RTL declares the scan ports and ties ``scan_out`` low.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.5, long side east-west. The starting utilization is 53%, counted as OpenROAD's floorplan and the placement figure count it: standard cells and macros over the core.
+
+==================================== =================================================================================
+Region                               Content
+==================================== =================================================================================
+East, about 175 um wide              Macro field, between a south and a north band. Each walk cache's tag macro (mirrored, pins east) and pointer macro (unmirrored, pins west) face each other across a channel, which holds the capture flops, compare, way select and write-data register. The guest pair stands above the host pair. West of them, the nested-TLB tag macro (unmirrored) and its first translation macro (mirrored) face each other across one channel, and the second translation macro stands back to back with the first, its pins facing the logic region.
+West, about 47 um wide               Walk contexts, lookup arbiter, read table, crossing queue, registers. APB and redirect port flops at the west edge.
+North band, west part                Fetch and probe port flops, crossing detector, recent-page table, prefetch TLB beside the ``itlb_`` pins.
+South band, west part                L2 request and response flops beside the ``l2_`` pins.
+North and south bands, east part     The fill bus flop stages, under their pins. The bus crosses the macro field vertically on M5 and M7 over the macro bodies, clear of the pin channels, where the walk-cache read data runs on M2 to M4 and crosses macros on M6.
+==================================== =================================================================================
+
+Macros keep R0 or MY, since their pins are on M4 and must be reached along the track. The macros obstruct M1 to M4. Their inputs need 50 ps of hold at every corner, so each macro's clock pin is tapped off the tree ahead of the flops that drive it, rather than padding about 1,500 inputs with hold buffers. Signals use M1 to M7. The grid is M1 and M2 rails with straps on M8 and M9, and the block's supply pins are its M9 straps.
+
+Sizes and margins
+-----------------
+
+============================= ======================================================================================
+Item                          Derivation
+============================= ======================================================================================
+Core                          With about 7,000 um2 of cells and 10,438 um2 of macros (4 x 33.25 x 46.8 plus 3 x 16.72 x 84.0) at 53%, the core is about 33,000 um2, 222 x 148 um at aspect 1.5. The exact outline is set from the first synthesis.
+Macro field                   A walk-cache pair is 33.25 + 27 + 33.25 = 93.5 um wide and two pairs stand 93.6 um tall. The nested TLB is 3 x 16.72 + 27 = 77.2 um wide. Together 171 um, inside the 175 um field, leaving bands of about 27 um to the north and south.
+Channels                      A walk-cache channel holds 512 capture and 512 write-data flops, the compare and the merge, about 1,100 um2 of cells. At 65% row use over 46.8 um of height that is about 27 um of width, above the 14 um that rows need for taps.
+Port paths                    An input has 1.176 - delay - 0.035 ns to its flop: 611 ps for ``fetch_`` and ``itlb_``, 551 ps for ``fill_``, 491 ps for ``l2_`` and ``redirect_``. Outputs leave their flops directly.
+Stage setup margins           60 ps to CTS, 30 ps to global route, 15 ps to detailed route, none after extraction.
+Read IDs                      Eight, enough for four contexts with one read each and four squashed reads draining.
+Fill queue                    Eight entries, one per read ID, with ``l2_rsp_ready`` lowered when fewer than three are free.
+Clear                         256 cycles, the nested TLB's set count, 301 ns in ``func``.
+Vt                            SLVT at most 35% of instances, LVT and RVT free.
+IR drop                       2% of the supply on each rail, with the macros at 2 mW (64x256) and 3 mW (256x128).
+============================= ======================================================================================
