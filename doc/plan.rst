@@ -101,7 +101,7 @@ Cache layouts
 ============== ========= =================================================================================
 Cache          Macro     Row of a set (four ways)
 ============== ========= =================================================================================
-Guest, host    tag       Per way 64 bits: valid (bit 63), level (bits 62:61), tag of the prefix above the index (bits 26:0)
+Guest, host    tag       Per way 64 bits: valid (bit 63), level minus 1 (bits 62:61), the whole prefix, index bits included (bits 26:0)
 Guest, host    pointer   Per way 64 bits: frame (bits 39:0), accumulated U/S (bit 40; guest cache only)
 Nested TLB     tag       Per way 32 bits: guest physical page bits 35:8 (bits 27:0)
 Nested TLB     trans. 0  Ways 0 and 1, 64 bits each: host physical page (bits 39:0), valid (bit 63)
@@ -117,7 +117,9 @@ A redirect is registered at the west edge and squashes in the next cycle. Every 
 
 An invalidate is accepted when the register write reaches the ``clk`` domain. In that cycle the prefetch TLB is emptied, every walk is squashed, the fill queue is emptied, fills between their read and their write are cancelled, and every outstanding read is marked to fill nothing. Once the pipeline has drained, the clear sequencer writes zero rows to every set of the three caches in turn, 256 cycles, with lookups and new walks held (the walk caches' 64 sets are written in the first 64 of them). The recent-page table is then emptied and the register write is acknowledged.
 
-The same clear runs whenever the ``clk`` domain leaves reset, because the caches' valid bits are in the macros, which no reset clears.
+The same clear runs whenever the ``clk`` domain leaves reset, because the caches' valid bits are in the macros, which no reset clears. ``STATUS.CLEARING`` covers the drain and the clear. An invalidate that arrives during a drain or a clear starts both again, and is acknowledged at the end. No walk starts in a cycle with a squash or an invalidate.
+
+The L2 port's staging register is refilled only when it or the port register is empty, so ``l2_req_ready`` drives only the port register, the staging valid and an event flop. Requests leave at up to two in three cycles. Lookups, staged reads and completions are chosen round-robin among contexts, new walks take the lowest free context, and reads the lowest free ID. A fill read waits only for a fill of the same set of its own cache that is in R or C. Replacement takes a way with the same key, then the lowest invalid way, then the way that the cache's LFSR (x^8 + x^6 + x^5 + x^4 + 1, stepped on each merge) gives.
 
 Registers and the clock crossing
 --------------------------------
@@ -173,7 +175,7 @@ Item                          Derivation
 ============================= ======================================================================================
 Core                          With about 7,000 um2 of cells and 10,438 um2 of macros (4 x 33.25 x 46.8 plus 3 x 16.72 x 84.0) at 53%, the core is about 33,000 um2, 222 x 148 um at aspect 1.5. The exact outline is set from the first synthesis.
 Macro field                   A walk-cache pair is 33.25 + 27 + 33.25 = 93.5 um wide and two pairs stand 93.6 um tall. The nested TLB is 3 x 16.72 + 27 = 77.2 um wide. Together 171 um, inside the 175 um field, leaving bands of about 27 um to the north and south.
-Channels                      A walk-cache channel holds 512 capture and 512 write-data flops, the compare and the merge, about 1,100 um2 of cells. At 65% row use over 46.8 um of height that is about 27 um of width, above the 14 um that rows need for taps.
+Channels                      Row bits that no entry uses are written as zero and never captured, so the three caches have 840 capture and 840 write-data flops rather than the 1,408 of each that full rows would need. With the compare and the merge, a walk-cache channel holds well under the 1,100 um2 of cells that full rows would give. At 65% row use over 46.8 um of height that is about 27 um of width, above the 14 um that rows need for taps.
 Port paths                    An input has 1.176 - delay - 0.035 ns to its flop: 611 ps for ``fetch_`` and ``itlb_``, 551 ps for ``fill_``, 491 ps for ``l2_`` and ``redirect_``. Outputs leave their flops directly.
 Stage setup margins           60 ps to CTS, 30 ps to global route, 15 ps to detailed route, none after extraction.
 Read IDs                      Eight, enough for four contexts with one read each and four squashed reads draining.
