@@ -1,7 +1,7 @@
 // FEALE-ITP top level
 
 module itp #(
-    parameter WALK_CONTEXTS = 4
+    parameter WALK_CONTEXTS = 6
 ) (
     // Clocks and resets
     input  wire         clk,

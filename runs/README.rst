@@ -1,0 +1,11 @@
+Runs
+====
+
+Each row is one run that decided something. Its record, with the tool's own lines, is the file named in the first column. Figures are at the slow corner (SS, 0.63 V, 100 C) in ``func`` unless the record says otherwise.
+
+========================================= ========== ============== ========= ========= ======== ========== =========== ================ ===========================================
+Record                                    Commit     Stage reached  WNS (ps)  TNS (ns)  Hold     Overflow   DRC count   Area (um2)       Decision
+========================================= ========== ============== ========= ========= ======== ========== =========== ================ ===========================================
+001-first-synthesis.rst                   d561981    synthesis      --        --        --       --         --          15,672 (cells    ``WALK_CONTEXTS`` set to 6 (42,097 cells)
+                                                                                                                        and macros)
+========================================= ========== ============== ========= ========= ======== ========== =========== ================ ===========================================
