@@ -42,7 +42,7 @@ Wrappers                     ``itp_sram_64x256``,           The only modules tha
 
 The walk contexts, the L2 port and the three caches are instances inside ``u_walk_pipeline``. Each SRAM wrapper holds its macro as ``u_macro``, so the macros are ``u_walk_pipeline.u_guest_cache.u_tag_ram.u_macro`` and ``...u_pointer_ram.u_macro``, the same under ``u_host_cache``, and ``u_walk_pipeline.u_nested_tlb.u_tag_ram.u_macro``, ``...u_translation_ram_0.u_macro`` and ``...u_translation_ram_1.u_macro``.
 
-``WALK_CONTEXTS`` is a parameter of ``itp``, planned at 4 and accepted from 3 to 6. Four contexts each issuing one lookup every four cycles fill every lookup slot, which is why the contexts set the size.
+``WALK_CONTEXTS`` is a parameter of ``itp``, planned at 4 and accepted from 3 to 6. The first synthesis set it to 6, the value that brings the cell count nearest the estimate of 50,000 (see the first synthesis record under runs/). Four contexts each issuing one lookup every four cycles fill every lookup slot, which is why the contexts set the size.
 
 Front end
 ---------
