@@ -285,8 +285,9 @@ module itp_registers #(
         end
     end
 
+    // Hold the response through a reset, so an acknowledge already on its way to pclk keeps its data
     always @(posedge clk) begin
-        if (access) begin
+        if (access && !rst) begin
             response_error_q <= ~address_mapped;
             response_data_q <= read_data;
         end
