@@ -1,0 +1,115 @@
+# ITP physical flow through placement
+
+ITP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ITP_SETUP   := $(ITP_ROOT)/build/setup
+ITP_FLOW    := $(ITP_ROOT)/build/flow
+ITP_HASH    := $(ITP_FLOW)/hash
+ITP_RTL_DIR ?= $(ITP_ROOT)/rtl
+ITP_THREADS ?= 4
+ITP_ORFS    := $(ITP_FLOW)/orfs
+ITP_ORFS_RESULTS := $(ITP_ORFS)/results/asap7/itp/base
+
+ITP_ENV = ITP_SETUP=$(ITP_SETUP) ITP_FLOW=$(ITP_FLOW) ITP_THREADS=$(ITP_THREADS)
+itp_openroad = cd $(ITP_ROOT) && $(ITP_ENV) $(1) openroad -no_init -no_splash -threads $(ITP_THREADS) -exit
+ITP_OPENROAD = $(call itp_openroad)
+
+ITP_SCRIPTS := $(ITP_ROOT)/flow/scripts
+ITP_SETUP_OUT := $(ITP_SETUP)/tech.tcl $(ITP_SETUP)/rc.tcl $(ITP_SETUP)/tech.mk
+ITP_SDC := $(ITP_ROOT)/constraints/func.sdc $(ITP_ROOT)/constraints/shift.sdc
+ITP_COMMON := $(ITP_SCRIPTS)/common.tcl $(ITP_SETUP_OUT)
+
+.PHONY: setup synth floorplan place check-floorplan check-flow-cases itp-force
+
+# Stages rerun when the content of their inputs changes. Each stamp holds
+# the inputs' checksums and is rewritten only when they differ.
+define itp_stamp
+$(ITP_HASH)/$(1).sha256: itp-force $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+itp-force:
+
+# Technology set-up
+$(eval $(call itp_stamp,setup,$(ITP_ROOT)/flow/setup/setup.py $(ITP_ROOT)/flow/setup/check_setup.py $(ITP_ROOT)/flow/config.mk))
+$(ITP_SETUP)/tech.tcl: $(ITP_HASH)/setup.sha256
+	cd $(ITP_ROOT) && python3 flow/setup/setup.py --out $(ITP_SETUP)
+	cd $(ITP_ROOT) && python3 flow/setup/check_setup.py $(ITP_SETUP)
+$(ITP_SETUP)/rc.tcl $(ITP_SETUP)/tech.mk: $(ITP_SETUP)/tech.tcl
+setup: $(ITP_SETUP)/tech.tcl
+
+# Synthesis by ORFS
+ITP_RTL := $(sort $(wildcard $(ITP_RTL_DIR)/*.v))
+$(eval $(call itp_stamp,synth,$(ITP_RTL) $(ITP_ROOT)/flow/config.mk $(ITP_SETUP)/tech.mk))
+$(ITP_FLOW)/synth.v: $(ITP_HASH)/synth.sha256
+	@test -n "$(ITP_RTL)" || { echo "flow: no RTL in $(ITP_RTL_DIR)"; exit 1; }
+	@test -n "$(FLOW_HOME)" || { echo "flow: FLOW_HOME is not set"; exit 1; }
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ITP_ROOT)/flow/config.mk WORK_HOME=$(ITP_ORFS) \
+	  ITP_RTL_DIR=$(ITP_RTL_DIR) NUM_CORES=$(ITP_THREADS) \
+	  DONT_USE_CELLS="$$(sed -n 's/^ITP_DONT_USE_CELLS = //p' $(ITP_SETUP)/tech.mk)" clean_synth synth
+	cp $(ITP_ORFS_RESULTS)/1_2_yosys.v $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; touch $@; else mv $@.new $@; fi
+	$(ITP_OPENROAD) $(ITP_SCRIPTS)/synth_report.tcl
+synth: $(ITP_FLOW)/synth.v
+
+# Floorplan
+$(eval $(call itp_stamp,floorplan,$(ITP_FLOW)/synth.v $(ITP_SCRIPTS)/floorplan.tcl $(ITP_COMMON)))
+$(ITP_FLOW)/1_floorplan.odb: $(ITP_HASH)/floorplan.sha256
+	$(ITP_OPENROAD) $(ITP_SCRIPTS)/floorplan.tcl
+
+$(eval $(call itp_stamp,macros,$(ITP_FLOW)/1_floorplan.odb $(ITP_SCRIPTS)/macros.tcl $(ITP_COMMON)))
+$(ITP_FLOW)/2_macros.odb: $(ITP_HASH)/macros.sha256
+	$(ITP_OPENROAD) $(ITP_SCRIPTS)/macros.tcl
+
+$(eval $(call itp_stamp,pins,$(ITP_FLOW)/2_macros.odb $(ITP_SCRIPTS)/pins.tcl $(ITP_COMMON)))
+$(ITP_FLOW)/3_pins.odb: $(ITP_HASH)/pins.sha256
+	$(ITP_OPENROAD) $(ITP_SCRIPTS)/pins.tcl
+
+# Rows are cut around the macros before the grid, so rails stop at them
+$(eval $(call itp_stamp,taps,$(ITP_FLOW)/3_pins.odb $(ITP_SCRIPTS)/taps.tcl $(ITP_COMMON)))
+$(ITP_FLOW)/4_taps.odb: $(ITP_HASH)/taps.sha256
+	$(ITP_OPENROAD) $(ITP_SCRIPTS)/taps.tcl
+
+$(eval $(call itp_stamp,pdn,$(ITP_FLOW)/4_taps.odb $(ITP_SCRIPTS)/pdn.tcl $(ITP_COMMON)))
+$(ITP_FLOW)/5_pdn.odb: $(ITP_HASH)/pdn.sha256
+	$(ITP_OPENROAD) $(ITP_SCRIPTS)/pdn.tcl
+
+floorplan: $(ITP_FLOW)/5_pdn.odb
+
+# Scan and placement
+$(eval $(call itp_stamp,scan,$(ITP_FLOW)/5_pdn.odb $(ITP_SCRIPTS)/scan_swap.tcl $(ITP_SCRIPTS)/scan.tcl $(ITP_COMMON)))
+$(ITP_FLOW)/6_scan.odb: $(ITP_HASH)/scan.sha256
+	$(ITP_OPENROAD) $(ITP_SCRIPTS)/scan_swap.tcl
+
+$(eval $(call itp_stamp,global,$(ITP_FLOW)/6_scan.odb $(ITP_SCRIPTS)/global_place.tcl $(ITP_COMMON) $(ITP_SDC)))
+$(ITP_FLOW)/7_global.odb: $(ITP_HASH)/global.sha256
+	$(ITP_OPENROAD) $(ITP_SCRIPTS)/global_place.tcl
+
+$(eval $(call itp_stamp,place,$(ITP_FLOW)/7_global.odb $(ITP_SCRIPTS)/place.tcl $(ITP_SCRIPTS)/scan.tcl $(ITP_COMMON) $(ITP_SDC)))
+$(ITP_FLOW)/place.odb: $(ITP_HASH)/place.sha256
+	$(ITP_OPENROAD) $(ITP_SCRIPTS)/place.tcl
+
+# Timing at the slow corner in each mode
+$(ITP_FLOW)/reports/timing_%.txt: $(ITP_FLOW)/place.odb $(ITP_SCRIPTS)/report.tcl $(ITP_ROOT)/constraints/%.sdc
+	$(call itp_openroad,ITP_MODE=$* ITP_DB=$<) $(ITP_SCRIPTS)/report.tcl
+
+place: $(ITP_FLOW)/place.odb $(ITP_FLOW)/reports/timing_func.txt $(ITP_FLOW)/reports/timing_shift.txt
+
+# Checks of the placed design
+check-floorplan: $(ITP_FLOW)/place.odb
+	$(call itp_openroad,ITP_DB=$< ITP_FLOORPLAN_DB=$(ITP_FLOW)/1_floorplan.odb ITP_SETTINGS=$(ITP_SETUP)/tech.tcl) \
+	  $(ITP_ROOT)/scripts/check_floorplan.tcl
+	$(call itp_openroad,ITP_DB=$<) $(ITP_ROOT)/scripts/check_scan.tcl
+
+# The checks, each on its bad input, must fail for the reason the input shows
+check-flow-cases: $(ITP_SETUP)/tech.tcl $(ITP_FLOW)/place.odb
+	cd $(ITP_ROOT) && python3 flow/setup/check_setup.py tests/cases/check_setup_low_rc > $(ITP_FLOW)/reports/case_setup.txt 2>&1; \
+	  grep "FAIL M3 R" $(ITP_FLOW)/reports/case_setup.txt
+	$(call itp_openroad,ITP_DB=$(ITP_FLOW)/place.odb ITP_SETTINGS=$(ITP_ROOT)/tests/cases/check_floorplan_wrong_layer.tcl) \
+	  $(ITP_ROOT)/scripts/check_floorplan.tcl > $(ITP_FLOW)/reports/case_floorplan.txt 2>&1; \
+	  grep "FAIL signal routing ends on M7" $(ITP_FLOW)/reports/case_floorplan.txt
+	$(call itp_openroad,ITP_DB=$(ITP_ROOT)/tests/cases/check_scan_mixed_chain.v) \
+	  $(ITP_ROOT)/scripts/check_scan.tcl > $(ITP_FLOW)/reports/case_scan.txt 2>&1; \
+	  grep "FAIL chain 7 holds one domain" $(ITP_FLOW)/reports/case_scan.txt
+	@echo "flow: each check failed on its bad input"

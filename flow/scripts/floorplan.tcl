@@ -1,0 +1,60 @@
+# Floorplan
+
+source [file join [file dirname [info script]] common.tcl]
+read_physical_libraries
+read_libraries
+read_verilog $itp_flow/synth.v
+link_design itp
+set_dont_use $tech(dont_use)
+
+# Size the core from the synthesized cell and macro area at 53% utilization
+# and 1.5 wide to 1 high, in whole rows and sites. The die edge sits
+# 2.16 um outside the core, a multiple of both the row height and the M4
+# pitch, so that rows and macro pins share one grid from the core's corner.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set synth_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set synth_area [expr {$synth_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set core_area [expr {$synth_area / 0.53}]
+set core_height [expr {0.27 * round(sqrt($core_area / 1.5) / 0.27)}]
+set core_width [expr {0.054 * round($core_area / $core_height / 0.054)}]
+set margin 2.16
+initialize_floorplan -site $tech(site) \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+source $tech(make_tracks)
+
+# Report the outline
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set report [open $itp_reports/floorplan.txt w]
+foreach line [list \
+  [format "die_um %.3f %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] \
+  [format "core_um %.3f %.3f" $core_width $core_height] \
+  [format "aspect %.3f" [expr {$core_width / $core_height}]] \
+  [format "cell_area_um2 %.1f" $cell_area] \
+  [format "macro_area_um2 %.1f" $macro_area] \
+  [format "utilization_pct %.2f" $utilization]] {
+  puts "floorplan: $line"
+  puts $report $line
+}
+close $report
+
+save_stage 1_floorplan
