@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 THREADS ?= 4
+ITP_THREADS = $(THREADS)
 export THREADS
 
 .PHONY: all ci lock bench early signoff clean
@@ -20,7 +21,7 @@ bench:
 early: place
 	signoff run signoff/itp.toml --early build/flow/place.odb --out build/signoff/early -j $(THREADS)
 
-ci: bench place check-floorplan early
+ci: bench place check-floorplan check-flow-cases early
 
 clean:
 	rm -rf build/flow build/setup build/signoff

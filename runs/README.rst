@@ -8,4 +8,6 @@ Record                                    Commit     Stage reached  WNS (ps)  TN
 ========================================= ========== ============== ========= ========= ======== ========== =========== ================ ===========================================
 001-first-synthesis.rst                   d561981    synthesis      --        --        --       --         --          15,672 (cells    ``WALK_CONTEXTS`` set to 6 (42,097 cells)
                                                                                                                         and macros)
+002-placement.rst                         04131f7    placement      +64.2     0         -7.0     --         --          5,829 cells +    Placed timing inside the margin: no RTL
+                                                                                   (ideal)                          10,438 macros    change for long paths
 ========================================= ========== ============== ========= ========= ======== ========== =========== ================ ===========================================
