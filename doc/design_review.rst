@@ -57,3 +57,17 @@ S4   high     An invalidate could complete while probes still return old   The p
 S5   high     Guest physical bits 51:48 are not translated by a 4-level    A walk with any guest physical address above bit 47 ends     ``walks``: high bits in the
               host walk and alias to a lower page.                         with no fill.                                                root, a pointer and the page
 ==== ======== ============================================================ ============================================================ ==================================
+
+Found since
+-----------
+
+==== ======== ============================================================ ============================================================ ==================================
+Id   Severity Failing case                                                 Fix                                                          Covered by
+==== ======== ============================================================ ============================================================ ==================================
+F1   medium   A register read acknowledged just before ``rst_n`` fell       The response register loads only outside reset, so the       ``reset_clk``, ``reset_both``: the
+              completed without an error and with the register's reset     acknowledge that is already crossing keeps its data.         ``rst_n`` fall swept across a read
+              value, because the response register reloaded during reset.
+F2   low      An invalidate left crossings in the queue; after the clear   An invalidate empties the detector, filter and queue as a    Not covered by a directed check:
+              emptied the recent-page table they could be walked twice.    redirect does.                                               a second walk only rewrites the
+                                                                                                                                        same prefetch-TLB entry
+==== ======== ============================================================ ============================================================ ==================================

@@ -37,7 +37,7 @@ The fill bus has no reset and keeps passing data through a reset of either domai
 Ports
 -----
 
-Every input is sampled into a flop at the block's edge, and every output comes from a flop. Port delays are given against the mean arrival of the port's clock at the registers.
+Every input is sampled into a flop at the block's edge, and every output comes from a flop. A valid or ready input may also steer the load enable of its interface's port flops, so a few gates can stand in front of them. Port delays are given against the mean arrival of the port's clock at the registers.
 
 ======================== ===== ===== ======== ===========================================================
 Port                     Dir   Width Budget   Description
