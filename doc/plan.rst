@@ -173,7 +173,7 @@ Sizes and margins
 ============================= ======================================================================================
 Item                          Derivation
 ============================= ======================================================================================
-Core                          With about 7,000 um2 of cells and 10,438 um2 of macros (4 x 33.25 x 46.8 plus 3 x 16.72 x 84.0) at 53%, the core is about 33,000 um2, 222 x 148 um at aspect 1.5. The exact outline is set from the first synthesis.
+Core                          With about 7,000 um2 of cells and 10,438 um2 of macros (4 x 33.25 x 46.8 plus 3 x 16.72 x 84.0) at 53%, the core is about 33,000 um2, 222 x 148 um at aspect 1.5. The exact outline is set from the synthesis: 5,829 um2 of cells and the macros at 53% give a core of 214.488 x 143.100 um inside a die of 218.808 x 147.420 um (a margin of 2.16 um, a multiple of both the row height and the M4 pitch, on each side).
 Macro field                   A walk-cache pair is 33.25 + 27 + 33.25 = 93.5 um wide and two pairs stand 93.6 um tall. The nested TLB is 3 x 16.72 + 27 = 77.2 um wide. Together 171 um, inside the 175 um field, leaving bands of about 27 um to the north and south.
 Channels                      Row bits that no entry uses are written as zero and never captured, so the three caches have 840 capture and 840 write-data flops rather than the 1,408 of each that full rows would need. With the compare and the merge, a walk-cache channel holds well under the 1,100 um2 of cells that full rows would give. At 65% row use over 46.8 um of height that is about 27 um of width, above the 14 um that rows need for taps.
 Port paths                    An input has 1.176 - delay - 0.035 ns to its flop: 611 ps for ``fetch_`` and ``itlb_``, 551 ps for ``fill_``, 491 ps for ``l2_`` and ``redirect_``. Outputs leave their flops directly.
