@@ -80,12 +80,6 @@ modes = ["func"]
 reason = "each raw reset enters the two-flop synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode selects the raw resets in shift mode, where the tester holds them steady"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.request_q", "u_registers.acknowledge_q", "u_clk_reset_sync.stage2_q"]
 reason = "APB request and acknowledge levels, and the clk domain's reset state, each through a two-flop synchronizer"
@@ -117,3 +111,13 @@ reason = "the specification ignores the protection type and the byte offset of t
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave starts a transfer in its setup phase and its handshake to clk completes it no earlier than the access phase"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_rsp_pte[1]", "l2_rsp_pte[3]", "l2_rsp_pte[4]", "l2_rsp_pte[6]", "l2_rsp_pte[9]", "l2_rsp_pte[10]", "l2_rsp_pte[11]", "l2_rsp_pte[52]", "l2_rsp_pte[53]", "l2_rsp_pte[54]", "l2_rsp_pte[55]", "l2_rsp_pte[56]", "l2_rsp_pte[57]", "l2_rsp_pte[58]", "l2_rsp_pte[59]", "l2_rsp_pte[60]", "l2_rsp_pte[61]", "l2_rsp_pte[62]"]
+reason = "a walk reads only the present, U/S or executable, accessed, large-page and no-execute bits and the frame of an entry; the writable, caching and software bits do not change a prefetch"
+
+[[allow]]
+what = "constant_output"
+names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]"]
+reason = "page-table entries are 8 bytes, so every read address is 8-byte aligned"
