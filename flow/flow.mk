@@ -113,3 +113,73 @@ check-flow-cases: $(ITP_SETUP)/tech.tcl $(ITP_FLOW)/place.odb
 	  $(ITP_ROOT)/scripts/check_scan.tcl > $(ITP_FLOW)/reports/case_scan.txt 2>&1; \
 	  grep "FAIL chain 7 holds one domain" $(ITP_FLOW)/reports/case_scan.txt
 	@echo "flow: each check failed on its bad input"
+
+# Clock tree, routing and the final database, each stage at a fixed thread
+# count so that runs repeat exactly
+ITP_LATE_THREADS ?= 8
+itp_late = cd $(ITP_ROOT) && $(ITP_ENV) ITP_THREADS=$(ITP_LATE_THREADS) $(1) \
+  openroad -no_init -no_splash -threads $(ITP_LATE_THREADS) -exit
+ITP_LATE := $(ITP_SCRIPTS)/late.tcl $(ITP_COMMON)
+
+.PHONY: cts route final eco gds views
+
+$(eval $(call itp_stamp,cts,$(ITP_FLOW)/place.odb $(ITP_SCRIPTS)/cts.tcl $(ITP_LATE) $(ITP_SDC)))
+$(ITP_FLOW)/cts.odb: $(ITP_HASH)/cts.sha256
+	$(call itp_late) $(ITP_SCRIPTS)/cts.tcl
+cts: $(ITP_FLOW)/cts.odb
+
+$(eval $(call itp_stamp,grt,$(ITP_FLOW)/cts.odb $(ITP_SCRIPTS)/grt.tcl $(ITP_LATE) $(ITP_SDC)))
+$(ITP_FLOW)/grt.odb: $(ITP_HASH)/grt.sha256
+	$(call itp_late) $(ITP_SCRIPTS)/grt.tcl
+
+$(eval $(call itp_stamp,route,$(ITP_FLOW)/grt.odb $(ITP_SCRIPTS)/drt.tcl $(ITP_LATE) $(ITP_SDC)))
+$(ITP_FLOW)/route.odb: $(ITP_HASH)/route.sha256
+	$(call itp_late) $(ITP_SCRIPTS)/drt.tcl
+route: $(ITP_FLOW)/route.odb
+
+$(eval $(call itp_stamp,eco,$(ITP_FLOW)/route.odb $(ITP_SCRIPTS)/eco.tcl $(ITP_LATE) $(ITP_SDC)))
+$(ITP_FLOW)/final.odb: $(ITP_HASH)/eco.sha256
+	$(call itp_late) $(ITP_SCRIPTS)/eco.tcl
+eco: $(ITP_FLOW)/final.odb
+
+# Stream the final DEF with the platform's layer map, cells kept as instances
+$(eval $(call itp_stamp,gds,$(ITP_FLOW)/final.odb $(ITP_ROOT)/scripts/stream_gds.py))
+$(ITP_FLOW)/final.gds: $(ITP_HASH)/gds.sha256
+	cd $(ITP_ROOT) && $(PYTHON_EXE) scripts/stream_gds.py --def $(ITP_FLOW)/final.def \
+	  --out $@ --picture $(ITP_FLOW)/reports/final.png
+gds: $(ITP_FLOW)/final.gds
+final: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds
+
+# Hand-off views: abstract, Liberty in one session a corner, netlist, SPEF, SDC
+ITP_VIEWS := $(ITP_FLOW)/views
+$(ITP_VIEWS)/itp.sdc: $(ITP_ROOT)/constraints/func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+$(ITP_VIEWS)/itp_%.lib: $(ITP_FLOW)/final.odb $(ITP_VIEWS)/itp.sdc $(ITP_SCRIPTS)/views.tcl
+	$(call itp_late,ITP_CORNER=$*) $(ITP_SCRIPTS)/views.tcl
+$(ITP_VIEWS)/itp.lef $(ITP_VIEWS)/itp.v $(ITP_VIEWS)/itp.spef: $(ITP_VIEWS)/itp_slow.lib
+views: $(ITP_VIEWS)/itp_slow.lib $(ITP_VIEWS)/itp_typical.lib $(ITP_VIEWS)/itp_fast.lib
+
+# Whole sign-off, then the project's own checks of the layout
+.PHONY: signoff signoff-own check-signoff-cases
+signoff: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds
+	cd $(ITP_ROOT) && signoff run signoff/itp.toml --out build/signoff/full -j 8
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-own
+
+signoff-own: $(ITP_VIEWS)/itp_slow.lib
+	cd $(ITP_ROOT) && python3 scripts/check_scan_shift.py
+	cd $(ITP_ROOT) && python3 scripts/check_reset_outputs.py
+	cd $(ITP_ROOT) && python3 scripts/check_stages.py
+	cd $(ITP_ROOT) && python3 scripts/check_rc.py
+
+# Each own check must fail on its bad input
+check-signoff-cases:
+	cd $(ITP_ROOT) && ! python3 scripts/check_scan_shift.py --netlist tests/cases/check_scan_shift_broken/itp.v \
+	  --chains tests/cases/check_scan_shift_broken/scan_chains.txt --work build/flow/sim/case_scan
+	cd $(ITP_ROOT) && ! python3 scripts/check_reset_outputs.py --netlist tests/cases/check_reset_outputs_x/itp.v \
+	  --work build/flow/sim/case_reset
+	cd $(ITP_ROOT) && ! python3 scripts/check_stages.py tests/cases/check_stages_margin
+	cd $(ITP_ROOT) && ! python3 scripts/check_rc.py --grt tests/cases/check_rc_scaled/grt.spef \
+	  --rcx tests/cases/check_rc_scaled/rcx.spef --def tests/cases/check_rc_scaled/route.def \
+	  --table build/flow/reports/case_rc.txt
+	@echo "flow: each own sign-off check failed on its bad input"

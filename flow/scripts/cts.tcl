@@ -1,0 +1,226 @@
+# Clock tree
+
+source [file join [file dirname [info script]] late.tcl]
+set scenes {slow fast}
+load_stage place $scenes
+read_timing func
+
+# Take the macros' clock pins off the clock before the tree is built. The
+# tree builder would give them a tree of their own, clocked well apart from
+# the registers that drive them.
+set block [ord::get_db_block]
+set macro_clock_net ""
+foreach inst [macro_insts] {
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$macro_clock_net eq ""} {
+    set macro_clock_net [$net getName]
+  } elseif {[$net getName] ne $macro_clock_net} {
+    error "macro clock pins on two nets: $macro_clock_net and [$net getName]"
+  }
+  $iterm disconnect
+}
+
+# Build the trees. Branch points may fall on the macros, and the few
+# buffers there are legalized at once: that balanced the tree far better
+# than routing its trunks around the macros.
+note "clock tree synthesis"
+set_propagated_clock [all_clocks]
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_max_diameter 15 -sink_clustering_size 16 \
+  -repair_clock_nets -apply_ndr none -no_obstruction_aware
+detailed_placement
+estimate_parasitics -placement
+
+# Nets of the ungated tree below the macros' old clock net, each with its
+# driver's output pin, fast arrival and location
+proc ungated_tree {root_name} {
+  set found {}
+  set queue [list [[ord::get_db_block] findNet $root_name]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+      lappend found [list $net [clock_arrival $pin fast] [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![string match BUF* [$master getName]]} continue
+      set out [[[$iterm getInst] findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend queue $out
+      }
+    }
+  }
+  return $found
+}
+
+# Registers that launch into a macro's inputs
+proc launching_registers {inst} {
+  set name [$inst getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  set registers {}
+  foreach start [get_fanin -to $pins -startpoints_only -flat] {
+    set iterm [sta::sta_to_db_pin $start]
+    if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
+        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $start
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Hang each macro's clock pin on the register tree through a buffer of its
+# own, fed from the ungated tree net that brings the pin tap_lead ahead of
+# the earliest register launching into the macro at the fast corner. The
+# macro's 50 ps input hold is then met by the clock rather than by hold
+# buffers. The buffer stands beside the pin, since the macro's 25 fF at the
+# end of a long wire broke the clock-pin slew limit. Taps are taken near
+# the pin and moved once or twice by the error measured.
+set tap_lead 20
+set tap_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set tree [ungated_tree $macro_clock_net]
+
+# The net nearest the target arrival among those driven near the pin. A
+# far tap would need repeaters to keep the clock-pin slew.
+proc pick_tap {target pin_box} {
+  global tree
+  set best ""
+  foreach entry $tree {
+    lassign $entry net arrival x y
+    set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / 1000.0}]
+    if {$distance > 50} continue
+    set cost [expr {abs($arrival - $target)}]
+    if {$best eq "" || $cost < $best} {
+      set best $cost
+      set found $entry
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tree net within 50 um of [$pin_box xMin] [$pin_box yMin]"
+  }
+  return $found
+}
+
+set taps {}
+foreach inst [macro_insts] {
+  set name [$inst getName]
+  set registers [launching_registers $inst]
+  if {![llength $registers]} {
+    error "no register launches into $name"
+  }
+  set earliest ""
+  foreach pin $registers {
+    set arrival [clock_arrival $pin fast]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin $pin
+    }
+  }
+  set index [dict size $taps]
+  set buffer [odb::dbInst_create $block $tap_buffer clkbuf_macro_$index]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set macro_box [$inst getBBox]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$macro_box xMin] - 2000}]
+  } else {
+    set x [expr {[$macro_box xMax] + 1000}]
+  }
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block clknet_macro_$index]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  [$inst findITerm clk] connect $macro_net
+  dict set taps $name [dict create buffer $buffer pin $earliest_pin earliest $earliest \
+    goal [expr {$earliest - $tap_lead}] target [expr {$earliest - $tap_lead - 12}]]
+}
+
+foreach round {1 2 3} {
+  dict for {name tap} $taps {
+    set inst [$block findInst $name]
+    lassign [pick_tap [dict get $tap target] [[$inst findITerm clk] getBBox]] net arrival x y
+    set buffer [dict get $tap buffer]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    dict set taps $name net $net
+    dict set taps $name tap_arrival $arrival
+  }
+  estimate_parasitics -placement
+  dict for {name tap} $taps {
+    set error [expr {[clock_arrival [get_pins $name/clk] fast] - [dict get $tap goal]}]
+    puts [format "cts: round %d %s from %s, %+.1f ps from the goal" $round $name [[dict get $tap net] getName] $error]
+    dict set taps $name target [expr {[dict get $tap target] - $error}]
+  }
+}
+global_connect
+estimate_parasitics -placement
+
+# Port budgets follow the tree
+retime_ports func
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slew and load with the test controls free, as at placement
+note "repair"
+free_test_controls
+set_max_fanout 32 [get_ports {scan_en test_mode}]
+repair_design
+hold_test_controls
+repair_timing -setup -setup_margin $tech(setup_margin,cts)
+
+# Repair hold at both corners, with the scan paths timed
+note "hold repair"
+free_test_controls
+repair_timing -hold -hold_margin 5 -setup_margin $tech(setup_margin,cts)
+hold_test_controls
+
+note "detailed placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Macro clock lead over the launching registers, and hold buffers at macro inputs
+set out [open $itp_reports/cts_macros.txt w]
+dict for {name tap} $taps {
+  set register [dict get $tap pin]
+  set macro [clock_arrival [get_pins $name/clk] fast]
+  set launch [clock_arrival $register fast]
+  set buffers 0
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+      incr buffers
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+  }
+  set text [format "%s: clock from %s, fast arrival %.1f ps, earliest launch %.1f ps (%s), lead %.1f ps, %d hold buffers at inputs" \
+    $name [[dict get $tap net] getName] $macro $launch [get_full_name $register] [expr {$launch - $macro}] $buffers]
+  puts "cts: $text"
+  puts $out $text
+}
+set holds 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} { incr holds }
+}
+puts $out "hold buffers in all: $holds"
+close $out
+
+report_stage cts $tech(setup_margin,cts) $scenes
+check_slvt
+save_stage cts

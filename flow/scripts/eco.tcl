@@ -1,0 +1,183 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] late.tcl]
+set scenes {slow fast}
+load_stage route $scenes
+read_timing func
+retime_ports func
+foreach scene $scenes {
+  read_spef -corner $scene $itp_flow/route.spef
+}
+set block [ord::get_db_block]
+
+# Find what is left at extraction
+set setup_before [worst_ps slow max]
+set hold_before [tcl::mathfunc::min [worst_ps slow min] [worst_ps fast min]]
+free_test_controls
+set hold_free [tcl::mathfunc::min [worst_ps slow min] [worst_ps fast min]]
+hold_test_controls
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [sta::redirect_string_end]
+set electrical_misses [regexp -all -line {VIOLATED} $electrical]
+puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps (%.1f ps with scan paths), %d slew or load misses" \
+  $setup_before $hold_before $hold_free $electrical_misses]
+
+# Ports that meet logic with no buffer between
+proc bare_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Cells other than macros that share a tie cell with macro pins
+proc shared_tie_loads {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set macro_loads 0
+      set cell_loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} continue
+        if {[[[$load getInst] getMaster] isBlock]} {
+          incr macro_loads
+        } else {
+          lappend cell_loads $load
+        }
+      }
+      if {$macro_loads && [llength $cell_loads]} {
+        lappend found [list $inst $cell_loads]
+      }
+    }
+  }
+  return $found
+}
+set bare [bare_ports]
+set shared [shared_tie_loads]
+puts "eco: [llength $bare] ports without a buffer, [llength $shared] tie cells shared by macros and cells"
+
+if {$setup_before < 0 || $hold_free < 0 || $electrical_misses > 0 || [llength $bare] || [llength $shared]} {
+  note "eco repair"
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental
+
+  # Buffer each bare port beside its pin
+  set index 0
+  foreach bterm $bare {
+    set box [$bterm getBBox]
+    set x [expr {max([[$block getCoreArea] xMin], min([[$block getCoreArea] xMax] - 1000, [$box xMin]))}]
+    set y [expr {max([[$block getCoreArea] yMin], min([[$block getCoreArea] yMax] - 1000, [$box yMin]))}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$bterm getNet] getName] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name port_buffer_$index -net_name port_net_$index
+    incr index
+  }
+
+  # A tie cell that also feeds hundreds of macro pins gives its other loads
+  # a slow edge: those get a tie cell of their own
+  set index 0
+  foreach entry $shared {
+    lassign $entry tie loads
+    set twin [odb::dbInst_create $block [$tie getMaster] tie_split_$index]
+    set location [[[lindex $loads 0] getInst] getLocation]
+    $twin setLocation {*}$location
+    $twin setPlacementStatus PLACED
+    set net [odb::dbNet_create $block tie_split_net_$index]
+    foreach iterm [$twin getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    incr index
+  }
+  global_connect
+
+  free_test_controls
+  repair_design
+  hold_test_controls
+  repair_timing -setup -setup_margin 5
+  free_test_controls
+  repair_timing -hold -hold_margin 3 -setup_margin 5
+  hold_test_controls
+
+  # Legalize only new and resized cells
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # Take the wires off every net whose pins were added, resized or moved
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets rerouted"
+  global_route -end_incremental
+
+  note "fill"
+  filler_placement $tech(fill_cells)
+  global_connect
+  check_placement -verbose
+
+  note "detailed route"
+  set_routing_layers -signal $tech(min_routing_layer)-$tech(max_routing_layer) -clock M4-$tech(max_routing_layer)
+  detailed_route -output_drc $itp_reports/eco_drc.rpt -save_guide_updates -verbose 1
+  puts "eco: [router_violations $itp_reports/eco_drc.rpt] violations"
+  global_connect
+} else {
+  puts "eco: nothing to repair"
+}
+
+# Save ahead of extraction, which drops the router's patches
+set name final
+if {[info exists ::env(ITP_ECO_NAME)]} {
+  set name $::env(ITP_ECO_NAME)
+}
+check_slvt
+save_stage $name
+write_def $itp_flow/$name.def
+
+extract_and_read $name $scenes
+report_stage $name $tech(setup_margin,final) $scenes

@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+"""Global-route wire capacitance against the extracted layout."""
+
+import argparse
+import math
+import re
+import sys
+
+LONG_UM = 20.0
+TOLERANCE = 0.10
+SHARE = 0.90
+UNITS = {"FF": 1.0, "PF": 1000.0, "NF": 1e6}
+
+
+def read_spef(path):
+    """Total capacitance of each net in fF."""
+    caps = {}
+    names = {}
+    scale = None
+    in_map = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * UNITS[unit.upper()]
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif in_map and line.startswith("*") and not line.startswith("*D_NET") and " " in line.strip():
+                key, name = line.split(None, 1)
+                if key[1:].isdigit():
+                    names[key] = name.strip().replace("\\", "")
+                    continue
+                in_map = False
+            if line.startswith("*D_NET"):
+                in_map = False
+                _, name, total = line.split()[:3]
+                name = names.get(name, name.replace("\\", ""))
+                caps[name] = float(total)
+    if scale is None:
+        raise ValueError("%s has no *C_UNIT" % path)
+    return {name: value * scale for name, value in caps.items()}
+
+
+def read_def_wires(path):
+    """Routed length of each net per layer, in um."""
+    lengths = {}
+    units = None
+    in_nets = False
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                in_nets = False
+            elif in_nets:
+                text = line.strip()
+                if text.startswith("- "):
+                    net = text.split()[1].replace("\\", "")
+                    lengths[net] = {}
+                    continue
+                found = re.match(r"\+?\s*(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)\s+(.*)", text)
+                if not found or net is None:
+                    continue
+                layer, rest = found.groups()
+                points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", rest)
+                previous = None
+                for x, y in points:
+                    if previous is not None:
+                        x = previous[0] if x == "*" else float(x)
+                        y = previous[1] if y == "*" else float(y)
+                        length = abs(x - previous[0]) + abs(y - previous[1])
+                        lengths[net][layer] = lengths[net].get(layer, 0.0) + length
+                    else:
+                        x, y = float(x), float(y)
+                    previous = (x, y)
+    if units is None:
+        raise ValueError("%s has no distance units" % path)
+    return {net: {layer: value / units for layer, value in layers.items()} for net, layers in lengths.items()}
+
+
+def correlation(pairs):
+    if len(pairs) < 2:
+        return float("nan")
+    xs, ys = zip(*pairs)
+    mean_x, mean_y = sum(xs) / len(xs), sum(ys) / len(ys)
+    cov = sum((x - mean_x) * (y - mean_y) for x, y in pairs)
+    var_x = sum((x - mean_x) ** 2 for x in xs)
+    var_y = sum((y - mean_y) ** 2 for y in ys)
+    return cov / math.sqrt(var_x * var_y) if var_x and var_y else float("nan")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--grt", default="build/flow/grt_slow.spef")
+    parser.add_argument("--rcx", default="build/flow/route.spef")
+    parser.add_argument("--def", dest="def_file", default="build/flow/route.def")
+    parser.add_argument("--table", default="build/flow/reports/rc_correlation.txt")
+    args = parser.parse_args()
+
+    print("check_rc: reading %s, %s and %s" % (args.grt, args.rcx, args.def_file))
+    try:
+        grt = read_spef(args.grt)
+        rcx = read_spef(args.rcx)
+        wires = read_def_wires(args.def_file)
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        sys.exit("check_rc: FAIL cannot read the inputs: %s" % error)
+
+    rows = {}
+    judged = 0
+    within = 0
+    missing = 0
+    for net, layers in wires.items():
+        length = sum(layers.values())
+        if length <= LONG_UM:
+            continue
+        if net not in grt or net not in rcx or rcx[net] <= 0:
+            missing += 1
+            continue
+        judged += 1
+        error = (grt[net] - rcx[net]) / rcx[net]
+        if abs(error) <= TOLERANCE:
+            within += 1
+        layer = max(layers, key=layers.get)
+        rows.setdefault(layer, []).append((grt[net], rcx[net], error))
+
+    with open(args.table, "w") as out:
+        out.write("Global-route wire capacitance against OpenRCX, nets over %.0f um, by main layer\n" % LONG_UM)
+        out.write("Generated by scripts/check_rc.py\n\n")
+        out.write("%-6s %7s %11s %11s %9s %12s %8s\n" % (
+            "layer", "nets", "grt fF", "rcx fF", "ratio", "within 10%", "corr"))
+        for layer in sorted(rows):
+            entries = rows[layer]
+            grt_sum = sum(entry[0] for entry in entries)
+            rcx_sum = sum(entry[1] for entry in entries)
+            inside = sum(1 for entry in entries if abs(entry[2]) <= TOLERANCE)
+            out.write("%-6s %7d %11.1f %11.1f %9.3f %11.1f%% %8.3f\n" % (
+                layer, len(entries), grt_sum, rcx_sum, grt_sum / rcx_sum, 100.0 * inside / len(entries),
+                correlation([(entry[0], entry[1]) for entry in entries])))
+        out.write("\nall    %7d nets, %.1f%% within 10%%, %d long nets missing from a SPEF\n" % (
+            judged, 100.0 * within / judged if judged else 0.0, missing))
+    print(open(args.table).read())
+
+    if judged == 0:
+        sys.exit("check_rc: FAIL no net over %.0f um found in both SPEF files" % LONG_UM)
+    share = within / judged
+    if missing:
+        print("check_rc: FAIL %d long nets are missing from a SPEF" % missing)
+        sys.exit(1)
+    if share < SHARE:
+        print("check_rc: FAIL %.1f%% of %d nets within 10%%, need %.0f%%" % (100 * share, judged, 100 * SHARE))
+        sys.exit(1)
+    print("check_rc: PASS %.1f%% of %d nets within 10%%" % (100 * share, judged))
+
+
+if __name__ == "__main__":
+    main()
