@@ -10,4 +10,6 @@ Record                                    Commit     Stage reached  WNS (ps)  TN
                                                                                                                         and macros)
 002-placement.rst                         04131f7    placement      +64.2     0         -7.0     --         --          5,829 cells +    Placed timing inside the margin: no RTL
                                                                                    (ideal)                          10,438 macros    change for long paths
+003-first-route.rst                       8953c09    GDS, whole     +21.1     0         -1.2     0          204 + 2     6,890 cells +    Stacked macros need a gap, M8 straps
+                                          sign-off                          (FF)                 router      10,438 macros    must widen; rerun from the floorplan
 ========================================= ========== ============== ========= ========= ======== ========== =========== ================ ===========================================
