@@ -10,6 +10,7 @@ export THREADS
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 
 # sign-off groups run in CI
 lock:

@@ -8,6 +8,7 @@ ITP_RTL_DIR ?= $(ITP_ROOT)/rtl
 ITP_THREADS ?= 4
 ITP_ORFS    := $(ITP_FLOW)/orfs
 ITP_ORFS_RESULTS := $(ITP_ORFS)/results/asap7/itp/base
+ITP_VIEWS   := $(ITP_FLOW)/views
 
 ITP_ENV = ITP_SETUP=$(ITP_SETUP) ITP_FLOW=$(ITP_FLOW) ITP_THREADS=$(ITP_THREADS)
 itp_openroad = cd $(ITP_ROOT) && $(ITP_ENV) $(1) openroad -no_init -no_splash -threads $(ITP_THREADS) -exit
@@ -121,7 +122,7 @@ itp_late = cd $(ITP_ROOT) && $(ITP_ENV) ITP_THREADS=$(ITP_LATE_THREADS) $(1) \
   openroad -no_init -no_splash -threads $(ITP_LATE_THREADS) -exit
 ITP_LATE := $(ITP_SCRIPTS)/late.tcl $(ITP_COMMON)
 
-.PHONY: cts route final eco gds views
+.PHONY: cts route final eco gds
 
 $(eval $(call itp_stamp,cts,$(ITP_FLOW)/place.odb $(ITP_SCRIPTS)/cts.tcl $(ITP_LATE) $(ITP_SDC)))
 $(ITP_FLOW)/cts.odb: $(ITP_HASH)/cts.sha256
@@ -154,16 +155,6 @@ $(ITP_FLOW)/final.gds: $(ITP_HASH)/gds.sha256
 	  --out $@ --picture $(ITP_FLOW)/reports/final.png
 gds: $(ITP_FLOW)/final.gds
 final: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds
-
-# Hand-off views: abstract, Liberty in one session a corner, netlist, SPEF, SDC
-ITP_VIEWS := $(ITP_FLOW)/views
-$(ITP_VIEWS)/itp.sdc: $(ITP_ROOT)/constraints/func.sdc
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
-$(ITP_VIEWS)/itp_%.lib: $(ITP_FLOW)/final.odb $(ITP_VIEWS)/itp.sdc $(ITP_SCRIPTS)/views.tcl
-	$(call itp_late,ITP_CORNER=$*) $(ITP_SCRIPTS)/views.tcl
-$(ITP_VIEWS)/itp.lef $(ITP_VIEWS)/itp.v $(ITP_VIEWS)/itp.spef: $(ITP_VIEWS)/itp_slow.lib
-views: $(ITP_VIEWS)/itp_slow.lib $(ITP_VIEWS)/itp_typical.lib $(ITP_VIEWS)/itp_fast.lib
 
 # Whole sign-off, then the project's own checks of the layout. Every own
 # check runs even when sign-off or another check fails.
