@@ -80,3 +80,8 @@ min = 1000
 [[goal]]
 figure = "bench_lookup_rate_permille"
 min = 1000
+
+# outline at RTL freeze: 53% starting utilization, aspect 1.5 (die 218.808 x 147.420 um)
+[[goal]]
+figure = "die_area_um2"
+max = 32257
