@@ -23,6 +23,6 @@ save_stage route
 write_def $itp_flow/route.def
 
 read_timing func
-retime_ports func
 extract_and_read route $scenes
+retime_ports func
 report_stage route $tech(setup_margin,final) $scenes

@@ -12,10 +12,15 @@ set source [expr {$round == 1 ? "route" : "final"}]
 set scenes {slow fast}
 load_stage $source $scenes
 read_timing func
-retime_ports func
+
+# Read the extraction before the port budgets. The budgets count from the
+# register nearest the mean clock arrival, and that register, picked on
+# unextracted wires, left hold at l2_rsp_pte[0] 3.3 ps better here than at
+# sign-off.
 foreach scene $scenes {
   read_spef -corner $scene $itp_flow/$source.spef
 }
+retime_ports func
 set block [ord::get_db_block]
 
 # Find what is left at extraction
@@ -86,9 +91,12 @@ set bare [bare_ports]
 set shared [shared_tie_loads]
 puts "eco: [llength $bare] ports without a buffer, [llength $shared] tie cells shared by macros and cells"
 
-# Repair hold below 3 ps: sign-off, with its own port drivers, read hold
-# up to 1 ps worse than this estimate on the extracted layout
-set hold_floor 3.0
+# Repair hold below 5 ps to 8 ps. With both corners loaded, the budgets'
+# reference register is the one nearest the mean at both, and port paths
+# read up to 1 ps better than at sign-off, which picks it one corner at a
+# time. The rest keeps port hold positive through a small change of the
+# driver or wire at a port.
+set hold_floor 5.0
 set status [open $itp_reports/eco_round.txt w]
 if {$setup_before < 0 || $hold_free < $hold_floor || $electrical_misses > 0 || [llength $bare] || [llength $shared]} {
   puts $status "round $round repaired"
@@ -155,7 +163,7 @@ if {$setup_before < 0 || $hold_free < $hold_floor || $electrical_misses > 0 || [
   hold_test_controls
   repair_timing -setup -setup_margin 5
   free_test_controls
-  repair_timing -hold -hold_margin 6 -setup_margin 5
+  repair_timing -hold -hold_margin 8 -setup_margin 5
   hold_test_controls
 
   # Legalize only new and resized cells
@@ -236,4 +244,5 @@ save_stage $name
 write_def $itp_flow/$name.def
 
 extract_and_read $name $scenes
+retime_ports func
 report_stage $name $tech(setup_margin,final) $scenes
