@@ -159,7 +159,7 @@ final: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds
 # Whole sign-off, then the project's own checks of the layout. Every own
 # check runs even when sign-off or another check fails.
 .PHONY: signoff signoff-own check-signoff-cases own-scan-shift own-reset-outputs own-stages own-rc
-signoff: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds
+signoff: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds views defaults
 	cd $(ITP_ROOT) && signoff run signoff/itp.toml --out build/signoff/full -j 8 $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) signoff-own; own=$$?; \
 	  test $$verdict -eq 0 -a $$own -eq 0
@@ -171,8 +171,31 @@ own-reset-outputs: $(ITP_VIEWS)/itp_slow.lib
 	cd $(ITP_ROOT) && python3 scripts/check_reset_outputs.py
 own-stages: $(ITP_FLOW)/final.odb $(ITP_FLOW)/reports/timing_func.txt
 	cd $(ITP_ROOT) && python3 scripts/check_stages.py
-own-rc: $(ITP_FLOW)/final.odb
+own-rc: $(ITP_FLOW)/reports/rc_causes.txt
 	cd $(ITP_ROOT) && python3 scripts/check_rc.py
+
+# Global-route capacitance against the routed extraction: the per-layer
+# table, and the nets outside the band split by cause
+$(ITP_FLOW)/reports/rc_correlation.txt: $(ITP_FLOW)/route.odb $(ITP_ROOT)/scripts/check_rc.py
+	cd $(ITP_ROOT) && python3 scripts/check_rc.py --table-only
+$(ITP_FLOW)/reports/rc_guides.txt: $(ITP_FLOW)/grt.odb $(ITP_ROOT)/scripts/rc_guides.tcl
+	cd $(ITP_ROOT) && ITP_DB=$< ITP_OUT=$@ openroad -no_init -no_splash -exit scripts/rc_guides.tcl
+$(ITP_FLOW)/reports/rc_causes.txt: $(ITP_FLOW)/reports/rc_guides.txt $(ITP_FLOW)/reports/rc_correlation.txt \
+  $(ITP_ROOT)/scripts/rc_causes.py
+	cd $(ITP_ROOT) && python3 scripts/rc_causes.py
+
+# Study: the routed layout with grounded fill kept one free track from
+# signal wires, extracted and compared with the same estimate. The fill is
+# not drawn legally or tied to VSS, so it stays out of the layout.
+ITP_STUDY := $(ITP_FLOW)/study
+.PHONY: rc-study-fill
+rc-study-fill: $(ITP_FLOW)/reports/rc_causes.txt
+	@mkdir -p $(ITP_STUDY)
+	cd $(ITP_ROOT) && python3 scripts/rc_fill_study.py --keep-off 1 --setup $(ITP_SETUP)/tech.tcl --out $(ITP_STUDY)/fill.tcl
+	cd $(ITP_ROOT) && ITP_SETUP=$(ITP_SETUP) ITP_DB=$(ITP_FLOW)/route.odb ITP_FILL=$(ITP_STUDY)/fill.tcl \
+	  ITP_SPEF=$(ITP_STUDY)/fill.spef openroad -no_init -no_splash -threads $(ITP_THREADS) -exit scripts/rc_fill_extract.tcl
+	cd $(ITP_ROOT) && python3 scripts/check_rc.py --rcx $(ITP_STUDY)/fill.spef --table $(ITP_STUDY)/rc_correlation.txt --table-only
+	cd $(ITP_ROOT) && python3 scripts/rc_causes.py --rcx $(ITP_STUDY)/fill.spef --table $(ITP_STUDY)/rc_causes.txt
 
 # Each own check must fail on its bad input
 check-signoff-cases:
@@ -184,4 +207,8 @@ check-signoff-cases:
 	cd $(ITP_ROOT) && ! python3 scripts/check_rc.py --grt tests/cases/check_rc_scaled/grt.spef \
 	  --rcx tests/cases/check_rc_scaled/rcx.spef --def tests/cases/check_rc_scaled/route.def \
 	  --table build/flow/reports/case_rc.txt
+	cd $(ITP_ROOT) && python3 scripts/rc_causes.py --grt tests/cases/check_rc_scaled/grt.spef \
+	  --rcx tests/cases/check_rc_scaled/rcx.spef --def tests/cases/check_rc_scaled/route.def \
+	  --guides tests/cases/rc_causes_truncated/guides.txt --table build/flow/reports/case_rc_causes.txt \
+	  2>&1 | grep "guides.txt is incomplete"
 	@echo "flow: each own sign-off check failed on its bad input"

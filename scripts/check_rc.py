@@ -98,6 +98,7 @@ def main():
     parser.add_argument("--rcx", default="build/flow/route.spef")
     parser.add_argument("--def", dest="def_file", default="build/flow/route.def")
     parser.add_argument("--table", default="build/flow/reports/rc_correlation.txt")
+    parser.add_argument("--table-only", action="store_true", help="write the table without judging the share")
     args = parser.parse_args()
 
     print("check_rc: reading %s, %s and %s" % (args.grt, args.rcx, args.def_file))
@@ -145,6 +146,9 @@ def main():
 
     if judged == 0:
         sys.exit("check_rc: FAIL no net over %.0f um found in both SPEF files" % LONG_UM)
+    if args.table_only:
+        print("check_rc: table written to %s, share not judged" % args.table)
+        return
     share = within / judged
     if missing:
         print("check_rc: FAIL %d long nets are missing from a SPEF" % missing)
