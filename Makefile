@@ -11,6 +11,7 @@ all: place
 
 include flow/flow.mk
 include flow/views.mk
+include flow/defaults.mk
 
 # sign-off groups run in CI
 lock:

@@ -121,3 +121,8 @@ reason = "a walk reads only the present, U/S or executable, accessed, large-page
 what = "constant_output"
 names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]"]
 reason = "page-table entries are 8 bytes, so every read address is 8-byte aligned"
+
+# Committed views and flow defaults, rebuilt by every sign-off run
+[[rebuilt]]
+committed = "flow/defaults/*"
+built = "build/defaults/*"

@@ -1,0 +1,143 @@
+FEALE-ITP flow defaults
+=======================
+
+The FEALE-ITP flow takes every technology setting from a set-up script that reads the installed ASAP7 platform, and it holds each stage of the physical flow to its own setup margin. The settings that this block closed with, and the wire-capacitance correlation of its final run, are kept in flow/defaults/. You can take them as the starting defaults of your block's flow and tighten them from there.
+
+Technology set-up
+-----------------
+
+flow/setup/setup.py asks the ORFS makefiles for the platform's variables under flow/config.mk, then adds this block's restrictions and writes three files. Run it with ``make setup``, with ``FLOW_HOME`` pointing at OpenROAD-flow-scripts. It reruns whenever the content of setup.py, check_setup.py or flow/config.mk changes, and every stage that reads its output reruns if that output changes.
+
+==================== ====================================================================================
+File                 Content
+==================== ====================================================================================
+build/setup/tech.tcl Cell and macro LEFs, Liberty files per corner (slow, typical, fast), tracks, site, tap, tie and fill cells, Vt list, routing layers (M2 to M7), don't-use list, clock-tree buffers, SLVT cap and stage margins, as the ``tech`` array that every OpenROAD stage sources
+build/setup/rc.tcl   Per-layer and per-via RC and the signal and clock wire RC for estimates before extraction
+build/setup/tech.mk  Don't-use list for ORFS synthesis and the SLVT cap
+==================== ====================================================================================
+
+The specification allows the set-up to tighten or remove, and never to loosen, five things: the don't-use and clock-tree cell lists, the SLVT cap, the per-layer RC for pre-route estimates, and the setup margin of each stage. ``make setup`` runs flow/setup/check_setup.py on the new files at once. It fails if a platform don't-use pattern was dropped, a clock-tree buffer is not one of the platform's usable buffers of the primary Vt, any layer or wire RC is below the platform's estimate, a margin is below the specification's, the SLVT cap is above the specification's, or signals do not end on M7. ``make check-flow-cases`` runs it on tests/cases/check_setup_low_rc, whose M3 resistance is below the platform's, and expects ``FAIL M3 R``.
+
+Building the defaults
+---------------------
+
+``make defaults`` reads build/setup/tech.tcl, build/setup/rc.tcl and the correlation table build/flow/reports/rc_correlation.txt, and writes the files below into build/defaults/. ``make defaults-commit`` builds them and copies them into flow/defaults/, where they are committed. Sign-off compares every committed file with the one just built, so you must run ``make defaults-commit`` and commit the result after any change to the set-up or a new final run. Each file names its generator and its source on its first line, and holds no date, host or absolute path, so two builds from the same inputs are identical.
+
+======================= ========================================== =====================================
+File                    Content                                    Source
+======================= ========================================== =====================================
+dont_use.tcl            ``tech(dont_use)``, one pattern a line     build/setup/tech.tcl
+cts_cells.tcl           ``tech(cts_buffers)``                      build/setup/tech.tcl
+slvt_cap.tcl            ``tech(slvt_cap_pct)``                     build/setup/tech.tcl
+stage_margins.tcl       ``tech(setup_margin,STAGE)`` in ps         build/setup/tech.tcl
+rc.tcl                  ``set_layer_rc`` and ``set_wire_rc``       build/setup/rc.tcl
+rc_correlation.txt      Global-route against extracted capacitance build/flow/reports/rc_correlation.txt
+                        per layer
+======================= ========================================== =====================================
+
+The Tcl files use the names of this block's ``tech`` array, so a flow built like this one can source them directly. rc.tcl needs the technology LEF, Liberty units and a linked design first, as in the stages that source build/setup/rc.tcl after reading their constraints.
+
+The correlation table is written by scripts/check_rc.py (``make own-rc``, part of ``make signoff``) from the global-route SPEF, the extracted SPEF and the routed DEF. The script writes the table before it judges it, so the table exists even while the check fails. After a new final run, run ``make own-rc`` before ``make defaults-commit``, so that the table is that run's and not the previous one's. ``make defaults`` finds the columns by their header names. It stops with a message if the table is missing, lacks a column named ``layer``, ``nets``, ``grt fF``, ``rcx fF``, ``ratio`` or ``within 10%``, has a row that does not fit its header, or has no ``all`` summary line. Other columns are carried over as they are.
+
+Don't-use list
+--------------
+
+The first four patterns are the platform's. The set-up adds the other five. The list goes to ORFS synthesis through tech.mk and to every OpenROAD stage through ``set_dont_use``, so neither synthesis nor the repairs pick these cells. Cells that the RTL instantiates by name (the clock gates behind ``itp_clock_gate``) and the scan flops that the flow's own scan script swaps in are placed regardless.
+
+=========================== ========= ============================================================================
+Pattern                     Origin    Reason
+=========================== ========= ============================================================================
+``*x1p*_ASAP7*``            platform  Drives of 1.5 (``NAND2x1p5``, ``NOR2x1p5``), kept out to ease congestion
+``*xp*_ASAP7*``             platform  Drives below 1 (``INVxp33``, ``AOI21xp5``), kept out to ease congestion
+``SDF*``                    platform  Scan flops, which the flow places itself when it swaps every flop for its
+                                      scan twin after the grid
+``ICG*``                    platform  Clock gates, which the RTL instantiates through ``itp_clock_gate``
+``DFFHQx4_ASAP7_75t_*``     set-up    Has a Q output, so the scan swap (``DFFHQN`` to ``SDFH``) has no twin for it
+``DFFLQx4_ASAP7_75t_*``     set-up    The same for the negative-edge flop (``DFFLQN`` to ``SDFL``)
+``DFFASRHQNx1_ASAP7_75t_*`` set-up    Asynchronous set and reset, which no ASAP7 scan flop has, so the design
+                                      resets synchronously only
+``DHLx*_ASAP7_75t_*``       set-up    High-transparent latches, which full scan cannot take
+``DLLx*_ASAP7_75t_*``       set-up    Low-transparent latches, for the same reason
+=========================== ========= ============================================================================
+
+Clock-tree cells
+----------------
+
+The set-up takes four buffer drives of the primary Vt, which is LVT because synthesis maps LVT first. It stops if any of them is missing from the platform's INVBUF library or matches a don't-use pattern.
+
+======================= ==============================================================
+Cell                    Use in this block
+======================= ==============================================================
+``BUFx4_ASAP7_75t_L``   Allowed, not chosen by the tree builder
+``BUFx8_ASAP7_75t_L``   Tree buffer, and the buffer that taps each macro's clock pin
+``BUFx12f_ASAP7_75t_L`` Tree buffer
+``BUFx16f_ASAP7_75t_L`` Root buffer
+======================= ==============================================================
+
+Note that flow/scripts/cts.tcl names its root and tree buffers itself rather than reading ``tech(cts_buffers)``. If you shrink the list for your block, pass it to ``clock_tree_synthesis`` as well, or the change will not reach the tree.
+
+SLVT cap
+--------
+
+At most 35% of instances may be SLVT (the specification's figure). You can lower the cap for your block. The share is printed after synthesis, and placement, the clock tree, global route and every ECO round stop with an error when it is over ``tech(slvt_cap_pct)``. scripts/check_stages.py judges the final layout again against 35%. On run 004 the final share was 9.3%.
+
+Per-layer RC for pre-route estimates
+------------------------------------
+
+Each layer's resistance and capacitance is the larger of two figures. One is the platform's estimate (its setRC.tcl, a correlation over four stock designs). The other is worked out from the platform's OpenRCX rules, with the sheet resistance of the layer and, for capacitance, both neighbours' coupling plus the fringe at one free track on either side, from the table of the layer between its two neighbours. That spacing stands for half the tracks in use. The figures below are those that ``make setup`` derived from the installed platform, in kohm per um and fF per um.
+
+===== =========== =========== ================================================================
+Layer R           C           Larger figure
+===== =========== =========== ================================================================
+M1    0.0704175   0.100149    R the platform's, C the rules' (the platform sets 1e-10)
+M2    0.0462311   0.184542    Platform's
+M3    0.0363251   0.153955    Platform's
+M4    0.0203083   0.189434    Platform's
+M5    0.0193005   0.171593    Platform's
+M6    0.0118795   0.176146    R the rules', C the platform's
+M7    0.0125311   0.14703     Platform's
+M8    0.00844656  0.107101    Rules' (the platform gives none)
+M9    0.00889465  0.105519    Rules' (the platform gives none)
+===== =========== =========== ================================================================
+
+Via resistances are the platform's, in kohm per cut: 0.0172 for V1 to V3, 0.0118 for V4 and V5, 0.0082 for V6 and V7, and 0.0063 for V8. The wire RC is also the platform's, 0.0323151 kohm/um and 0.173323 fF/um for signals, and 0.0513971 kohm/um and 0.144549 fF/um for clocks. Placement estimates use the wire RC, and global route uses the per-layer and per-via figures.
+
+From the clock tree on, flow/scripts/late.tcl replaces the clock wire RC with M5's layer RC (``set_wire_rc -clock -layer M5``), because the tree's trunks run on M5. The clock figure in rc.tcl therefore applies only up to placement, where the clocks are ideal.
+
+Stage margins
+-------------
+
+Each stage repairs setup timing toward its own margin, and its report must keep at least that setup WNS at every corner it times. The margins are the specification's (*FEALE-ITP plan*, section Sizes and margins), and you can raise them for your block. The last column is run 004's setup WNS at the slow corner.
+
+======= ====== =============================================== ============================= =========
+Stage   Margin Repair                                          Report judged                 Run 004
+======= ====== =============================================== ============================= =========
+place   60 ps  place.tcl, to the margin                        timing_func.txt, ideal clocks +112.4 ps
+cts     30 ps  cts.tcl, setup and hold, to the margin          cts.txt, slow and fast        +35.5 ps
+grt     15 ps  grt.tcl, to the margin plus 5 ps                grt.txt, slow and fast        +26.9 ps
+final   0      eco.tcl, to 5 ps in each ECO round              final.txt, slow and fast      +46.6 ps
+======= ====== =============================================== ============================= =========
+
+The global-route repair aims 5 ps above its margin because legalizing and rerouting the new cells took some of it back. scripts/check_stages.py (``make own-stages``, part of ``make signoff``) reads the reports under build/flow/reports and fails any stage whose WNS is below its margin at any corner. It also requires the extracted WNS to stay within 30 ps of the post-CTS WNS, and checks the SLVT share and the floorplan utilization. ``make check-signoff-cases`` runs it on tests/cases/check_stages_margin and expects it to fail.
+
+Note that check_stages.py carries the specification's margins itself and does not read tech.tcl. A margin that you raise in your set-up is repaired toward, but the check still holds the stage only to the specification's value.
+
+Correlation on run 004
+----------------------
+
+The table compares the global-route capacitance of each net over 20 um with its OpenRCX figure after detailed route, grouped by the layer that carries most of the net's length. It comes from run 004, recorded in *Clean-checkout run and whole sign-off*, and is committed as flow/defaults/rc_correlation.txt. When a later run replaces it, update this section and that file together.
+
+===== ===== ============= ============= ====== ========== ===========
+Layer Nets  Global route  OpenRCX       Ratio  Within 10% Correlation
+===== ===== ============= ============= ====== ========== ===========
+M2    414   2,880.7 fF    2,377.6 fF    1.212  28.7%      0.929
+M3    2,509 21,709.1 fF   20,316.2 fF   1.069  52.7%      0.953
+M4    961   9,597.1 fF    8,958.9 fF    1.071  57.9%      0.947
+M5    1,137 16,003.2 fF   12,416.8 fF   1.289  28.9%      0.811
+M6    450   6,467.6 fF    6,071.3 fF    1.065  50.9%      0.887
+M7    31    491.0 fF      421.0 fF      1.166  29.0%      0.910
+===== ===== ============= ============= ====== ========== ===========
+
+Of all 5,502 nets, 46.6% are within 10%, against the specification's target of 90% of nets over 20 um within 10% of extraction. The target is not met. No long net was missing from either SPEF.
+
+The total estimate is above the extracted figure on every layer, so pre-route timing is pessimistic on the whole, but single nets scatter both ways. The global-route estimate multiplies each layer's length by one capacitance per um, while OpenRCX sees the wires on the adjacent tracks. On run 003's databases, coupling was 23 to 77% of a net's extracted capacitance, and an M5 wire extracted at 0.091 fF/um alone and 0.227 fF/um with neighbours along most of its length, against the estimate's 0.172 fF/um. A per-layer refit reached 51.8% within 10% and would have lowered the estimate below the platform's, which the set-up may not do. The fill-bus wires over the macros also read high, because OpenRCX sees no metal inside the macros' LEF abstracts. Expect the same limit in your block until the flow has an estimate that accounts for coupling.
