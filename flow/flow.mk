@@ -197,6 +197,17 @@ rc-study-fill: $(ITP_FLOW)/reports/rc_causes.txt
 	cd $(ITP_ROOT) && python3 scripts/check_rc.py --rcx $(ITP_STUDY)/fill.spef --table $(ITP_STUDY)/rc_correlation.txt --table-only
 	cd $(ITP_ROOT) && python3 scripts/rc_causes.py --rcx $(ITP_STUDY)/fill.spef --table $(ITP_STUDY)/rc_causes.txt
 
+# Study: the estimate raised by the neighbours that each net's routing cells
+# hold, with the extraction rules' capacitance alone and between two wires
+.PHONY: rc-study-neighbour
+rc-study-neighbour: $(ITP_FLOW)/reports/rc_correlation.txt
+	@mkdir -p $(ITP_STUDY)
+	cd $(ITP_ROOT) && ITP_DB=$(ITP_FLOW)/grt.odb ITP_OUT=$(ITP_STUDY)/occupancy.txt \
+	  openroad -no_init -no_splash -exit scripts/rc_occupancy.tcl
+	cd $(ITP_ROOT) && python3 scripts/rc_neighbour_study.py --occupancy $(ITP_STUDY)/occupancy.txt \
+	  --rules $$(sed -n 's/^set tech(platform_dir) //p' $(ITP_SETUP)/tech.tcl)/rcx_patterns.rules \
+	  --table $(ITP_STUDY)/rc_neighbour.txt
+
 # Each own check must fail on its bad input
 check-signoff-cases:
 	cd $(ITP_ROOT) && ! python3 scripts/check_scan_shift.py --netlist tests/cases/check_scan_shift_broken/itp.v \
