@@ -70,4 +70,9 @@ F1   medium   A register read acknowledged just before ``rst_n`` fell      The r
 F2   low      An invalidate left crossings in the queue; after the clear   An invalidate empties the detector, filter and queue as a    Not covered by a directed check:
               emptied the recent-page table they could be walked twice.    redirect does.                                               a second walk only rewrites the
                                                                                                                                         same prefetch-TLB entry
+F3   medium   The bench's master always idled between transfers, so APB4   None in the specification, which allows them. The bench's    ``apb_back_to_back``: write then
+              back-to-back transfers with ``apb_psel`` held were never     master can now hold ``apb_psel`` from a completing edge into read, read then write,
+              exercised.                                                   the next setup phase, and a monitor checks the phases of     ``INVALIDATE`` then ``STATUS``,
+                                                                           every transfer.                                              and chains from the first cycle
+                                                                                                                                        after each reset
 ==== ======== ============================================================ ============================================================ ==================================

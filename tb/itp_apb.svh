@@ -6,6 +6,7 @@ typedef struct {
   bit        cut;
   bit        timeout;
   bit        ok;
+  bit        chained;
   real       start;
   real       finish;
 } apb_result_t;
@@ -28,6 +29,14 @@ int transfers_overlapped = 0;
 // at a pclk tick starts its setup phase in that same cycle.
 localparam real SERVE_OFFSET = 0.15;
 
+// With apb_back_to_back set, a request queued by the completing edge, or within
+// HANDOVER of it, starts its setup phase at once with apb_psel held high. The wait
+// lets a caller that was woken by the completion queue its next transfer.
+localparam real HANDOVER = 0.01;
+
+bit     apb_back_to_back = 0;
+longint apb_chained = 0;
+
 typedef struct {
   bit        write;
   bit [11:0] address;
@@ -41,8 +50,9 @@ apb_request_t apb_requests [$];
 apb_result_t  apb_results [int];
 int           apb_next_number = 0;
 event         apb_done;
+event         apb_setup;
 
-task automatic apb_serve(apb_request_t request, output apb_result_t result);
+task automatic apb_serve(apb_request_t request, bit chained, output apb_result_t result);
   int waited = 0;
 
   // setup phase
@@ -51,6 +61,7 @@ task automatic apb_serve(apb_request_t request, output apb_result_t result);
   result.cut     = 0;
   result.timeout = 0;
   result.ok      = 0;
+  result.chained = chained;
   result.start   = $realtime;
   result.finish  = 0.0;
   apb_psel    = 1;
@@ -60,6 +71,7 @@ task automatic apb_serve(apb_request_t request, output apb_result_t result);
   apb_pwdata  = request.write ? request.data : $urandom;
   apb_pstrb   = request.write ? request.strobe : 4'd0;
   apb_pprot   = 3'($urandom);
+  ->apb_setup;
   @(posedge pclk);
   #(SERVE_OFFSET);
 
@@ -91,41 +103,58 @@ task automatic apb_serve(apb_request_t request, output apb_result_t result);
     result.ok = request.write ? judge_write(request.address, request.data, request.strobe, result)
                               : judge_read(request.address, result);
 
-  // release after the completing edge
+  // step past the completing edge
   if (!result.cut) begin
     @(posedge pclk);
     #(SERVE_OFFSET);
   end
+  apb_transfers++;
+endtask
+
+task automatic apb_idle();
   apb_psel    = 0;
   apb_penable = 0;
   apb_pwrite  = 1'($urandom);
   apb_paddr   = 12'($urandom);
   apb_pwdata  = $urandom;
   apb_pstrb   = 4'($urandom);
-  apb_transfers++;
 endtask
 
 initial begin
   apb_request_t request;
   apb_result_t  result;
+  bit           chained;
+  bit           hold;
   forever begin
     @(posedge pclk);
     #(SERVE_OFFSET);
-    if (apb_requests.size() != 0 && presetn === 1'b1) begin
+    chained = 0;
+    while (apb_requests.size() != 0 && presetn === 1'b1) begin
       apb_busy = 1;
       request = apb_requests.pop_front();
-      apb_serve(request, result);
+      apb_serve(request, chained, result);
       apb_results[request.number] = result;
+      hold = apb_back_to_back && !result.cut;
+      if (!hold) apb_idle();
       apb_busy = apb_requests.size() != 0;
       ->apb_done;
+      if (!hold) break;
+
+      // go straight to the next setup phase, or idle
+      #(HANDOVER);
+      if (apb_requests.size() == 0 || presetn !== 1'b1) begin
+        apb_idle();
+        break;
+      end
+      chained = 1;
+      apb_chained++;
     end
   end
 end
 
-// One transfer, judged against the register model unless judge is clear
-task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
-                            input bit [3:0] strobe, output apb_result_t result,
-                            input bit judge = 1);
+// Queue a transfer and return its number, judged against the register model unless judge is clear
+task automatic apb_post(input bit write, input bit [11:0] address, input bit [31:0] data,
+                        input bit [3:0] strobe, output int number, input bit judge = 1);
   apb_request_t request;
   request.write   = write;
   request.address = address;
@@ -133,12 +162,37 @@ task automatic apb_transfer(input bit write, input bit [11:0] address, input bit
   request.strobe  = strobe;
   request.judge   = judge;
   request.number  = apb_next_number++;
+  number          = request.number;
   apb_requests.push_back(request);
   apb_busy = 1;
-  while (!apb_results.exists(request.number)) @(apb_done);
-  result = apb_results[request.number];
-  apb_results.delete(request.number);
 endtask
+
+task automatic apb_collect(input int number, output apb_result_t result);
+  while (!apb_results.exists(number)) @(apb_done);
+  result = apb_results[number];
+  apb_results.delete(number);
+endtask
+
+// One transfer, judged against the register model unless judge is clear
+task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            input bit [3:0] strobe, output apb_result_t result,
+                            input bit judge = 1);
+  int number;
+  apb_post(write, address, data, strobe, number, judge);
+  apb_collect(number, result);
+endtask
+
+// Phases of the last cycle, for the master's own APB4 rules. apb_pprot is left out of the
+// held controls: the block never reads it, so Verilator drops its random values, and reading
+// it here would shift the random draw of every run.
+bit        apb_last_select  = 0;
+bit        apb_last_enable  = 0;
+bit        apb_last_ready   = 0;
+bit        apb_last_write   = 0;
+bit [11:0] apb_last_address = 0;
+bit [31:0] apb_last_wdata   = 0;
+bit [3:0]  apb_last_strobe  = 0;
+longint    apb_setups_after_completion = 0;
 
 always @(posedge pclk) begin
   #(CHECK_OFFSET);
@@ -147,6 +201,33 @@ always @(posedge pclk) begin
   if (pclk_armed && pclk_state == RUNNING && apb_prdata !== 32'd0 &&
       !(apb_psel && apb_penable && !apb_pwrite && apb_pready === 1'b1))
     fail($sformatf("apb_prdata %h outside the completion of a read", apb_prdata));
+
+  // a reset of the APB side ends any transfer
+  if (presetn !== 1'b1) apb_last_select = 0;
+  else begin
+    if (apb_penable && !apb_psel)
+      fail("apb_penable high without apb_psel");
+    if (apb_last_select && (!apb_last_enable || !apb_last_ready)) begin
+      if (!apb_psel || !apb_penable)
+        fail($sformatf("APB %s phase of %h not followed by its access phase",
+                       apb_last_enable ? "waiting access" : "setup", apb_last_address));
+      else if (apb_pwrite != apb_last_write || apb_paddr != apb_last_address ||
+               apb_pwdata != apb_last_wdata || apb_pstrb != apb_last_strobe)
+        fail($sformatf("APB controls changed before apb_pready: %h %b to %h %b",
+                       apb_last_address, apb_last_write, apb_paddr, apb_pwrite));
+    end
+    else if (apb_psel && apb_penable)
+      fail($sformatf("APB access phase of %h without a setup phase", apb_paddr));
+    if (apb_last_select && apb_last_enable && apb_last_ready && apb_psel)
+      apb_setups_after_completion++;
+    apb_last_select  = apb_psel;
+    apb_last_enable  = apb_penable;
+    apb_last_ready   = apb_pready === 1'b1;
+    apb_last_write   = apb_pwrite;
+    apb_last_address = apb_paddr;
+    apb_last_wdata   = apb_pwdata;
+    apb_last_strobe  = apb_pstrb;
+  end
 end
 
 // How a transfer overlaps the resets of the clk domain

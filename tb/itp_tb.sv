@@ -232,6 +232,7 @@ module itp_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    apb_back_to_back = $test$plusargs("back_to_back");
     init_registers();
     registers_before_reset = registers;
     tlb_empty();
@@ -247,6 +248,7 @@ module itp_tb;
       "reset_pclk": bench::test_reset_pclk();
       "reset_both": bench::test_reset_both();
       "registers":  bench::test_registers();
+      "apb_back_to_back": bench::test_apb_back_to_back();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

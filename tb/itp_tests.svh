@@ -1391,7 +1391,7 @@ class bench;
           apb_transfer(0, LOOKAHEAD, 0, 0, result);
         end
       join_none
-      @(posedge apb_psel);
+      @(apb_setup);
       safe_delay(delay);
       rst_n = 0;
       safe_delay(rst_minimum());
@@ -1503,7 +1503,7 @@ class bench;
             apb_transfer(iterations % 2 == 0, GCR3_HI, value, 4'hF, result);
           end
         join_none
-        @(posedge apb_psel);
+        @(apb_setup);
         safe_delay(delay);
 
         // resets at their minimum length, falling together
@@ -1793,6 +1793,276 @@ class bench;
       read_counter(counter_offset(i), value);
       if (value != 0) fail($sformatf("counter at %h reads %0d after COUNT_CLEAR", counter_offset(i), value));
     end
+  endtask
+
+  //----------------------------------------------------------------------------
+  // APB transfers back to back, apb_psel held from each completing edge
+
+  static function apb_request_t request_of(bit write, bit [11:0] address, bit [31:0] data = 0,
+                                           bit [3:0] strobe = 4'hF);
+    apb_request_t request;
+    request.write   = write;
+    request.address = address;
+    request.data    = data;
+    request.strobe  = write ? strobe : 4'h0;
+    request.judge   = 1;
+    request.number  = 0;
+    return request;
+  endfunction
+
+  // Queue a whole chain at once, so that each transfer follows the last with no idle cycle
+  static task run_chain(apb_request_t requests [$], output apb_result_t results [$]);
+    int numbers [$];
+    foreach (requests[i]) begin
+      int number;
+      apb_post(requests[i].write, requests[i].address, requests[i].data, requests[i].strobe,
+               number);
+      numbers.push_back(number);
+    end
+    results.delete();
+    foreach (numbers[i]) begin
+      apb_result_t result;
+      apb_collect(numbers[i], result);
+      results.push_back(result);
+    end
+  endtask
+
+  static function void expect_chained(apb_result_t results [$], string label);
+    for (int i = 1; i < results.size(); i++)
+      if (!results[i].chained && !results[i].cut && !results[i - 1].cut)
+        fail($sformatf("bench: %s transfer %0d was not issued back to back", label, i));
+  endfunction
+
+  // Value of a stored register after a write through the strobes
+  static function bit [31:0] written(bit [11:0] address, bit [31:0] previous, bit [31:0] data,
+                                     bit [3:0] strobe);
+    bit [31:0] mask = register_storage_mask(address);
+    for (int b = 0; b < 4; b++) if (!strobe[b]) mask[8 * b +: 8] = 0;
+    return (previous & ~mask) | (data & mask);
+  endfunction
+
+  static task test_apb_back_to_back();
+    bit [11:0]    stored [6] = '{CTRL, LOOKAHEAD, GCR3_LO, GCR3_HI, NCR3_LO, NCR3_HI};
+    apb_request_t chain [$];
+    apb_result_t  results [$];
+    roots_t       roots;
+    bit [35:0]    pool [$];
+    int           next = 0;
+    bit [31:0]    status;
+    bit           ok;
+
+    // The registers test runs first, unchanged, because this run took its place among the
+    // bench's twelve runs.
+    test_registers();
+    watchdog_ns = $realtime + 200000.0;
+    apb_back_to_back = 1;
+    start_up();
+
+    // write then read of one register
+    note("apb_back_to_back: write then read");
+    for (int i = 0; i < 24; i++) begin
+      bit [11:0] offset   = stored[i % 6];
+      bit [31:0] value    = $urandom;
+      bit [3:0]  strobe   = i < 6 ? 4'hF : 4'($urandom);
+      bit [31:0] expected = written(offset, registers[offset], value, strobe);
+      chain.delete();
+      chain.push_back(request_of(1, offset | 12'($urandom % 4), value, strobe));
+      chain.push_back(request_of(0, offset | 12'($urandom % 4)));
+      run_chain(chain, results);
+      expect_chained(results, "write-read");
+      if (results[0].error || results[1].error || results[1].data != expected)
+        fail($sformatf("write %h strobe %b then read of %h: pslverr %b %b, read %h, expected %h",
+                       value, strobe, offset, results[0].error, results[1].error, results[1].data,
+                       expected));
+    end
+
+    // read then write, and a read to see the write
+    note("apb_back_to_back: read then write");
+    for (int i = 0; i < 12; i++) begin
+      bit [11:0] offset   = stored[(i + 3) % 6];
+      bit [31:0] previous = registers[offset];
+      bit [31:0] value    = $urandom;
+      bit [3:0]  strobe   = 4'($urandom);
+      chain.delete();
+      chain.push_back(request_of(0, offset));
+      chain.push_back(request_of(1, offset, value, strobe));
+      chain.push_back(request_of(0, offset));
+      run_chain(chain, results);
+      expect_chained(results, "read-write");
+      if (results[0].data != previous || results[2].data != written(offset, previous, value, strobe))
+        fail($sformatf("read %h then write %h strobe %b of %h: read %h before and %h after",
+                       previous, value, strobe, offset, results[0].data, results[2].data));
+    end
+
+    // random chains of every kind of access, judged by the register model
+    note("apb_back_to_back: random chains");
+    for (int i = 0; i < 30; i++) begin
+      chain.delete();
+      repeat (random_range(2, 6)) begin
+        bit [11:0] offset = stored[$urandom % 6] | 12'($urandom % 4);
+        case ($urandom % 8)
+          0, 1:    chain.push_back(request_of(1, offset, $urandom, 4'($urandom)));
+          2, 3:    chain.push_back(request_of(0, offset));
+          4:       chain.push_back(request_of(0, chance(50) ? STATUS : counter_offset($urandom % COUNTERS)));
+          5:       chain.push_back(request_of(1, chance(50) ? STATUS : INVALIDATE, $urandom & ~32'h1));
+          default: chain.push_back(request_of($urandom % 2, 12'h0F0 | 12'($urandom % 16), $urandom));
+        endcase
+      end
+      run_chain(chain, results);
+      expect_chained(results, "random");
+    end
+    foreach (stored[i]) reg_check(stored[i]);
+
+    // INVALIDATE followed at once by STATUS, with walks held at the L2
+    note("apb_back_to_back: INVALIDATE then STATUS");
+    roots = new_roots();
+    build_pages(roots, 2, 12, pool);
+    configure(roots, 3'b011);
+    for (int round = 0; round < 3; round++) begin
+      l2_hold = 1;
+      for (int i = 0; i < 4; i++) offer_page(pool[next + i]);
+      clk_ticks(40);
+      reg_read(STATUS, status, ok);
+      if (!ok || !status[1]) fail($sformatf("STATUS %h while walks wait at the L2", status));
+
+      // bit 0 clear: no clear, and the walks go on
+      chain.delete();
+      chain.push_back(request_of(1, INVALIDATE, 32'hFFFF_FFFE));
+      chain.push_back(request_of(0, STATUS));
+      run_chain(chain, results);
+      expect_chained(results, "INVALIDATE-STATUS");
+      if (results[1].error || results[1].data != ((WALK_CONTEXTS << 4) | 32'h2))
+        fail($sformatf("STATUS %h right after an INVALIDATE write with bit 0 clear", results[1].data));
+
+      // bit 0 set: the write completes after the clear, so STATUS shows neither clear nor walk
+      chain.delete();
+      chain.push_back(request_of(1, INVALIDATE, 32'h1 | ($urandom & ~32'h1), round == 1 ? 4'h1 : 4'hF));
+      chain.push_back(request_of(0, STATUS));
+      run_chain(chain, results);
+      expect_chained(results, "INVALIDATE-STATUS");
+      if (results[0].error || results[0].finish - results[0].start < CLEAR_CYCLES * clk_period)
+        fail($sformatf("INVALIDATE ended after %0.1f ns, pslverr %b", results[0].finish - results[0].start,
+                       results[0].error));
+      if (results[1].error || results[1].data != (WALK_CONTEXTS << 4))
+        fail($sformatf("STATUS %h right after INVALIDATE, expected %h", results[1].data,
+                       WALK_CONTEXTS << 4));
+
+      // the squashed walks filled nothing
+      l2_hold = 0;
+      wait_idle();
+      for (int i = 0; i < 4; i++) probe(pool[next + i], MISS);
+      wait_probes();
+      next += 4;
+    end
+
+    // transfers from the first pclk cycle after presetn, some behind a chain that it cut
+    note("apb_back_to_back: first cycle after presetn");
+    for (int round = 0; round < 6; round++) begin
+      bit [11:0]    offset = stored[round];
+      bit [31:0]    value  = $urandom;
+      apb_request_t cut_chain [$];
+      apb_result_t  cut_results [$];
+      real          rise;
+
+      while (apb_busy) pclk_tick();
+      if (round % 2 == 1) begin
+        cut_chain.push_back(request_of(1, offset, $urandom));
+        cut_chain.push_back(request_of(1, offset, $urandom));
+        cut_chain.push_back(request_of(0, offset));
+        fork
+          run_chain(cut_chain, cut_results);
+        join_none
+        pclk_ticks(random_range(2, 10));
+        safe_delay(1.0 + 0.7 * round);
+      end
+      else pclk_tick();
+      presetn = 0;
+      safe_delay(PRESETN_MINIMUM);
+
+      // release on a tick or inside a cycle; the chain starts in the first whole cycle
+      pclk_tick();
+      if (round >= 2) safe_delay(1.0 + $urandom % 8);
+      presetn = 1;
+      rise = $realtime;
+      if (round >= 2) pclk_tick();
+      chain.delete();
+      chain.push_back(request_of(1, offset, value));
+      chain.push_back(request_of(0, offset));
+      chain.push_back(request_of(0, stored[(round + 1) % 6]));
+      run_chain(chain, results);
+      expect_chained(results, "presetn");
+      while (apb_busy) pclk_tick();
+
+      // every transfer from the release on completes normally, the first in its first cycle
+      begin
+        apb_result_t after [$] = results;
+        real         first = results[0].start;
+        foreach (cut_results[i])
+          if (cut_results[i].start >= rise) begin
+            after.push_back(cut_results[i]);
+            if (cut_results[i].start < first) first = cut_results[i].start;
+          end
+        if (first - rise > PCLK_PERIOD)
+          fail($sformatf("bench: first transfer after presetn began %0.1f ns after it", first - rise));
+        foreach (after[i])
+          if (after[i].error || after[i].timeout)
+            fail($sformatf("transfer after presetn, from %0.1f ns, ended with pslverr %b timeout %b",
+                           after[i].start - rise, after[i].error, after[i].timeout));
+      end
+      if (results[1].data != written(offset, 0, value, 4'hF))
+        fail($sformatf("write %h then read of %h after presetn returned %h", value, offset,
+                       results[1].data));
+      if (register_alternatives.size() != 0) fail("bench: cut write left unresolved");
+    end
+
+    // transfers from the first pclk cycle after rst_n: errors while the reset state crosses
+    note("apb_back_to_back: first cycle after rst_n");
+    for (int round = 0; round < 6; round++) begin
+      bit [31:0] value = $urandom | 32'h1;
+      real       rise;
+      int        errors = 0;
+
+      reg_write(GCR3_HI, 32'h0);
+      pclk_tick();
+      rst_n = 0;
+      safe_delay(rst_minimum());
+      pclk_tick();
+      if (round % 2 == 1) safe_delay(1.0 + $urandom % 8);
+      rst_n = 1;
+      rise = $realtime;
+      front_reset();
+      if (round % 2 == 1) pclk_tick();
+      chain.delete();
+      chain.push_back(request_of(1, GCR3_HI, value));
+      chain.push_back(request_of(0, GCR3_HI));
+      chain.push_back(request_of(1, LOOKAHEAD, $urandom));
+      for (int i = 0; i < 5; i++) chain.push_back(request_of(0, stored[(round + i) % 6]));
+      run_chain(chain, results);
+      expect_chained(results, "rst_n");
+
+      // the first ends with an error and no effect; once one completes, every later one does
+      if (!results[0].error || results[0].data != 0)
+        fail($sformatf("write in the first cycle after rst_n: pslverr %b prdata %h",
+                       results[0].error, results[0].data));
+      foreach (results[i]) begin
+        if (results[i].error) errors++;
+        if (i > 0 && results[i].error && !results[i - 1].error)
+          fail($sformatf("transfer %0d after rst_n, from %0.1f ns, failed after one that completed",
+                         i, results[i].start - rise));
+      end
+      if (errors == results.size()) fail("every transfer after rst_n ended with pslverr");
+      if (errors > 0)
+        note($sformatf("apb_back_to_back: %0d of %0d transfers after rst_n ended with pslverr, the last from %0.1f ns",
+                       errors, results.size(), results[errors - 1].start - rise));
+      wait_clear();
+      reg_check(GCR3_HI);
+    end
+
+    if (apb_chained == 0 || apb_setups_after_completion < apb_chained)
+      fail($sformatf("bench: %0d transfers chained, %0d setup phases seen right after a completion",
+                     apb_chained, apb_setups_after_completion));
+    note($sformatf("apb_back_to_back: %0d transfers back to back, %0d setup phases right after a completion",
+                   apb_chained, apb_setups_after_completion));
   endtask
 
   // Sustained workload

@@ -58,6 +58,7 @@ module itp (
   wire         core_apb_pslverr;
   reg  [5:0]   response_count = 0;
   wire [63:0]  core_l2_rsp_pte;
+  wire         core_apb_psel;
 
   itp_core u_core (
     .clk, .pclk, .rst_n, .presetn,
@@ -77,7 +78,8 @@ module itp (
     .l2_rsp_valid, .l2_rsp_ready, .l2_rsp_id,
     .l2_rsp_pte     (core_l2_rsp_pte),
     .redirect_valid,
-    .apb_psel, .apb_penable, .apb_pwrite, .apb_paddr, .apb_pwdata, .apb_pstrb, .apb_pprot,
+    .apb_psel       (core_apb_psel),
+    .apb_penable, .apb_pwrite, .apb_paddr, .apb_pwdata, .apb_pstrb, .apb_pprot,
     .apb_prdata     (core_apb_prdata),
     .apb_pready     (core_apb_pready),
     .apb_pslverr    (core_apb_pslverr),
@@ -158,5 +160,18 @@ module itp (
   assign apb_pslverr = core_apb_pslverr;
 `endif
   assign apb_pready  = core_apb_pready;
+
+`ifdef FAULT_PSEL_IDLE
+  // a slave that starts a transfer only after apb_psel was low once
+  reg psel_was_low;
+  always @(posedge pclk)
+    if (!presetn || !apb_psel)
+      psel_was_low <= 1'b1;
+    else if (core_apb_pready)
+      psel_was_low <= 1'b0;
+  assign core_apb_psel = apb_psel & psel_was_low;
+`else
+  assign core_apb_psel = apb_psel;
+`endif
 
 endmodule

@@ -53,5 +53,6 @@ L2_UNSTABLE    l2         changed while waiting
 PTE_FRAME      walks      ERROR
 PRDATA_IDLE    registers  outside the completion of a read
 NO_SLVERR      registers  without pslverr
+PSEL_IDLE      apb_back_to_back  got no apb_pready
 CASES
 exit $status
