@@ -164,7 +164,7 @@ signoff: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds views defaults
 	  $(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) signoff-own; own=$$?; \
 	  test $$verdict -eq 0 -a $$own -eq 0
 
-signoff-own: own-scan-shift own-reset-outputs own-stages own-rc
+signoff-own: own-scan-shift own-reset-outputs own-stages own-rc check-views
 own-scan-shift: $(ITP_VIEWS)/itp_slow.lib
 	cd $(ITP_ROOT) && python3 scripts/check_scan_shift.py
 own-reset-outputs: $(ITP_VIEWS)/itp_slow.lib
@@ -209,7 +209,7 @@ rc-study-neighbour: $(ITP_FLOW)/reports/rc_correlation.txt
 	  --table $(ITP_STUDY)/rc_neighbour.txt
 
 # Each own check must fail on its bad input
-check-signoff-cases:
+check-signoff-cases: check-views-case
 	cd $(ITP_ROOT) && ! python3 scripts/check_scan_shift.py --netlist tests/cases/check_scan_shift_broken/itp.v \
 	  --chains tests/cases/check_scan_shift_broken/scan_chains.txt --work build/flow/sim/case_scan
 	cd $(ITP_ROOT) && ! python3 scripts/check_reset_outputs.py --netlist tests/cases/check_reset_outputs_x/itp.v \

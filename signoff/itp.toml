@@ -124,5 +124,17 @@ reason = "page-table entries are 8 bytes, so every read address is 8-byte aligne
 
 # Committed views and flow defaults, rebuilt by every sign-off run
 [[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/flow/views/itp_*.sdc"
+
+[[rebuilt]]
 committed = "flow/defaults/*"
 built = "build/defaults/*"
