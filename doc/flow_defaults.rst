@@ -63,18 +63,17 @@ Pattern                     Origin    Reason
 Clock-tree cells
 ----------------
 
-The set-up takes four buffer drives of the primary Vt, which is LVT because synthesis maps LVT first. It stops if any of them is missing from the platform's INVBUF library or matches a don't-use pattern.
+The set-up takes three buffer drives of the primary Vt, which is LVT because synthesis maps LVT first. It stops if any of them is missing from the platform's INVBUF library or matches a don't-use pattern. flow/scripts/cts.tcl reads the list in drive order: the last entry drives the root, the others build the tree, and the first taps each macro's clock pin. The weaker BUFx4 is left out, so that the tree has few levels.
 
 ======================= ==============================================================
 Cell                    Use in this block
 ======================= ==============================================================
-``BUFx4_ASAP7_75t_L``   Allowed, not chosen by the tree builder
 ``BUFx8_ASAP7_75t_L``   Tree buffer, and the buffer that taps each macro's clock pin
 ``BUFx12f_ASAP7_75t_L`` Tree buffer
 ``BUFx16f_ASAP7_75t_L`` Root buffer
 ======================= ==============================================================
 
-Note that flow/scripts/cts.tcl names its root and tree buffers itself rather than reading ``tech(cts_buffers)``. If you shrink the list for your block, pass it to ``clock_tree_synthesis`` as well, or the change will not reach the tree.
+If you shrink the list for your block, keep it in drive order with at least two entries.
 
 SLVT cap
 --------

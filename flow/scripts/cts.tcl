@@ -26,7 +26,7 @@ foreach inst [macro_insts] {
 # than routing its trunks around the macros.
 note "clock tree synthesis"
 set_propagated_clock [all_clocks]
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf [lindex $tech(cts_buffers) end] -buf_list [lrange $tech(cts_buffers) 0 end-1] \
   -sink_clustering_enable -sink_clustering_max_diameter 15 -sink_clustering_size 16 \
   -repair_clock_nets -apply_ndr none -no_obstruction_aware
 detailed_placement
@@ -162,7 +162,7 @@ proc launching_registers {inst} {
 # end of a long wire broke the clock-pin slew limit. Taps are taken near
 # the pin and moved once or twice by the error measured.
 set tap_lead 20
-set tap_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set tap_buffer [[ord::get_db] findMaster [lindex $tech(cts_buffers) 0]]
 set tree [ungated_tree $macro_clock_net]
 
 # The net nearest the target arrival among those driven near the pin. A

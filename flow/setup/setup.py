@@ -19,7 +19,9 @@ EXTRA_DONT_USE = [
     "DLLx*_ASAP7_75t_*",
 ]
 
-CTS_DRIVES = ["BUFx4", "BUFx8", "BUFx12f", "BUFx16f"]
+# Clock-tree drives, weakest first: the strongest drives the root, the
+# weakest taps the macros' clock pins
+CTS_DRIVES = ["BUFx8", "BUFx12f", "BUFx16f"]
 
 SLVT_CAP_PCT = 35
 
