@@ -185,17 +185,22 @@ $(ITP_FLOW)/reports/rc_causes.txt: $(ITP_FLOW)/reports/rc_guides.txt $(ITP_FLOW)
 	cd $(ITP_ROOT) && python3 scripts/rc_causes.py
 
 # Study: the routed layout with grounded fill kept one free track from
-# signal wires, extracted and compared with the same estimate. The fill is
-# not drawn legally or tied to VSS, so it stays out of the layout.
+# signal wires, extracted and compared with the same estimate, once as
+# wires of VSS and once as fill objects, which OpenRCX does not see. The
+# fill is not drawn legally or tied to VSS, so it stays out of the layout.
 ITP_STUDY := $(ITP_FLOW)/study
 .PHONY: rc-study-fill
 rc-study-fill: $(ITP_FLOW)/reports/rc_causes.txt
 	@mkdir -p $(ITP_STUDY)
 	cd $(ITP_ROOT) && python3 scripts/rc_fill_study.py --keep-off 1 --setup $(ITP_SETUP)/tech.tcl --out $(ITP_STUDY)/fill.tcl
-	cd $(ITP_ROOT) && ITP_SETUP=$(ITP_SETUP) ITP_DB=$(ITP_FLOW)/route.odb ITP_FILL=$(ITP_STUDY)/fill.tcl \
-	  ITP_SPEF=$(ITP_STUDY)/fill.spef openroad -no_init -no_splash -threads $(ITP_THREADS) -exit scripts/rc_fill_extract.tcl
-	cd $(ITP_ROOT) && python3 scripts/check_rc.py --rcx $(ITP_STUDY)/fill.spef --table $(ITP_STUDY)/rc_correlation.txt --table-only
-	cd $(ITP_ROOT) && python3 scripts/rc_causes.py --rcx $(ITP_STUDY)/fill.spef --table $(ITP_STUDY)/rc_causes.txt
+	for kind in wires objects; do \
+	  cd $(ITP_ROOT) && ITP_SETUP=$(ITP_SETUP) ITP_DB=$(ITP_FLOW)/route.odb ITP_FILL=$(ITP_STUDY)/fill.tcl ITP_FILL_KIND=$$kind \
+	    ITP_SPEF=$(ITP_STUDY)/fill_$$kind.spef openroad -no_init -no_splash -threads $(ITP_THREADS) -exit \
+	    scripts/rc_fill_extract.tcl || exit 1; \
+	  python3 scripts/check_rc.py --rcx $(ITP_STUDY)/fill_$$kind.spef --table $(ITP_STUDY)/rc_correlation_$$kind.txt \
+	    --table-only || exit 1; \
+	done
+	cd $(ITP_ROOT) && python3 scripts/rc_causes.py --rcx $(ITP_STUDY)/fill_wires.spef --table $(ITP_STUDY)/rc_causes.txt
 
 # Study: the estimate raised by the neighbours that each net's routing cells
 # hold, with the extraction rules' capacitance alone and between two wires

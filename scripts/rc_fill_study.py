@@ -179,7 +179,7 @@ def main():
                     box = (centre - half, die[1] + low_um, centre + half, die[1] + high_um)
                 else:
                     box = (die[0] + low_um, centre - half, die[0] + high_um, centre + half)
-                out.write("odb::dbSBox_create $fill $layer %d %d %d %d STRIPE\n" % box)
+                out.write("fill_box $layer %d %d %d %d\n" % box)
                 shapes += 1
         total += shapes
         print("rc_fill_study: %s %s, %d fill wires" % (layer, "vertical" if vertical else "horizontal", shapes))
