@@ -146,7 +146,7 @@ Instruction-fill bus
 Registers
 ---------
 
-The registers are 32 bits wide, in the ``clk`` domain, and reached over APB4 in the ``pclk`` domain. A transfer takes several ``pclk`` cycles, because each access crosses to the ``clk`` domain and back. Writes use the byte strobes. Reading or writing an address that is not listed ends with ``apb_pslverr`` = 1 and no effect. ``apb_prdata`` is 0 except in the cycle that completes a read.
+The registers are 32 bits wide, in the ``clk`` domain, and reached over APB4 in the ``pclk`` domain. A transfer takes several ``pclk`` cycles, because each access crosses to the ``clk`` domain and back. A new transfer may start with its setup phase right after the completing edge, with ``apb_psel`` held high, and is then accepted like any other. The slave starts a transfer from ``apb_psel`` in its setup phase and does not read ``apb_penable``. Writes use the byte strobes. Reading or writing an address that is not listed ends with ``apb_pslverr`` = 1 and no effect. ``apb_prdata`` is 0 except in the cycle that completes a read.
 
 ======== ================== ====== ============ ===============================================
 Offset   Name               Access Reset        Fields

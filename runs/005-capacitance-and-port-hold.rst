@@ -1,7 +1,7 @@
 Capacitance correlation and hold at the L2 port
 ===============================================
 
-Both studies ran on the databases of run 004 (commit e0cb177): the global-route estimate ``grt_slow.spef`` and guides of ``grt.odb``, and OpenRCX's extraction ``route.spef`` of ``route.odb``. Nothing in the layout changed. The scripts are committed and ``make`` reruns them on the current build: ``own-rc`` writes the split by cause, ``rc-study-fill`` the fill study.
+The studies ran first on the databases of run 004 (commit e0cb177): the global-route estimate ``grt_slow.spef`` and guides of ``grt.odb``, and OpenRCX's extraction ``route.spef`` of ``route.odb``. Nothing in the layout changed. The scripts are committed and ``make`` reruns them on the current build: ``own-rc`` writes the split by cause, ``rc-study-neighbour`` and ``rc-study-fill`` the two attempts. The last section repeats them on the layout of release 1.0.
 
 Where the estimate misses
 -------------------------
@@ -16,14 +16,14 @@ scripts/rc_causes.py splits each long net's error into three parts, using the se
   coupling, estimate high  1138 nets, coupling 44.4% of extracted capacitance
   coupling, estimate low    519 nets, coupling 74.6% of extracted capacitance
 
-The global route and the detailed route agree: the estimate applied to the detailed route's own wires is within 10% of the estimate itself for 84.5% of the nets, and routing changes explain 4 misses. The misses come from the capacitance per um. Nets that the estimate puts high have less coupling (44% of their extracted capacitance) than those it puts low (75%), so the extraction follows the neighbours on the adjacent tracks, which a per-layer figure cannot see. On M5, one 133 um fill-bus wire extracts at 0.086 fF/um alone, 0.111 with a grounded wire on each side two free tracks away, 0.133 with one free track between and 0.250 on the adjacent tracks, against the estimate's 0.172. The stub misses are mostly the scan-enable and clock-tree nets with 16 to 32 loads, where the estimate adds a wire from each pin to the centre of its 0.57 um routing cell (0.055 fF a pin, median). The wires over the macros read high because the macros' abstracts give the extraction no metal below them.
+The global route and the detailed route agree: the estimate applied to the detailed route's own wires is within 10% of the estimate itself for 84.5% of the nets, and routing changes explain 4 misses. The misses come from the capacitance per um. Nets that the estimate puts high have less coupling (44% of their extracted capacitance) than those it puts low (75%), so the extraction follows the neighbours on the adjacent tracks, which a per-layer figure cannot see. The extraction rules give an M5 wire 0.076 fF/um alone and 0.227 fF/um between two neighbours at minimum spacing, against the estimate's 0.172 (scripts/rc_neighbour_study.py prints them for every layer). In a scratch session, a 133 um fill-bus wire on M5 extracted at 0.086 fF/um alone and at 0.250 fF/um with a grounded wire on both adjacent tracks. The stub misses are mostly the scan-enable and clock-tree nets with 16 to 32 loads, where the estimate adds a wire from each pin to the centre of its 0.57 um routing cell (0.055 fF a pin, median). The wires over the macros read high because the macros' abstracts give the extraction no metal below them.
 
 Of the nets, 43.1% are estimated more than 10% high and 10.3% more than 10% low. A per-layer change that may only raise the estimate, as the set-up allows, can bring in at most the second group.
 
 Attempt: grounded fill beside sparse wires
------------------------------------------
+------------------------------------------
 
-This attempt addresses the largest class, neighbour coupling, in the layout. The technology LEF asks for 15 to 20% minimum density per layer, and the flow inserts no metal fill, so the extraction sees wires with empty tracks on both sides. scripts/rc_fill_study.py draws fill on every free track of M3 to M7 (M3 and M4 not over the macros), kept one free track from any signal wire and 96 nm from wire ends and vias, as wires of VSS, which the extraction counts as ground. OpenRCX ignores fill objects (``dbFill``): a test with fill beside the 133 um wire left its capacitance at 11.40 fF. With one track kept free (172,478 fill wires) the share within 10% rose to 53.6%; with fill on the adjacent tracks (228,333 wires) it fell to 12.2%, every layer then reading low.
+This attempt addresses the largest class, neighbour coupling, in the layout. The technology LEF asks for 15 to 20% minimum density per layer, and the flow inserts no metal fill, so the extraction sees wires with empty tracks on both sides. scripts/rc_fill_study.py draws fill on every free track of M3 to M7 (M3 and M4 not over the macros), kept one free track from any signal wire and 96 nm from wire ends and vias, as wires of VSS, which the extraction counts as ground. OpenRCX ignores fill objects (``dbFill``): the same fill drawn as fill objects leaves every net's figure as it was (the second extraction of ``rc-study-fill``). With one track kept free (172,478 fill wires) the share within 10% rose to 53.6%; with fill on the adjacent tracks (228,333 wires) it fell to 12.2%, every layer then reading low.
 
 ====== ====== ================== ================== ================ ================
 Layer  Nets   Ratio before       Ratio after        Within 10%       Within 10%
@@ -62,10 +62,15 @@ All    5,502                                         46.6%, 47.5%
 
 The term adds 203 fF over all long nets and brings in 0.9% more of them. The set-up's figures already sit at 60 to 65% of the way from a wire alone to a wire between two neighbours, and global-route occupancy reaches that in few cells, so the term rarely applies. The 43.1% of nets estimated high would need a lower figure, which the set-up may not give. The change was not put into the flow, because it gains too little to be worth the extra pessimism at global route. The two-sided form of the same model, which the set-up may not use, was also computed once: it fell to 20.3%, because the model leaves out the neighbours beyond the adjacent tracks and the layers above and below.
 
+On the release layout
+---------------------
+
+The same scripts on the databases of the release 1.0 build (clean clone of 4676a98, whose route is the release's): 5,512 nets over 20 um, 46.8% within 10% with the set-up's figures, 84.4% of them within 10% of the same figures on their detailed-route wires. The split by cause is 56.0% coupling, 14.5% over the macros, 0.1% route and 29.4% stubs. The neighbour term gives 47.7%. The fill gives 53.4% as wires of VSS and 46.8% as fill objects, raises the extracted capacitance of all nets by 13.9%, and takes setup WNS at SS on the routed database from +52.7 ps to +23.0 ps (hold at FF before the ECO from -10.0 to -11.5 ps).
+
 Result
 ------
 
-The target is not met. The signed-off layout stays at 46.6%, and the row stays in signoff/pending with that figure, the fill study's 53.6%, the neighbour term's 47.5%, and the cause.
+The target is not met. Release 1.0 stays at 46.8%, and the row stays in signoff/pending with that figure, the fill study's 53.4%, the neighbour term's 47.7%, and the cause.
 
 Hold at the L2 port
 -------------------
@@ -82,4 +87,14 @@ Extraction first, FF alone              ``gen_way[3].capture_tag[21]``      +1.5
 Extraction first, SS and FF             ``gen_entry[1].entry_key_q[12]``    +2.51
 ======================================= =================================== ===============
 
-flow/scripts/eco.tcl now reads the extraction before the port budgets, and reads them again after its own extraction. The rest, 0.95 ps, comes from picking one register for both corners at once, where sign-off picks it at each corner alone. The ECO now repairs hold wherever it reads less than 5 ps, to 8 ps, so that sign-off reads at least 7 ps. flow/scripts/drt.tcl reads the budgets after the extraction too. The clean-checkout run with these changes is in the record of release 1.0.
+flow/scripts/eco.tcl now reads the extraction before the port budgets, and reads them again after its own extraction. The rest, 0.95 ps, comes from picking one register for both corners at once, where sign-off picks it at each corner alone. The ECO now repairs hold wherever it reads less than 5 ps, to 8 ps, so that sign-off reads at least 7 ps. flow/scripts/drt.tcl reads the budgets after the extraction too.
+
+The release 1.0 build ran three ECO rounds (540, then 24 cells added or resized, then none) and ended at +8.0 ps of hold at FF by its own estimate, where sign-off reads +7.86 ps (on ``fetch_valid[0]``). Sessions with one corner loaded, in sign-off's order, on the final databases:
+
+=================================== ============= =============
+Hold on ``l2_rsp_pte[0]``           Run 004       Release 1.0
+=================================== ============= =============
+FF                                  +1.56 ps      +12.73 ps
+SS                                  +39.47 ps     +62.74 ps
+Worst input port at FF              +1.56 ps      +7.86 ps
+=================================== ============= =============

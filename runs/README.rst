@@ -15,4 +15,13 @@ Record                  Commit  Stage reached WNS (ps) TNS (ns) Hold (ps) Overfl
 004-clean-signoff.rst   e0cb177 GDS, whole    +46.6    0        +1.6 (FF) 0        0 + 0     6,915 cells + SIGNOFF PASS; only the capacitance
                                 sign-off,                                          router    10,438 macros correlation target stays open
                                 recorded
+005-capacitance-and-    e0cb177 studies on    +46.6    0        +1.6 (FF) --       --        6,915 cells + Misses come from coupling; neighbour term
+port-hold.rst                   run 004's                                                    10,438 macros 47.5%, fill 53.6%, neither kept; ECO
+                                databases                                                                  reads the extraction before the budgets
+006-release-1.0.rst     4676a98 GDS, whole    +52.3    0        +7.9 (FF) 0        0 + 0     6,933 cells + Release 1.0: SIGNOFF PASS, views and
+                                sign-off at                                        router    10,438 macros defaults compared; capacitance target
+                                a716707,                                                                   open
+                                recorded
+006-release-1.0.rst,    a7941a0 GDS, whole    +33.6    0        +8.0 (FF) 0        0 + 0     6,934 cells + Not repeatable from the clock tree on;
+second build                    sign-off                                           router    10,438 macros rebuilt fails on a fresh build
 ======================= ======= ============= ======== ======== ========= ======== ========= ============= =========================================
