@@ -139,6 +139,6 @@ M7    31    491.0 fF      421.1 fF      1.166  29.0%      0.910
 
 Of all 5,512 nets, 46.8% are within 10%, against the specification's target of 90% of nets over 20 um within 10% of extraction. The target is not met. No long net was missing from either SPEF.
 
-The total estimate is above the extracted figure on every layer, so pre-route timing is pessimistic on the whole, but single nets scatter both ways. ``make own-rc`` also writes build/flow/reports/rc_causes.txt, which splits the nets outside the band by cause. On run 004's databases the misses came from the capacitance per um, not from the route: the estimate applied to the detailed route's own wires was within 10% of itself for 84.5% of nets. The global-route estimate multiplies each layer's length by one capacitance per um, while OpenRCX sees the wires on the adjacent tracks. Nets that the estimate puts high have less coupling (44% of their capacitance) than those it puts low (75%), and an M5 wire extracts at 0.086 fF/um alone and 0.250 fF/um between two neighbours, against the estimate's 0.172 fF/um. High-fanout nets (scan enable, clock leaves) also read high, because the estimate adds a wire from each pin to the centre of its routing cell, and the fill-bus wires over the macros read high, because OpenRCX sees no metal inside the macros' LEF abstracts.
+The total estimate is above the extracted figure on every layer, so pre-route timing is pessimistic on the whole, but single nets scatter both ways. ``make own-rc`` also writes build/flow/reports/rc_causes.txt, which splits the nets outside the band by cause. In release 1.0 the misses came from the capacitance per um, not from the route: the estimate applied to the detailed route's own wires was within 10% of itself for 84.4% of nets. The global-route estimate multiplies each layer's length by one capacitance per um, while OpenRCX sees the wires on the adjacent tracks. Nets that the estimate puts high have less coupling (44% of their capacitance) than those it puts low (74%), and the extraction rules give an M5 wire 0.076 fF/um alone and 0.227 fF/um between two neighbours at minimum spacing, against the estimate's 0.172 fF/um. High-fanout nets (scan enable, clock leaves) also read high, because the estimate adds a wire from each pin to the centre of its routing cell, and the fill-bus wires over the macros read high, because OpenRCX sees no metal inside the macros' LEF abstracts.
 
-Three attempts missed the target (runs/005-capacitance-and-port-hold.rst): the set-up's per-layer figures (46.8%), a neighbour term from global-route occupancy that may only raise the estimate (47.5%), and grounded fill one free track from signal wires (53.6%, not kept because it cost 26 ps of setup and is not drawn legally). ``make rc-study-neighbour`` and ``make rc-study-fill`` repeat the two studies on your build. Expect the same limit in your block until the flow has an estimate that accounts for coupling.
+Three attempts missed the target (runs/005-capacitance-and-port-hold.rst): the set-up's per-layer figures (46.8%), a neighbour term from global-route occupancy that may only raise the estimate (47.7%), and grounded fill one free track from signal wires (53.4%, not kept because it cost 30 ps of setup and is not drawn legally). ``make rc-study-neighbour`` and ``make rc-study-fill`` repeat the two studies on your build. Expect the same limit in your block until the flow has an estimate that accounts for coupling.
