@@ -94,6 +94,8 @@ A clean clone of a7941a0 ran the whole ``make signoff SIGNOFF_ARGS=--record THRE
 
 The cause was found by running the clock-tree stage twice on the same placed database of the first build, at 8 threads: the two results differed in the orientation of 3 cells (for example ``_40151_`` N against FN). ``optimize_mirroring`` after the tree's legalization breaks ties between mirrored orientations differently from one run to the next. The placement stage, which also mirrors, gave identical databases in both builds, and the global-route stage run twice on the same clock-tree database gave identical reports. The flow therefore does not repeat exactly from the clock tree on, and a fresh build's views do not equal the committed ones. This is open, and the record check of the second build was not run (``not applicable: record``, with ``rebuilt`` failing).
 
+After the release, the clock-tree stage was run twice more from the same placed database at 4 threads, in scratch copies of the scripts: with ``optimize_mirroring`` the two results differed in 3 cells again, and without it they were identical, at a cost of 3.2 ps of setup at the tree (+32.3 ps against +35.5 ps, margin 30 ps). The release keeps the stage as it was built. Dropping the step, and a clean build and sign-off at a single commit to show that the views then repeat, are the next work.
+
 What was not run
 ----------------
 
