@@ -82,4 +82,4 @@ Open:
 - One drawn mutant survives. It changes only the U/S bit of an invalid walk-cache way, which no port can observe; the argument is in runs/004-clean-signoff.rst.
 - The timing models carry no on-chip variation of their own and read up to 32 ps optimistic against flat timing at SS; doc/integration.rst says how to time the block at the top.
 - `signoff run --release` on the same build also gives SIGNOFF PASS (30 checks, the record check included). The command's release bars judge only its own checks, so the open row, which belongs to the project's own scripts, does not show in its verdict.
-- The flow does not repeat exactly from the clock tree on: `optimize_mirroring` breaks ties between mirrored orientations differently from run to run. A second clean build gave a slightly different layout (setup +33.6 ps, every other check passing), so its views differed from the committed ones and `rebuilt` failed there (runs/006-release-1.0.rst).
+- The flow does not repeat exactly from the clock tree on: `optimize_mirroring` breaks ties between mirrored orientations differently from run to run. A second clean build gave a slightly different layout (setup +33.6 ps, every other check passing), so its views differed from the committed ones and `rebuilt` failed there. Without that step two clock-tree runs from one placement were identical; the release keeps the stage as built (runs/006-release-1.0.rst).
