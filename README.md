@@ -6,7 +6,7 @@ FEALE-ITP is the nested-walk instruction-translation prefetcher in each core of 
 
 ## Status of release 1.0
 
-Release 1.0 is the last commit on main. Its figures come from a clean clone of commit 4676a98, built from an empty folder with `make final views defaults THREADS=8`, whose views and defaults were then committed (a7941a0), and signed off at a716707 with `make signoff SIGNOFF_ARGS=--record THREADS=8`, which rebuilt no stage. The commits after 4676a98 change no stage's input, and those after a716707 change only documents. runs/006-release-1.0.rst records the run, and runs/signoff.csv its figures.
+Release 1.0 is the last commit on main. Its figures come from a clean clone of commit 4676a98, built from an empty folder with `make final views defaults THREADS=8`, whose views and defaults were then committed (a7941a0), and signed off at a716707 with `make signoff SIGNOFF_ARGS=--record THREADS=8`, which rebuilt no stage. The commits after 4676a98 change no stage's input, and those after a716707 change only documents, run records and the wording of the pending row. runs/006-release-1.0.rst records the run, and runs/signoff.csv its figures.
 
 - The sign-off command's verdict is **SIGNOFF PASS**: 29 checks passed in both modes at every corner, including the comparison of the committed views and defaults with the ones the build made (not applicable: frozen, antenna, levels, faults, and record, which the run wrote).
 - The project's own scripts: scan shift, reset outputs, stage margins and the timing-model check pass; the global-route capacitance correlation fails (46.8% of nets within 10%, against 90%).
