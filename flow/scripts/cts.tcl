@@ -264,7 +264,10 @@ hold_test_controls
 
 note "detailed placement"
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring here: after the tree it broke ties between mirrored
+# orientations differently from run to run (3 to 6 cells on one placed
+# database), so builds did not repeat; without it two runs were identical
+# (Run 006, the release record, last section)
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
