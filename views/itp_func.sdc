@@ -41,55 +41,55 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # late arrival at the slow corner and -min the early arrival at the fast
 # corner, measured on final.odb with final.spef and the clock ports undriven
 # (ps):
-#   clk   slow late 281.5, fast early 156.7 (mean 261.8 and 169.7)
-#         at u_prefetch_tlb.entry_ppn_q[7][21]$_DFFE_PP_/CLK and u_walk_pipeline.u_guest_cache.gen_way[3].capture_tag[5]$_DFF_P_/CLK
-#   pclk  slow late 63.3, fast early 36.5 (mean 57.6 and 40.1)
-#         at u_registers.held_addr_q[1]$_DFFE_PP_/CLK and u_registers.held_addr_q[7]$_DFFE_PP_/CLK
+#   clk   slow late 281.9, fast early 157.4 (mean 262.5 and 170.5)
+#         at u_walk_pipeline.queue_index[5][3]$_DFFE_PP_/CLK and u_fill_pipeline.stage2_data_q[351]$_DFF_P_/CLK
+#   pclk  slow late 63.0, fast early 36.4 (mean 57.3 and 39.9)
+#         at u_registers.held_addr_q[5]$_DFFE_PP_/CLK and u_registers.held_addr_q[1]$_DFFE_PP_/CLK
 # Setup is exact at the slow corner and hold at the fast corner. At the
 # other corners the arrival differs, and setup and hold read pessimistic at
 # inputs and optimistic at outputs by the difference.
 
 # North edge: fetch and probe ports
-set_input_delay 811.5 -clock clk -max [get_ports {fetch_* itlb_req_*}]
-set_input_delay 156.7 -clock clk -min [get_ports {fetch_* itlb_req_*}]
-set_output_delay 248.5 -clock clk -max [get_ports itlb_rsp_*]
-set_output_delay -156.7 -clock clk -min [get_ports itlb_rsp_*]
+set_input_delay 811.9 -clock clk -max [get_ports {fetch_* itlb_req_*}]
+set_input_delay 157.4 -clock clk -min [get_ports {fetch_* itlb_req_*}]
+set_output_delay 248.1 -clock clk -max [get_ports itlb_rsp_*]
+set_output_delay -157.4 -clock clk -min [get_ports itlb_rsp_*]
 
 # North and south edges: fill bus
-set_input_delay 871.5 -clock clk -max [get_ports fill_in_*]
-set_input_delay 156.7 -clock clk -min [get_ports fill_in_*]
-set_output_delay 308.5 -clock clk -max [get_ports fill_out_*]
-set_output_delay -156.7 -clock clk -min [get_ports fill_out_*]
+set_input_delay 871.9 -clock clk -max [get_ports fill_in_*]
+set_input_delay 157.4 -clock clk -min [get_ports fill_in_*]
+set_output_delay 308.1 -clock clk -max [get_ports fill_out_*]
+set_output_delay -157.4 -clock clk -min [get_ports fill_out_*]
 
 # South edge: L2 page-table port
-set_input_delay 931.5 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_input_delay 156.7 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_output_delay 368.5 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
-set_output_delay -156.7 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_input_delay 931.9 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_input_delay 157.4 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_output_delay 368.1 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_output_delay -157.4 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
 
 # West edge: redirect
-set_input_delay 931.5 -clock clk -max [get_ports redirect_*]
-set_input_delay 156.7 -clock clk -min [get_ports redirect_*]
+set_input_delay 931.9 -clock clk -max [get_ports redirect_*]
+set_input_delay 157.4 -clock clk -min [get_ports redirect_*]
 
 # West edge: APB on pclk
-set_input_delay 4063.3 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
-set_input_delay 36.5 -clock pclk -min [get_ports apb_p* -filter "direction == input"]
-set_output_delay 3936.7 -clock pclk -max [get_ports apb_p* -filter "direction == output"]
-set_output_delay -36.5 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
+set_input_delay 4063.0 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
+set_input_delay 36.4 -clock pclk -min [get_ports apb_p* -filter "direction == input"]
+set_output_delay 3937.0 -clock pclk -max [get_ports apb_p* -filter "direction == output"]
+set_output_delay -36.4 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
 
 # Scan: chains 0 to 6 on clk, chain 7 on pclk
-set_input_delay 2281.5 -clock clk -max [get_ports scan_en]
-set_input_delay 156.7 -clock clk -min [get_ports scan_en]
-set_input_delay 2063.3 -clock pclk -max -add_delay [get_ports scan_en]
-set_input_delay 36.5 -clock pclk -min -add_delay [get_ports scan_en]
-set_input_delay 2281.5 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay 156.7 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay 1718.5 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -156.7 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay 2063.3 -clock pclk -max [get_ports {scan_in[7]}]
-set_input_delay 36.5 -clock pclk -min [get_ports {scan_in[7]}]
-set_output_delay 1936.7 -clock pclk -max [get_ports {scan_out[7]}]
-set_output_delay -36.5 -clock pclk -min [get_ports {scan_out[7]}]
+set_input_delay 2281.9 -clock clk -max [get_ports scan_en]
+set_input_delay 157.4 -clock clk -min [get_ports scan_en]
+set_input_delay 2063.0 -clock pclk -max -add_delay [get_ports scan_en]
+set_input_delay 36.4 -clock pclk -min -add_delay [get_ports scan_en]
+set_input_delay 2281.9 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay 157.4 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay 1718.1 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -157.4 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay 2063.0 -clock pclk -max [get_ports {scan_in[7]}]
+set_input_delay 36.4 -clock pclk -min [get_ports {scan_in[7]}]
+set_output_delay 1937.0 -clock pclk -max [get_ports {scan_out[7]}]
+set_output_delay -36.4 -clock pclk -min [get_ports {scan_out[7]}]
 # The scan budgets hold in shift mode only: the tester drives scan_in only
 # while shifting, and the clk chains' 2 ns exceeds the functional period.
 # Hold stays checked.
