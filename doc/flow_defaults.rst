@@ -78,7 +78,7 @@ If you shrink the list for your block, keep it in drive order with at least two 
 SLVT cap
 --------
 
-At most 35% of instances may be SLVT (the specification's figure). You can lower the cap for your block. The share is printed after synthesis, and placement, the clock tree, global route and every ECO round stop with an error when it is over ``tech(slvt_cap_pct)``. scripts/check_stages.py judges the final layout again against 35%. In release 1.0 the final share was 9.2%.
+At most 35% of instances may be SLVT (the specification's figure). You can lower the cap for your block. The share is printed after synthesis, and placement, the clock tree, global route and every ECO round stop with an error when it is over ``tech(slvt_cap_pct)``. scripts/check_stages.py judges the final layout again against 35%. In release 1.0.1 the final share was 9.2%.
 
 Per-layer RC for pre-route estimates
 ------------------------------------
@@ -106,39 +106,39 @@ From the clock tree on, flow/scripts/late.tcl replaces the clock wire RC with M5
 Stage margins
 -------------
 
-Each stage repairs setup timing toward its own margin, and its report must keep at least that setup WNS at every corner it times. The margins are the specification's (*FEALE-ITP plan*, section Sizes and margins), and you can raise them for your block. The last column is release 1.0's setup WNS at the slow corner.
+Each stage repairs setup timing toward its own margin, and its report must keep at least that setup WNS at every corner it times. The margins are the specification's (*FEALE-ITP plan*, section Sizes and margins), and you can raise them for your block. The last column is release 1.0.1's setup WNS at the slow corner.
 
 ======= ====== =============================================== ============================= =========
-Stage   Margin Repair                                          Report judged                 1.0
+Stage   Margin Repair                                          Report judged                 1.0.1
 ======= ====== =============================================== ============================= =========
 place   60 ps  place.tcl, to the margin                        timing_func.txt, ideal clocks +112.4 ps
-cts     30 ps  cts.tcl, setup and hold, to the margin          cts.txt, slow and fast        +35.5 ps
-grt     15 ps  grt.tcl, to the margin plus 5 ps                grt.txt, slow and fast        +26.9 ps
-final   0      eco.tcl, to 5 ps in each ECO round              final.txt, slow and fast      +52.3 ps
+cts     30 ps  cts.tcl, setup and hold, to the margin          cts.txt, slow and fast        +32.3 ps
+grt     15 ps  grt.tcl, to the margin plus 5 ps                grt.txt, slow and fast        +41.1 ps
+final   0      eco.tcl, to 5 ps in each ECO round              final.txt, slow and fast      +62.1 ps
 ======= ====== =============================================== ============================= =========
 
 The global-route repair aims 5 ps above its margin because legalizing and rerouting the new cells took some of it back. scripts/check_stages.py (``make own-stages``, part of ``make signoff``) reads the reports under build/flow/reports and fails any stage whose WNS is below its margin at any corner. It also requires the extracted WNS to stay within 30 ps of the post-CTS WNS, and checks the SLVT share and the floorplan utilization. ``make check-signoff-cases`` runs it on tests/cases/check_stages_margin and expects it to fail.
 
 Note that check_stages.py carries the specification's margins itself and does not read tech.tcl. A margin that you raise in your set-up is repaired toward, but the check still holds the stage only to the specification's value.
 
-Correlation on release 1.0
---------------------------
+Correlation on release 1.0.1
+----------------------------
 
-The table compares the global-route capacitance of each net over 20 um with its OpenRCX figure after detailed route, grouped by the layer that carries most of the net's length. It comes from the clean-checkout run of release 1.0 (runs/006-release-1.0.rst) and is committed as flow/defaults/rc_correlation.txt. When a later run replaces it, update this section and that file together.
+The table compares the global-route capacitance of each net over 20 um with its OpenRCX figure after detailed route, grouped by the layer that carries most of the net's length. It comes from the clean-checkout run of release 1.0.1 (runs/007-release-1.0.1.rst) and is committed as flow/defaults/rc_correlation.txt. When a later run replaces it, update this section and that file together.
 
 ===== ===== ============= ============= ====== ========== ===========
 Layer Nets  Global route  OpenRCX       Ratio  Within 10% Correlation
 ===== ===== ============= ============= ====== ========== ===========
-M2    409   2,863.4 fF    2,355.8 fF    1.215  27.4%      0.927
-M3    2,538 21,862.3 fF   20,474.2 fF   1.068  53.3%      0.954
-M4    948   9,499.2 fF    8,873.2 fF    1.071  58.3%      0.948
-M5    1,134 15,982.7 fF   12,411.0 fF   1.288  28.7%      0.810
-M6    452   6,493.2 fF    6,092.8 fF    1.066  50.9%      0.888
-M7    31    491.0 fF      421.1 fF      1.166  29.0%      0.910
+M2    426   2,997.2 fF    2,494.6 fF    1.201  31.5%      0.932
+M3    2,545 21,776.8 fF   20,395.0 fF   1.068  53.8%      0.954
+M4    963   9,477.7 fF    8,885.8 fF    1.067  59.2%      0.936
+M5    1,106 15,928.1 fF   12,014.7 fF   1.326  26.6%      0.820
+M6    437   6,398.9 fF    5,952.2 fF    1.075  53.3%      0.886
+M7    28    446.0 fF      352.0 fF      1.267  21.4%      0.967
 ===== ===== ============= ============= ====== ========== ===========
 
-Of all 5,512 nets, 46.8% are within 10%, against the specification's target of 90% of nets over 20 um within 10% of extraction. The target is not met. No long net was missing from either SPEF.
+Of all 5,505 nets, 47.3% are within 10%, against the specification's target of 90% of nets over 20 um within 10% of extraction. The target is not met. No long net was missing from either SPEF.
 
-The total estimate is above the extracted figure on every layer, so pre-route timing is pessimistic on the whole, but single nets scatter both ways. ``make own-rc`` also writes build/flow/reports/rc_causes.txt, which splits the nets outside the band by cause. In release 1.0 the misses came from the capacitance per um, not from the route: the estimate applied to the detailed route's own wires was within 10% of itself for 84.4% of nets. The global-route estimate multiplies each layer's length by one capacitance per um, while OpenRCX sees the wires on the adjacent tracks. Nets that the estimate puts high have less coupling (44% of their capacitance) than those it puts low (74%), and the extraction rules give an M5 wire 0.076 fF/um alone and 0.227 fF/um between two neighbours at minimum spacing, against the estimate's 0.172 fF/um. High-fanout nets (scan enable, clock leaves) also read high, because the estimate adds a wire from each pin to the centre of its routing cell, and the fill-bus wires over the macros read high, because OpenRCX sees no metal inside the macros' LEF abstracts.
+The total estimate is above the extracted figure on every layer, so pre-route timing is pessimistic on the whole, but single nets scatter both ways. ``make own-rc`` also writes build/flow/reports/rc_causes.txt, which splits the nets outside the band by cause. In release 1.0.1 the misses came from the capacitance per um, not from the route: the estimate applied to the detailed route's own wires was within 10% of itself for 85.1% of nets. The global-route estimate multiplies each layer's length by one capacitance per um, while OpenRCX sees the wires on the adjacent tracks. Nets that the estimate puts high have less coupling (44% of their capacitance) than those it puts low (74%), and the extraction rules give an M5 wire 0.076 fF/um alone and 0.227 fF/um between two neighbours at minimum spacing, against the estimate's 0.172 fF/um. High-fanout nets (scan enable, clock leaves) also read high, because the estimate adds a wire from each pin to the centre of its routing cell, and the fill-bus wires over the macros read high, because OpenRCX sees no metal inside the macros' LEF abstracts.
 
-Three attempts missed the target (runs/005-capacitance-and-port-hold.rst): the set-up's per-layer figures (46.8%), a neighbour term from global-route occupancy that may only raise the estimate (47.7%), and grounded fill one free track from signal wires (53.4%, not kept because it cost 30 ps of setup and is not drawn legally). ``make rc-study-neighbour`` and ``make rc-study-fill`` repeat the two studies on your build. Expect the same limit in your block until the flow has an estimate that accounts for coupling.
+Three attempts missed the target (runs/005-capacitance-and-port-hold.rst): the set-up's per-layer figures (46.8% on release 1.0, 47.3% on release 1.0.1), a neighbour term from global-route occupancy that may only raise the estimate (47.7%), and grounded fill one free track from signal wires (53.4%, not kept because it cost 30 ps of setup and is not drawn legally). ``make rc-study-neighbour`` and ``make rc-study-fill`` repeat the two studies on your build. Expect the same limit in your block until the flow has an estimate that accounts for coupling.

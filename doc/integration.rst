@@ -1,7 +1,7 @@
 FEALE-ITP integration notes
 ===========================
 
-``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.0 (runs/006-release-1.0.rst) unless a section names another run.
+``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.0.1 (runs/007-release-1.0.1.rst) unless a section names another run.
 
 Connection
 ----------
@@ -47,41 +47,44 @@ The budgets are the specification's and are given in *FEALE-ITP interface*, sect
 ======== ======================= ======================= ========================
 Clock    Late arrival at SS      Early arrival at FF     Example (``l2_`` input)
 ======== ======================= ======================= ========================
-``clk``  281.5 ps                156.7 ps                ``-max`` 931.5, ``-min`` 156.7 ps
-``pclk`` 63.3 ps                 36.5 ps                 --
+``clk``  281.9 ps                157.4 ps                ``-max`` 931.9, ``-min`` 157.4 ps
+``pclk`` 63.0 ps                 36.4 ps                 --
 ======== ======================= ======================= ========================
 
 Both assume a ``BUFx4_ASAP7_75t_R`` driver on every data input, no driver on ``clk`` and ``pclk``, and 3 fF on every output. At TT the stand-alone SDC is exact for neither check: it reads inputs pessimistic and outputs optimistic by the difference between the corners' arrivals.
 
-The models carry no on-chip variation of their own, because OpenSTA sets the SDC's derates aside while it writes them, and they have one clock-to-output value for each edge. Against flat timing at SS they read input setup 32 ps, input hold 23 ps and output hold 26 ps optimistic (``make check-views`` on release 1.0, the largest of the ``clk`` ports). The check takes these known differences out before it compares, so a pass means the model matches the block apart from them. For sign-off at the top, time the block flat from build/flow/views/itp.v and itp.spef, or keep that margin at the ports.
+The models carry no on-chip variation of their own, because OpenSTA sets the SDC's derates aside while it writes them, and they have one clock-to-output value for each edge. Against flat timing at SS they read input setup 32 ps, input hold 23 ps and output hold 25 ps optimistic (``make check-views`` on release 1.0.1, the largest of the ``clk`` ports). The check takes these known differences out before it compares, so a pass means the model matches the block apart from them. For sign-off at the top, time the block flat from build/flow/views/itp.v and itp.spef, or keep that margin at the ports.
 
 Estimates
 ---------
 
 * The SRAM macros have a typical Liberty view only, which sign-off uses at every corner with twice the derate (10%). Every path into or out of a macro, and the power and IR drop of the macros, are estimates.
-* Power (49.1 mW) comes from the bench's workload without cell delays, so glitch power is left out. IR drop takes the specification's macro power (2 mW per 64x256, 3 mW per 256x128) and feeds each rail at its 20 M9 pin shapes.
+* Power (49.1 mW, release 1.0.1) comes from the bench's workload without cell delays, so glitch power is left out. IR drop takes the specification's macro power (2 mW per 64x256, 3 mW per 256x128) and feeds each rail at its 20 M9 pin shapes.
 
 Margins
 -------
 
-The narrowest figure is hold at FF. The ECO repairs every path that its estimate puts under 5 ps to 8 ps, and sign-off reads within 0.2 ps of that estimate, so a change at a port that costs more than 7 ps of hold needs another ECO round.
+The narrowest figure is hold at FF. The ECO repairs every path that its estimate puts under 5 ps to 8 ps. In release 1.0.1 its last round read 7.4 ps and sign-off 6.5 ps at an input port, so a change at a port that costs more than 6 ps of hold needs another ECO round, and a top whose parasitics or clock arrival take more than that from the ports must repair them there.
+
+The post-route drift, +29.8 ps against the specification's 30 ps, is the other narrow figure. It is the extracted setup slack (+62.1 ps) above the clock tree's (+32.3 ps): timing got better after the tree, and a route that gains 0.2 ps more would break the target.
 
 
 =========================================== ============== =========== =========================================
-Figure                                      Release 1.0    Limit       Note
+Figure                                      Release 1.0.1  Limit       Note
 =========================================== ============== =========== =========================================
-Hold at FF, worst (``fetch_valid[0]``)      +7.9 ps        0           the ECO repairs to 8 ps by its estimate
-Setup at SS, worst                          +52.3 ps       0
-Port-register skew from the mean            22.9 ps        58.8 ps     ``clk`` ports at SS, 5% of the period
+Hold at FF, worst (``fetch_addr1[44]``)     +6.5 ps        0           the ECO repairs to 8 ps by its estimate
+Setup at SS, worst                          +62.1 ps       0
+Post-route drift from the clock tree        +29.8 ps       30 ps       extracted +62.1 ps against +32.3 ps
+Port-register skew from the mean            21.6 ps        58.8 ps     ``clk`` ports at SS, 5% of the period
 Clock-pin slew at TT                        35.1 ps        60 ps
-IR drop                                     1.19%          2%          static, macros at the specification's
+IR drop                                     1.16%          2%          static, macros at the specification's
                                                                        power
 =========================================== ============== =========== =========================================
 
 Open items
 ----------
 
-One target of the specification is not met: the global-route wire capacitance is within 10% of the extraction for 46.8% of nets over 20 um, against 90% (signoff/pending, row ``rc-correlation``). It does not change the block's timing or layout, which are judged on the extraction, but the per-layer RC in flow/defaults carries the same limit into the next block (*FEALE-ITP flow defaults*).
+One target of the specification is not met: the global-route wire capacitance is within 10% of the extraction for 47.3% of nets over 20 um, against 90% (signoff/pending, row ``rc-correlation``). It does not change the block's timing or layout, which are judged on the extraction, but the per-layer RC in flow/defaults carries the same limit into the next block (*FEALE-ITP flow defaults*).
 
 Bring-up
 --------

@@ -185,4 +185,4 @@ Vt                            SLVT at most 35% of instances, LVT and RVT free.
 IR drop                       2% of the supply on each rail, with the macros at 2 mW (64x256) and 3 mW (256x128).
 ============================= ======================================================================================
 
-The pre-route estimate is the set-up's per-layer RC, which is the platform's and may only be raised. Against the specification's target of 90% of nets over 20 um within 10% of the extraction, it reaches 46.8% in release 1.0, and the target is not met. The misses come from the coupling to neighbouring wires, which a per-layer figure cannot see, from the estimate's pin stubs on high-fanout nets, and from wires over the macros, whose abstracts give the extraction no metal below. Three attempts missed (*Capacitance correlation and hold at the L2 port*, a run record): the per-layer figures, a neighbour term that may only raise the estimate (47.7%), and grounded fill beside sparse wires (53.4%, not kept). The item stays open in signoff/pending.
+The pre-route estimate is the set-up's per-layer RC, which is the platform's and may only be raised. Against the specification's target of 90% of nets over 20 um within 10% of the extraction, it reaches 47.3% in release 1.0.1 (46.8% in release 1.0), and the target is not met. The misses come from the coupling to neighbouring wires, which a per-layer figure cannot see, from the estimate's pin stubs on high-fanout nets, and from wires over the macros, whose abstracts give the extraction no metal below. Three attempts missed (*Capacitance correlation and hold at the L2 port*, a run record): the per-layer figures, a neighbour term that may only raise the estimate (47.7%), and grounded fill beside sparse wires (53.4%, not kept). The item stays open in signoff/pending.

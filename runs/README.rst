@@ -24,4 +24,8 @@ port-hold.rst                   run 004's                                       
                                 recorded
 006-release-1.0.rst,    a7941a0 GDS, whole    +33.6    0        +8.0 (FF) 0        0 + 0     6,934 cells + Not repeatable from the clock tree on;
 second build                    sign-off                                           router    10,438 macros rebuilt fails on a fresh build
+007-release-1.0.1.rst   c837d45 GDS, whole    +62.1    0        +6.5 (FF) 0        0 + 0     6,931 cells + Release 1.0.1: two clean builds equal,
+                                sign-off at                                        router    10,438 macros rebuilt passes on the other's views;
+                                e4ec67f,                                                                   SIGNOFF PASS; capacitance target open
+                                recorded
 ======================= ======= ============= ======== ======== ========= ======== ========= ============= =========================================
