@@ -165,9 +165,9 @@ signoff: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds views defaults
 	  test $$verdict -eq 0 -a $$own -eq 0
 
 signoff-own: own-scan-shift own-reset-outputs own-stages own-rc check-views
-own-scan-shift: $(ITP_VIEWS)/itp_slow.lib
+own-scan-shift: $(ITP_VIEWS)/itp.v
 	cd $(ITP_ROOT) && python3 scripts/check_scan_shift.py
-own-reset-outputs: $(ITP_VIEWS)/itp_slow.lib
+own-reset-outputs: $(ITP_VIEWS)/itp.v
 	cd $(ITP_ROOT) && python3 scripts/check_reset_outputs.py
 own-stages: $(ITP_FLOW)/final.odb $(ITP_FLOW)/reports/timing_func.txt
 	cd $(ITP_ROOT) && python3 scripts/check_stages.py

@@ -7,48 +7,78 @@ ITP_CORNERS := slow typical fast
 ITP_FINAL := $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.spef
 ITP_VIEWS_COMMON := $(ITP_SCRIPTS)/late.tcl $(ITP_SCRIPTS)/common.tcl
 
-# Timing models; the functional ones keep the plain corner name
-itp_model = $(ITP_VIEWS)/itp_$(if $(filter func,$(1)),,$(1)_)$(2).lib
-ITP_MODELS := $(foreach mode,$(ITP_MODES),$(foreach corner,$(ITP_CORNERS),$(call itp_model,$(mode),$(corner))))
+# Timing models, an early and a late one for each mode and corner; the
+# functional ones keep the plain corner name
+itp_name = itp_$(if $(filter func,$(1)),,$(1)_)$(2)
+itp_model = $(ITP_VIEWS)/$(call itp_name,$(1),$(2))_$(3).lib
+itp_sdc = $(ITP_VIEWS)/itp_$(1)_$(2).sdc
+ITP_MODELS := $(foreach mode,$(ITP_MODES),$(foreach corner,$(ITP_CORNERS),\
+  $(call itp_model,$(mode),$(corner),early) $(call itp_model,$(mode),$(corner),late)))
+ITP_VIEW_SDCS := $(foreach mode,$(ITP_MODES),$(foreach corner,$(ITP_CORNERS),$(call itp_sdc,$(mode),$(corner))))
 
-# Clock arrival at the slow and fast corners, a session each
+# Clock arrival at each corner, a session each
 define itp_arrival_rule
 $(ITP_HANDOFF)/arrival_$(1)_$(2).txt: $(ITP_FINAL) $(ITP_ROOT)/constraints/$(1).sdc \
   $(ITP_SCRIPTS)/handoff_arrival.tcl $(ITP_VIEWS_COMMON)
 	$$(call itp_openroad,ITP_MODE=$(1) ITP_CORNER=$(2)) $(ITP_SCRIPTS)/handoff_arrival.tcl
 endef
-$(foreach mode,$(ITP_MODES),$(foreach corner,slow fast,$(eval $(call itp_arrival_rule,$(mode),$(corner)))))
 
-# Stand-alone SDC of each mode
-$(ITP_VIEWS)/itp_%.sdc: $(ITP_HANDOFF)/arrival_%_slow.txt $(ITP_HANDOFF)/arrival_%_fast.txt \
-  $(ITP_ROOT)/constraints/%.sdc $(ITP_SCRIPTS)/handoff_sdc.tcl
-	cd $(ITP_ROOT) && ITP_FLOW=$(ITP_FLOW) ITP_MODE=$* openroad -no_init -no_splash -exit $(ITP_SCRIPTS)/handoff_sdc.tcl
-
-# Timing model of each mode and corner, a session each with that corner's
-# libraries alone; the func slow session writes the corner-free views too
-define itp_model_rule
-$(call itp_model,$(1),$(2)): $(ITP_FINAL) $(ITP_VIEWS)/itp_$(1).sdc $(ITP_SCRIPTS)/views.tcl $(ITP_VIEWS_COMMON)
-	$$(call itp_openroad,ITP_MODE=$(1) ITP_CORNER=$(2)) $(ITP_SCRIPTS)/views.tcl
+# Stand-alone SDC of each mode and corner
+define itp_sdc_rule
+$(call itp_sdc,$(1),$(2)): $(ITP_HANDOFF)/arrival_$(1)_$(2).txt $(ITP_ROOT)/constraints/$(1).sdc \
+  $(ITP_SCRIPTS)/handoff_sdc.tcl
+	cd $(ITP_ROOT) && ITP_FLOW=$(ITP_FLOW) ITP_MODE=$(1) ITP_CORNER=$(2) openroad -no_init -no_splash -exit \
+	  $(ITP_SCRIPTS)/handoff_sdc.tcl
 endef
+
+# Nominal timing model, a session each with that corner's libraries alone;
+# the func slow session writes the corner-free views too. The flat block's
+# port slacks under the block's own SDC, and the nominal model's read back,
+# give flow/scripts/model_margins.py the margins of the early and late
+# models.
+ITP_VIEWS_TCL := $(ITP_SCRIPTS)/views.tcl $(ITP_SCRIPTS)/port_figures.tcl $(ITP_VIEWS_COMMON)
+define itp_model_rule
+$(ITP_HANDOFF)/nominal/$(call itp_name,$(1),$(2)).lib $(ITP_HANDOFF)/standalone_$(1)_$(2).txt &: $(ITP_FINAL) \
+  $(call itp_sdc,$(1),$(2)) $(ITP_VIEWS_TCL)
+	$$(call itp_openroad,ITP_MODE=$(1) ITP_CORNER=$(2)) $(ITP_SCRIPTS)/views.tcl
+$(ITP_HANDOFF)/block_$(1)_$(2).txt: $(ITP_FINAL) $(ITP_ROOT)/constraints/$(1).sdc $(ITP_SCRIPTS)/block_figures.tcl \
+  $(ITP_SCRIPTS)/port_figures.tcl $(ITP_VIEWS_COMMON)
+	$$(call itp_openroad,ITP_MODE=$(1) ITP_CORNER=$(2)) $(ITP_SCRIPTS)/block_figures.tcl
+$(ITP_HANDOFF)/nominal_$(1)_$(2).txt: $(ITP_HANDOFF)/nominal/$(call itp_name,$(1),$(2)).lib \
+  $(call itp_sdc,$(1),$(2)) $(ITP_SCRIPTS)/model_readback.tcl $(ITP_SCRIPTS)/port_figures.tcl
+	cd $(ITP_ROOT) && $(ITP_ENV) ITP_MODE=$(1) ITP_CORNER=$(2) sta -no_splash -exit $(ITP_SCRIPTS)/model_readback.tcl
+$(call itp_model,$(1),$(2),early) $(call itp_model,$(1),$(2),late) &: \
+  $(ITP_HANDOFF)/nominal/$(call itp_name,$(1),$(2)).lib $(ITP_HANDOFF)/block_$(1)_$(2).txt \
+  $(ITP_HANDOFF)/standalone_$(1)_$(2).txt $(ITP_HANDOFF)/nominal_$(1)_$(2).txt $(call itp_sdc,$(1),$(2)) \
+  $(ITP_SCRIPTS)/model_margins.py
+	cd $(ITP_ROOT) && python3 $(ITP_SCRIPTS)/model_margins.py --mode $(1) --corner $(2) \
+	  --nominal $(ITP_HANDOFF)/nominal/$(call itp_name,$(1),$(2)).lib --block $(ITP_HANDOFF)/block_$(1)_$(2).txt \
+	  --standalone $(ITP_HANDOFF)/standalone_$(1)_$(2).txt \
+	  --readback $(ITP_HANDOFF)/nominal_$(1)_$(2).txt --sdc $(call itp_sdc,$(1),$(2)) \
+	  --early $(call itp_model,$(1),$(2),early) --late $(call itp_model,$(1),$(2),late) \
+	  --table $(ITP_HANDOFF)/margins_$(1)_$(2).txt
+endef
+$(foreach mode,$(ITP_MODES),$(foreach corner,$(ITP_CORNERS),$(eval $(call itp_arrival_rule,$(mode),$(corner)))))
+$(foreach mode,$(ITP_MODES),$(foreach corner,$(ITP_CORNERS),$(eval $(call itp_sdc_rule,$(mode),$(corner)))))
 $(foreach mode,$(ITP_MODES),$(foreach corner,$(ITP_CORNERS),$(eval $(call itp_model_rule,$(mode),$(corner)))))
-$(ITP_VIEWS)/itp.lef $(ITP_VIEWS)/itp.v $(ITP_VIEWS)/itp.spef: $(ITP_VIEWS)/itp_slow.lib
+$(ITP_VIEWS)/itp.lef $(ITP_VIEWS)/itp.v $(ITP_VIEWS)/itp.spef: $(ITP_HANDOFF)/nominal/itp_slow.lib
 
 .PHONY: views check-views check-views-case
-views: $(ITP_MODELS) $(ITP_VIEWS)/itp_func.sdc $(ITP_VIEWS)/itp_shift.sdc \
-  $(ITP_VIEWS)/itp.lef $(ITP_VIEWS)/itp.v $(ITP_VIEWS)/itp.spef
+views: $(ITP_MODELS) $(ITP_VIEW_SDCS) $(ITP_VIEWS)/itp.lef $(ITP_VIEWS)/itp.v $(ITP_VIEWS)/itp.spef
 
-# Boundary slacks of the flat block and of each model read back
+# Port slacks of the flat block and of each mode and corner's models read
+# back as the integration notes say
 itp_check_model = cd $(ITP_ROOT) && ITP_SETUP=$(ITP_SETUP) ITP_MODE=$(1) ITP_CORNER=$(2) \
-  ITP_CHECK_SIDE=model ITP_CHECK_LIB=$(3) ITP_CHECK_SDC=$(4) ITP_CHECK_OUT=$(5) \
+  ITP_CHECK_SIDE=model ITP_CHECK_EARLY=$(3) ITP_CHECK_LATE=$(4) ITP_CHECK_SDC=$(5) ITP_CHECK_OUT=$(6) \
   sta -no_splash -exit scripts/check_timing_model.tcl
 define itp_check_rule
 $(ITP_CHECK_VIEWS)/flat_$(1)_$(2).txt: $(ITP_FINAL) $(ITP_ROOT)/constraints/$(1).sdc \
   $(ITP_ROOT)/scripts/check_timing_model.tcl $(ITP_VIEWS_COMMON)
 	$$(call itp_openroad,ITP_MODE=$(1) ITP_CORNER=$(2) ITP_CHECK_SIDE=flat ITP_CHECK_OUT=$$@) \
 	  $(ITP_ROOT)/scripts/check_timing_model.tcl
-$(ITP_CHECK_VIEWS)/model_$(1)_$(2).txt: $(call itp_model,$(1),$(2)) $(ITP_VIEWS)/itp_$(1).sdc \
-  $(ITP_ROOT)/scripts/check_timing_model.tcl
-	$$(call itp_check_model,$(1),$(2),$(call itp_model,$(1),$(2)),$(ITP_VIEWS)/itp_$(1).sdc,$$@)
+$(ITP_CHECK_VIEWS)/model_$(1)_$(2).txt: $(call itp_model,$(1),$(2),early) $(call itp_model,$(1),$(2),late) \
+  $(call itp_sdc,$(1),$(2)) $(ITP_ROOT)/scripts/check_timing_model.tcl
+	$$(call itp_check_model,$(1),$(2),$(call itp_model,$(1),$(2),early),$(call itp_model,$(1),$(2),late),$(call itp_sdc,$(1),$(2)),$$@)
 endef
 $(foreach mode,$(ITP_MODES),$(foreach corner,$(ITP_CORNERS),$(eval $(call itp_check_rule,$(mode),$(corner)))))
 ITP_CHECK_RESULTS := $(foreach mode,$(ITP_MODES),$(foreach corner,$(ITP_CORNERS),\
@@ -58,26 +88,47 @@ check-views: $(ITP_CHECK_RESULTS) $(ITP_ROOT)/scripts/check_timing_model.py
 	cd $(ITP_ROOT) && python3 scripts/check_timing_model.py --dir $(ITP_CHECK_VIEWS) \
 	  > $(ITP_CHECK_VIEWS)/report.txt; status=$$?; cat $(ITP_CHECK_VIEWS)/report.txt; exit $$status
 
-# The check must fail on a func SDC whose redirect_* setup budget is 20 ps
-# late, and on nothing else
-ITP_VIEWS_CASE := $(ITP_ROOT)/tests/cases/check_timing_model_budget
-check-views-case: $(ITP_CHECK_VIEWS)/flat_func_slow.txt $(ITP_CHECK_VIEWS)/flat_func_fast.txt \
-  $(ITP_VIEWS)/itp_slow.lib $(ITP_VIEWS)/itp_func.sdc $(ITP_ROOT)/scripts/check_timing_model.py
-	@mkdir -p $(ITP_CHECK_VIEWS)/case
-	sh $(ITP_VIEWS_CASE)/make_case.sh $(ITP_VIEWS)/itp_func.sdc $(ITP_CHECK_VIEWS)/case/itp_func.sdc
-	$(call itp_check_model,func,slow,$(ITP_VIEWS)/itp_slow.lib,$(ITP_CHECK_VIEWS)/case/itp_func.sdc,$(ITP_CHECK_VIEWS)/case/model_func_slow.txt)
-	cd $(ITP_ROOT) && ! python3 scripts/check_timing_model.py --dir $(ITP_CHECK_VIEWS) \
-	  --model-dir $(ITP_CHECK_VIEWS)/case --modes func --corners slow > $(ITP_CHECK_VIEWS)/case/report.txt
-	cat $(ITP_CHECK_VIEWS)/case/report.txt
-	grep -q "FAIL func slow input setup redirect_" $(ITP_CHECK_VIEWS)/case/report.txt
-	! grep "FAIL func" $(ITP_CHECK_VIEWS)/case/report.txt | grep -v "FAIL func slow input setup redirect_"
-	@echo "check_timing_model: failed on the late redirect budget alone"
+# The check's bad inputs, each at func slow. Each must fail for its own
+# reason and for no other:
+# - release 1.0.1's model, which has no margins, read as both the early and
+#   the late model: optimistic
+# - the models with 20 ps more on every margin: pessimistic
+# - the stand-alone SDC with the redirect_* setup budget 20 ps late:
+#   pessimistic at redirect_* setup alone
+ITP_CASES := $(ITP_ROOT)/tests/cases
+ITP_CASE_DIR := $(ITP_CHECK_VIEWS)/case
+ITP_CASE_FLAT := $(ITP_CHECK_VIEWS)/flat_func_slow.txt
+itp_case_check = cd $(ITP_ROOT) && ! python3 scripts/check_timing_model.py --dir $(ITP_CHECK_VIEWS) \
+  --model-dir $(ITP_CASE_DIR)/$(1) --modes func --corners slow > $(ITP_CASE_DIR)/$(1)/report.txt; \
+  cat $(ITP_CASE_DIR)/$(1)/report.txt
+check-views-case: $(ITP_CASE_FLAT) $(call itp_model,func,slow,early) $(call itp_model,func,slow,late) \
+  $(call itp_sdc,func,slow) $(ITP_ROOT)/scripts/check_timing_model.py $(ITP_ROOT)/scripts/check_timing_model.tcl
+	@rm -rf $(ITP_CASE_DIR); mkdir -p $(ITP_CASE_DIR)/no_margins $(ITP_CASE_DIR)/surplus $(ITP_CASE_DIR)/budget
+	sh $(ITP_CASES)/check_timing_model_no_margins/make_case.sh $(ITP_CASES)/check_timing_model_no_margins/itp_slow.lib.gz \
+	  $(ITP_CASE_DIR)/no_margins/itp_slow_early.lib $(ITP_CASE_DIR)/no_margins/itp_slow_late.lib
+	$(call itp_check_model,func,slow,$(ITP_CASE_DIR)/no_margins/itp_slow_early.lib,$(ITP_CASE_DIR)/no_margins/itp_slow_late.lib,$(call itp_sdc,func,slow),$(ITP_CASE_DIR)/no_margins/model_func_slow.txt)
+	$(call itp_case_check,no_margins)
+	grep -q "FAIL func slow input setup .*optimistic by" $(ITP_CASE_DIR)/no_margins/report.txt
+	cd $(ITP_ROOT) && python3 $(ITP_SCRIPTS)/model_margins.py --mode func --corner slow --extra 20 \
+	  --nominal $(ITP_HANDOFF)/nominal/itp_slow.lib --block $(ITP_HANDOFF)/block_func_slow.txt \
+	  --readback $(ITP_HANDOFF)/nominal_func_slow.txt --sdc $(call itp_sdc,func,slow) \
+	  --early $(ITP_CASE_DIR)/surplus/itp_slow_early.lib --late $(ITP_CASE_DIR)/surplus/itp_slow_late.lib
+	$(call itp_check_model,func,slow,$(ITP_CASE_DIR)/surplus/itp_slow_early.lib,$(ITP_CASE_DIR)/surplus/itp_slow_late.lib,$(call itp_sdc,func,slow),$(ITP_CASE_DIR)/surplus/model_func_slow.txt)
+	$(call itp_case_check,surplus)
+	grep -q "FAIL func slow .*pessimistic by" $(ITP_CASE_DIR)/surplus/report.txt
+	! grep "optimistic by" $(ITP_CASE_DIR)/surplus/report.txt
+	sh $(ITP_CASES)/check_timing_model_budget/make_case.sh $(call itp_sdc,func,slow) $(ITP_CASE_DIR)/budget/itp_func_slow.sdc
+	$(call itp_check_model,func,slow,$(call itp_model,func,slow,early),$(call itp_model,func,slow,late),$(ITP_CASE_DIR)/budget/itp_func_slow.sdc,$(ITP_CASE_DIR)/budget/model_func_slow.txt)
+	$(call itp_case_check,budget)
+	grep -q "FAIL func slow input setup redirect_.*pessimistic by" $(ITP_CASE_DIR)/budget/report.txt
+	! grep "FAIL func" $(ITP_CASE_DIR)/budget/report.txt | grep -v "FAIL func slow input setup redirect_.*pessimistic by"
+	@echo "check_timing_model: failed on each bad input for its own reason"
 
-# Replace the committed abstract, timing models and SDC with the ones just
+# Replace the committed abstract, timing models and SDCs with the ones just
 # built
 ITP_VIEWS_COMMITTED := $(ITP_ROOT)/views
 .PHONY: views-commit
 views-commit: views
 	mkdir -p $(ITP_VIEWS_COMMITTED)
 	rm -f $(ITP_VIEWS_COMMITTED)/*
-	cp $(ITP_VIEWS)/itp.lef $(ITP_MODELS) $(ITP_VIEWS)/itp_func.sdc $(ITP_VIEWS)/itp_shift.sdc $(ITP_VIEWS_COMMITTED)/
+	cp $(ITP_VIEWS)/itp.lef $(ITP_MODELS) $(ITP_VIEW_SDCS) $(ITP_VIEWS_COMMITTED)/

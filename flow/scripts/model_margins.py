@@ -1,0 +1,352 @@
+#!/usr/bin/env python3
+"""Write the early and late timing models of one mode and corner.
+
+OpenSTA's write_timing_model sets the SDC's derates aside, so the nominal
+model that flow/scripts/views.tcl writes reads better than the block. This
+script adds, port by port and edge by edge, the difference between the
+slack of the flat block as sign-off times it (its own SDC, derates and all)
+and the slack of the nominal model read back with the stand-alone SDC of the
+same mode and corner:
+
+- input setup and hold constraints: the shortfall of setup and hold slack;
+- output clock-to-output delays: the shortfall of setup slack in the late
+  model, and of hold slack in the early model, since one arc cannot give
+  both, at the SDC's load; the table's slope over load is scaled by the
+  SDC's late or early cell derate, as the output's own driver would be;
+- clock insertion (min and max_clock_tree_path): scaled by the SDC's global
+  early and late cell derates, which every cell and wire of the tree takes.
+
+Each margin is then made GUARD_PS more pessimistic. The margins are exact
+at the stand-alone SDC's operating point (its driving cell on every data
+input, its load on every output); away from it only the nominal tables'
+slopes change the figures. A port with setup arcs to both clocks takes its
+worst check's margin on both. An arc whose check the mode's SDC declares
+false, in the flat block and the model alike, keeps its nominal value.
+"""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+# Added to every margin on the pessimistic side, for the rounding of the
+# SDC's delays and the Liberty's values (ps)
+GUARD_PS = 0.5
+
+EDGES = ("rise", "fall")
+
+
+def number(text):
+    return math.inf if text == "INF" else float(text)
+
+
+def read_figures(path):
+    """DIRECTION NAME and the worst setup (max) and hold (min) slack, rise and fall."""
+    figures = {}
+    with open(path) as lines:
+        for count, line in enumerate(lines, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 6 or words[0] not in ("input", "output"):
+                raise ValueError(f"{path}:{count}: unparsed line: {line.rstrip()}")
+            values = [number(word) for word in words[2:]]
+            figures[words[1]] = {"direction": words[0],
+                                 "max": dict(zip(EDGES, values[0:2])),
+                                 "min": dict(zip(EDGES, values[2:4]))}
+    if not figures:
+        raise ValueError(f"{path}: no port lines")
+    return figures
+
+
+def read_derates(path):
+    """The SDC's global early and late cell derates."""
+    derates = {}
+    with open(path) as lines:
+        for line in lines:
+            match = re.match(r"^set_timing_derate -(early|late) ([0-9.]+) -cell_delay\s*$", line)
+            if match:
+                if match.group(1) in derates:
+                    raise ValueError(f"{path}: two global -{match.group(1)} cell derates")
+                derates[match.group(1)] = float(match.group(2))
+    if set(derates) != {"early", "late"}:
+        raise ValueError(f"{path}: no global early and late cell derates")
+    return derates
+
+
+LIMIT = {"setup": "max", "late": "max", "hold": "min", "early": "min"}
+
+
+def shortfall(pin, check, edge, block, model):
+    """Model slack less the flat block's, in ps."""
+    if pin not in block or pin not in model:
+        raise ValueError(f"pin {pin}: no figures for the flat block or the nominal model")
+    limit = LIMIT[check]
+    flat_value = block[pin][limit][edge]
+    model_value = model[pin][limit][edge]
+    if flat_value == math.inf and model_value == math.inf:
+        return None
+    if math.inf in (flat_value, model_value):
+        raise ValueError(f"pin {pin}: {check} {edge} arc in the model, but flat {flat_value} "
+                         f"and model {model_value}")
+    return model_value - flat_value
+
+
+def read_load(path):
+    """The SDC's load on every output (fF)."""
+    loads = []
+    with open(path) as lines:
+        for line in lines:
+            match = re.match(r"^set_load ([0-9.]+) \[all_outputs\]\s*$", line)
+            if match:
+                loads.append(float(match.group(1)))
+    if len(loads) != 1:
+        raise ValueError(f"{path}: expected one set_load on [all_outputs], found {len(loads)}")
+    return loads[0]
+
+
+def margin(pin, check, edge, block, model, guard):
+    """Amount to add to one table of one arc, in ps. A setup or hold
+    constraint and a late delay lower the slack by as much as they grow; an
+    early delay lowers the hold slack by as much as it shrinks."""
+    amount = shortfall(pin, check, edge, block, model)
+    if amount is None:
+        return None
+    amount += guard
+    return -amount if check == "early" else amount
+
+
+def numbers(text):
+    """The numbers inside the quotes of an index or values line."""
+    found = []
+    for part in re.findall(r'"([^"]*)"', text):
+        found.extend(float(word) for word in part.replace(",", " ").split())
+    if not found:
+        raise ValueError(f"no numbers in: {text.strip()}")
+    return found
+
+
+def interpolate(index, values, point):
+    """Linear interpolation of a one-dimensional table, extrapolated at the ends."""
+    if len(index) != len(values) or len(index) < 2:
+        raise ValueError(f"table of {len(values)} values over an index of {len(index)}")
+    for low in range(len(index) - 1):
+        if point <= index[low + 1] or low == len(index) - 2:
+            high = low + 1
+            return values[low] + (values[high] - values[low]) * (point - index[low]) / (index[high] - index[low])
+    raise ValueError("empty table")
+
+
+def shift_values(text, change):
+    """Apply change to every number in a values(...) group."""
+    def one(match):
+        return f"{change(float(match.group(0))):.5f}"
+
+    def quoted(match):
+        return re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", one, match.group(0))
+    return re.sub(r'"[^"]*"', quoted, text)
+
+
+def rewrite(lines, view, block, model, derates, load, guard, extra, used):
+    """Rewrite the nominal model's lines for the early or late view."""
+    out = []
+    pin = None
+    depth = 0
+    group = None          # lines of the open timing group
+    group_depth = None
+    for line in lines:
+        stripped = line.strip()
+        opens = line.count("{")
+        closes = line.count("}")
+        match = re.match(r'^pin\("([^"]+)"\)\s*\{$', stripped)
+        if match and group is None:
+            pin = match.group(1)
+        if stripped == "timing() {":
+            group = {"lines": []}
+            group_depth = depth
+        if group is not None:
+            group["lines"].append(line)
+        else:
+            out.append(line)
+        depth += opens - closes
+        if group is not None and depth == group_depth:
+            out.extend(finish_group(pin, group, view, block, model, derates, load, guard, extra, used))
+            group = None
+    if depth != 0 or group is not None:
+        raise ValueError("unbalanced braces in the nominal model")
+    return out
+
+
+def finish_group(pin, group, view, block, model, derates, load, guard, extra, used):
+    text = "".join(group["lines"])
+    kind = re.search(r"timing_type\s*:\s*(\w+)", text)
+    if kind is None:
+        raise ValueError(f"pin {pin}: timing group without timing_type")
+    kind = kind.group(1)
+    tables = {
+        "setup_rising": ("setup", {"rise_constraint": "rise", "fall_constraint": "fall"}),
+        "hold_rising": ("hold", {"rise_constraint": "rise", "fall_constraint": "fall"}),
+        "rising_edge": (view, {"cell_rise": "rise", "cell_fall": "fall"}),
+    }
+    if kind in ("max_clock_tree_path", "min_clock_tree_path"):
+        factor = derates["late" if kind.startswith("max") else "early"]
+        change = {"cell_rise": factor, "cell_fall": factor}
+        result = []
+        current = None
+        for line in group["lines"]:
+            name = re.match(r"^\s*(\w+)\(", line)
+            if name and name.group(1) in change:
+                current = name.group(1)
+            if current and "values(" in line:
+                line = shift_values(line, lambda value, f=change[current]: value * f)
+                current = None
+            result.append(line)
+        used.append((pin, kind, "rise/fall", f"x{factor}"))
+        return result
+    if kind not in tables:
+        raise ValueError(f"pin {pin}: timing_type {kind} has no margin rule")
+    check, names = tables[kind]
+    sign = -1.0 if check == "early" else 1.0
+    result = []
+    current = None
+    index = None
+    seen = set()
+    for line in group["lines"]:
+        name = re.match(r"^\s*(\w+)\(", line)
+        if name and name.group(1) in names:
+            current = name.group(1)
+            index = None
+        elif name and name.group(1) == "index_1" and current:
+            index = numbers(line)
+        elif name and name.group(1) not in ("values", "index_2"):
+            current = None
+        if current and "values(" in line:
+            edge = names[current]
+            amount = margin(pin, check, edge, block, model, guard)
+            if amount is None:
+                # The mode's SDC declares this check false in the flat block
+                # and the model alike: the arc keeps its nominal value
+                used.append((pin, check, edge, "false"))
+            elif check in ("early", "late") and index is not None:
+                # A delay over load: the margin at the SDC's load, and the
+                # slope derated as the output's own driver would be
+                amount += sign * extra
+                values = numbers(line)
+                at_load = interpolate(index, values, load)
+                slope = derates[check] - 1.0
+                line = shift_values(line, lambda value, a=amount, v=at_load, k=slope: value + a + k * (value - v))
+                used.append((pin, check, edge, amount))
+            else:
+                amount += sign * extra
+                line = shift_values(line, lambda value, a=amount: value + a)
+                used.append((pin, check, edge, amount))
+            seen.add(current)
+            current = None
+        result.append(line)
+    if not seen:
+        raise ValueError(f"pin {pin}: {kind} group with no table that takes a margin")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser.add_argument("--nominal", required=True, help="model written by flow/scripts/views.tcl")
+    parser.add_argument("--block", required=True, help="flat block's port slacks under its own SDC")
+    parser.add_argument("--standalone", help="flat block's port slacks under the stand-alone SDC, "
+                        "to split the margins in the summary")
+    parser.add_argument("--readback", required=True, help="nominal model's port slacks")
+    parser.add_argument("--sdc", required=True, help="stand-alone SDC of the mode and corner")
+    parser.add_argument("--mode", required=True)
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--early", required=True, help="early model to write")
+    parser.add_argument("--late", required=True, help="late model to write")
+    parser.add_argument("--table", help="margins, port by port")
+    parser.add_argument("--extra", type=float, default=0.0,
+                        help="further pessimism on every margin (ps), for the check's bad input")
+    args = parser.parse_args()
+
+    block = read_figures(args.block)
+    model = read_figures(args.readback)
+    derates = read_derates(args.sdc)
+    load = read_load(args.sdc)
+    with open(args.nominal) as source:
+        lines = source.readlines()
+    name = "itp_" + (f"{args.corner}" if args.mode == "func" else f"{args.mode}_{args.corner}")
+    header = re.compile(r"^/\* Generated by .* \*/$")
+    if not lines or not header.match(lines[0].strip()):
+        raise ValueError(f"{args.nominal}: first line names no generator")
+    library = f"library ({name}_nominal) {{"
+    if sum(1 for line in lines if line.strip() == library) != 1:
+        raise ValueError(f"{args.nominal}: no line '{library}'")
+
+    summary = {}
+    for view, path in (("early", args.early), ("late", args.late)):
+        used = []
+        out = rewrite(lines[1:], view, block, model, derates, load, GUARD_PS, args.extra, used)
+        extra = f", {args.extra:+.1f} ps more on every margin" if args.extra else ""
+        first = (f"/* Generated by flow/scripts/model_margins.py{extra}: {view} view of the nominal model that "
+                 f"flow/scripts/views.tcl wrote from final.odb, mode {args.mode}, corner {args.corner} */\n")
+        comment = (f"{view.capitalize()} view of itp, {args.mode} mode, {args.corner} corner. The arcs carry "
+                   f"the block's on-chip variation, exact at the stand-alone SDC's driving cell and load. "
+                   f"Read {name}_early.lib with -min and {name}_late.lib with -max, and give cell itp no derate.")
+        text = "".join(out)
+        text = text.replace(library, f"library ({name}_{view}) {{", 1)
+        if text.count('  comment                        : "";') != 1:
+            raise ValueError(f"{args.nominal}: no empty library comment")
+        text = text.replace('  comment                        : "";', f'  comment                        : "{comment}";', 1)
+        with open(path + ".new", "w") as target:
+            target.write(first + text)
+        os.replace(path + ".new", path)
+        summary[view] = used
+
+    # Summary by check, and the table. With the stand-alone SDC's flat
+    # slacks, each margin splits into the block's variation (nominal model
+    # against the flat block, both under the stand-alone SDC) and the
+    # difference between the two SDCs' flat slacks.
+    standalone = read_figures(args.standalone) if args.standalone else None
+    rows = []
+    entries = {}
+    for view, used in summary.items():
+        for pin, check, edge, amount in used:
+            if isinstance(amount, str) or (view == "early" and check in ("setup", "hold")):
+                continue
+            entries.setdefault(check, []).append((amount, pin, edge))
+    for check in ("setup", "hold", "late", "early"):
+        if check not in entries:
+            continue
+        found = entries[check]
+        low, high = min(found), max(found)
+        row = (f"model_margins: {args.mode} {args.corner} {check:5} {len(found):5} tables, margin "
+               f"{low[0]:+7.1f} ps at {low[1]} {low[2]} to {high[0]:+7.1f} ps at {high[1]} {high[2]}")
+        if standalone is not None:
+            limit = LIMIT[check]
+            sdc = [standalone[pin][limit][edge] - block[pin][limit][edge] for _, pin, edge in found]
+            ocv = [model[pin][limit][edge] - standalone[pin][limit][edge] for _, pin, edge in found]
+            row += (f"; nominal model over the flat block {min(ocv):+.1f} to {max(ocv):+.1f} ps and "
+                    f"stand-alone SDC over the block's "
+                    f"{min(sdc):+.1f} to {max(sdc):+.1f} ps")
+        rows.append(row)
+    for row in rows:
+        print(row)
+    if args.table:
+        with open(args.table, "w") as table:
+            table.write(f"# Generated by flow/scripts/model_margins.py: margins of the {args.mode} {args.corner} "
+                        f"models (ps), guard {GUARD_PS} ps{', extra %+.1f ps' % args.extra if args.extra else ''}\n")
+            for row in rows:
+                table.write(f"# {row}\n")
+            for view, used in summary.items():
+                for pin, check, edge, amount in used:
+                    if view == "early" and check in ("setup", "hold"):
+                        continue
+                    value = amount if isinstance(amount, str) else f"{amount:+.3f}"
+                    table.write(f"{view} {pin} {check} {edge} {value}\n")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError) as error:
+        print(f"model_margins: FAIL {error}", file=sys.stderr)
+        sys.exit(1)
