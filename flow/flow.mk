@@ -146,6 +146,8 @@ $(ITP_FLOW)/final.odb: $(ITP_HASH)/eco.sha256
 	  $(call itp_late,ITP_ECO_ROUND=$$round) $(ITP_SCRIPTS)/eco.tcl || exit 1; \
 	  if grep -q clean $(ITP_FLOW)/reports/eco_round.txt; then break; fi; \
 	done
+# The last ECO round writes the final extraction with the database
+$(ITP_FLOW)/final.spef: $(ITP_FLOW)/final.odb ;
 eco: $(ITP_FLOW)/final.odb
 
 # Stream the final DEF with the platform's layer map, cells kept as instances

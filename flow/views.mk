@@ -132,3 +132,33 @@ views-commit: views
 	mkdir -p $(ITP_VIEWS_COMMITTED)
 	rm -f $(ITP_VIEWS_COMMITTED)/*
 	cp $(ITP_VIEWS)/itp.lef $(ITP_MODELS) $(ITP_VIEW_SDCS) $(ITP_VIEWS_COMMITTED)/
+
+# Study: the models away from the stand-alone SDC's operating point, in func
+# at SS and FF, with the block's SDC and the stand-alone one changed alike:
+# every output loaded with 10 fF in place of 3, or every data input driven by
+# BUFx12f in place of BUFx4. The check's report is read, not judged.
+ITP_PROBE := $(ITP_CHECK_VIEWS)/probe
+itp_probe_edit = sed -e 's/^set_load 3 \[all_outputs\]$$/$(1)/' -e 's/-lib_cell BUFx4_ASAP7_75t_R -pin Y/$(2)/'
+.PHONY: views-probe
+views-probe: $(ITP_FINAL) $(foreach corner,slow fast,$(call itp_model,func,$(corner),early) \
+  $(call itp_model,func,$(corner),late) $(call itp_sdc,func,$(corner))) $(ITP_ROOT)/scripts/check_timing_model.tcl \
+  $(ITP_ROOT)/scripts/check_timing_model.py
+	@rm -rf $(ITP_PROBE); mkdir -p $(ITP_PROBE)/load $(ITP_PROBE)/drive
+	$(call itp_probe_edit,set_load 10 [all_outputs],-lib_cell BUFx4_ASAP7_75t_R -pin Y) constraints/func.sdc > $(ITP_PROBE)/load/func.sdc
+	$(call itp_probe_edit,set_load 3 [all_outputs],-lib_cell BUFx12f_ASAP7_75t_R -pin Y) constraints/func.sdc > $(ITP_PROBE)/drive/func.sdc
+	for case in load drive; do \
+	  grep -q "set_load 10\|BUFx12f" $(ITP_PROBE)/$$case/func.sdc || exit 1; \
+	  for corner in slow fast; do \
+	    if [ $$case = load ]; then edit='set_load 10 [all_outputs]'; cell='-lib_cell BUFx4_ASAP7_75t_R -pin Y'; \
+	    else edit='set_load 3 [all_outputs]'; cell='-lib_cell BUFx12f_ASAP7_75t_R -pin Y'; fi; \
+	    sed -e "s/^set_load 3 \[all_outputs\]$$/$$edit/" -e "s/-lib_cell BUFx4_ASAP7_75t_R -pin Y/$$cell/" \
+	      $(ITP_VIEWS)/itp_func_$$corner.sdc > $(ITP_PROBE)/$$case/itp_func_$$corner.sdc; \
+	    cd $(ITP_ROOT) && $(ITP_ENV) ITP_MODE=func ITP_CORNER=$$corner ITP_CHECK_SIDE=flat \
+	      ITP_CHECK_FLAT_SDC=$(ITP_PROBE)/$$case/func.sdc ITP_CHECK_OUT=$(ITP_PROBE)/$$case/flat_func_$$corner.txt \
+	      openroad -no_init -no_splash -threads $(ITP_THREADS) -exit scripts/check_timing_model.tcl > /dev/null || exit 1; \
+	    $(call itp_check_model,func,$$corner,$(ITP_VIEWS)/itp_$${corner}_early.lib,$(ITP_VIEWS)/itp_$${corner}_late.lib,$(ITP_PROBE)/$$case/itp_func_$$corner.sdc,$(ITP_PROBE)/$$case/model_func_$$corner.txt) > /dev/null || exit 1; \
+	  done; \
+	  python3 scripts/check_timing_model.py --dir $(ITP_PROBE)/$$case --modes func --corners slow fast \
+	    > $(ITP_PROBE)/$$case/report.txt; echo "views-probe: $$case, check exit $$?"; \
+	  grep -v "FAIL func" $(ITP_PROBE)/$$case/report.txt; \
+	done

@@ -63,10 +63,12 @@ if {$side eq "flat"} {
 
   # Read the SDC after the SPEF, as sign-off does, and the SPEF once more so
   # that the SDC's loads count
-  say "flat $mode $corner: final.odb, final.spef, constraints/$mode.sdc"
+  # A study may give the block's SDC with another load or driver
+  set flat_sdc [expr {[info exists ::env(ITP_CHECK_FLAT_SDC)] ? $::env(ITP_CHECK_FLAT_SDC) : "constraints/$mode.sdc"}]
+  say "flat $mode $corner: final.odb, final.spef, $flat_sdc"
   read_spef $itp_flow/final.spef
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc $flat_sdc
   read_spef $itp_flow/final.spef
   set_propagated_clock [all_clocks]
 
