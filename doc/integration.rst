@@ -1,7 +1,7 @@
 FEALE-ITP integration notes
 ===========================
 
-``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.0.1 (runs/007-release-1.0.1.rst) unless a section names another run.
+``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.0.2 (runs/008-release-1.0.2.rst), whose layout is release 1.0.1's, unless a section names another run.
 
 Connection
 ----------
@@ -16,44 +16,86 @@ Connection
 Views
 -----
 
-``make views`` builds every view from the final database into build/flow/views. The abstract, the timing models and the SDC are also committed under views/, and every sign-off run rebuilds them and compares the two. The netlist, SPEF and GDS are built only.
+``make views`` builds every view from the final database into build/flow/views. The abstract, the timing models and the stand-alone SDCs are also committed under views/, and every sign-off run rebuilds them and compares the two. The netlist, SPEF and GDS are built only.
 
-============================ ====================================== =========================================
-File                         Content                                Corners and modes
-============================ ====================================== =========================================
-views/itp.lef                LEF abstract, pins on the block's      --
-                             edges, M1 to M7 obstructed
-views/itp_slow.lib           Liberty timing model                   SS, 0.63 V, 100 C, ``func``
-views/itp_typical.lib        Liberty timing model                   TT, 0.70 V, 25 C, ``func``
-views/itp_fast.lib           Liberty timing model                   FF, 0.77 V, 0 C, ``func``
-views/itp_shift_slow.lib,    Liberty timing models                  SS, TT and FF, ``shift``
-itp_shift_typical.lib,
-itp_shift_fast.lib
-views/itp_func.sdc,          Stand-alone SDC of each mode           ``-max`` delays from SS, ``-min`` from FF
-itp_shift.sdc
-build/flow/views/itp.v       Gate netlist, fill and taps removed    --
-build/flow/views/itp.spef    OpenRCX extraction of the final        one RC set for every corner
-                             layout
-build/flow/final.gds         Layout, cells as instances             --
-============================ ====================================== =========================================
+================================ ====================================== =========================================
+File                             Content                                Corners and modes
+================================ ====================================== =========================================
+views/itp.lef                    LEF abstract, pins on the block's      --
+                                 edges, M1 to M7 obstructed
+views/itp_slow_early.lib,        Liberty timing models, early (read     SS, 0.63 V, 100 C, ``func``
+itp_slow_late.lib                with ``-min``) and late (``-max``)
+views/itp_typical_early.lib,     the same                               TT, 0.70 V, 25 C, ``func``
+itp_typical_late.lib
+views/itp_fast_early.lib,        the same                               FF, 0.77 V, 0 C, ``func``
+itp_fast_late.lib
+views/itp_shift_CORNER_early.lib the same                               SS, TT and FF, ``shift``
+and _late.lib
+views/itp_MODE_CORNER.sdc        Stand-alone SDC                        each mode at each corner
+build/flow/views/itp.v           Gate netlist, fill and taps removed    --
+build/flow/views/itp.spef        OpenRCX extraction of the final        one RC set for every corner
+                                 layout
+build/flow/final.gds             Layout, cells as instances             --
+================================ ====================================== =========================================
 
-Each model is written by OpenSTA's ``write_timing_model`` in a session with only its corner's libraries loaded, from the SDC of its mode, with no driving cell on the clock ports. The ``shift`` models add what ``func`` holds off by case analysis: setup and hold arcs on ``scan_in`` and the scan paths to ``scan_out``, and a ``pclk`` arc on ``rst_n``. ``make check-views`` reads each model back with its SDC and compares the slack at every port with the flat block's at the same corner.
+OpenSTA's ``write_timing_model`` writes a nominal model for each mode and corner, in a session with only that corner's libraries loaded, from the stand-alone SDC of the same mode and corner, with no driving cell on the clock ports (flow/scripts/views.tcl). flow/scripts/model_margins.py then writes the early and the late model from it, with the block's own on-chip variation in the arcs (below), and names itself on each model's first line. The ``shift`` models add what ``func`` holds off by case analysis: setup and hold arcs on ``scan_in`` and the scan paths to ``scan_out``, and a ``pclk`` arc on ``rst_n``.
 
 Timing at the ports
 -------------------
 
-The budgets are the specification's and are given in *FEALE-ITP interface*, section Ports: 530 ps for ``fetch_`` and ``itlb_``, 590 ps for ``fill_``, 650 ps for ``l2_`` and ``redirect_``, 4 ns for APB, and 2 ns for ``scan_in``, ``scan_out`` and ``scan_en`` in ``shift``. Every ``-min`` budget is 0. The block's own SDC counts them from the mean clock arrival at its registers. The stand-alone SDC gives the same checks as plain numbers relative to the clock port, with the reference register's late arrival at SS for ``-max`` and its early arrival at FF for ``-min``:
+The budgets are the specification's and are given in *FEALE-ITP interface*, section Ports: 530 ps for ``fetch_`` and ``itlb_``, 590 ps for ``fill_``, 650 ps for ``l2_`` and ``redirect_``, 4 ns for APB, and 2 ns for ``scan_in``, ``scan_out`` and ``scan_en`` in ``shift``. Every ``-min`` budget is 0. The block's own SDC counts them from the mean clock arrival at its registers. Each stand-alone SDC gives the same checks at its corner as plain numbers relative to the clock port, with the reference register's late arrival for ``-max`` and its early arrival for ``-min`` at that corner (``func``; ``shift`` differs by less than 3 ps):
 
-======== ======================= ======================= ========================
-Clock    Late arrival at SS      Early arrival at FF     Example (``l2_`` input)
-======== ======================= ======================= ========================
-``clk``  281.9 ps                157.4 ps                ``-max`` 931.9, ``-min`` 157.4 ps
-``pclk`` 63.0 ps                 36.4 ps                 --
-======== ======================= ======================= ========================
+======== ================ ================ ================ ==================================
+Clock    SS late, early   TT late, early   FF late, early   Example (``l2_`` input at SS)
+======== ================ ================ ================ ==================================
+``clk``  281.9, 243.1 ps  219.5, 187.5 ps  183.6, 157.4 ps  ``-max`` 931.9, ``-min`` 243.1 ps
+``pclk`` 63.0, 51.6 ps    50.1, 41.5 ps    43.5, 36.4 ps    --
+======== ================ ================ ================ ==================================
 
-Both assume a ``BUFx4_ASAP7_75t_R`` driver on every data input, no driver on ``clk`` and ``pclk``, and 3 fF on every output. At TT the stand-alone SDC is exact for neither check: it reads inputs pessimistic and outputs optimistic by the difference between the corners' arrivals.
+Each assumes a ``BUFx4_ASAP7_75t_R`` driver on every data input, no driver on ``clk`` and ``pclk``, and 3 fF on every output.
 
-The models carry no on-chip variation of their own, because OpenSTA sets the SDC's derates aside while it writes them, and they have one clock-to-output value for each edge. Against flat timing at SS they read input setup 32 ps, input hold 23 ps and output hold 25 ps optimistic (``make check-views`` on release 1.0.1, the largest of the ``clk`` ports). The check takes these known differences out before it compares, so a pass means the model matches the block apart from them. For sign-off at the top, time the block flat from build/flow/views/itp.v and itp.spef, or keep that margin at the ports.
+Reading the models
+~~~~~~~~~~~~~~~~~~
+
+For each mode and corner, read the kit's cells and then both models of that mode and corner, the late one with ``-max`` first, as ``make check-views`` does::
+
+  read_liberty -max views/itp_slow_late.lib
+  read_liberty -min views/itp_slow_early.lib
+
+The late model serves setup checks and late arrivals, the early model hold checks and early arrivals. Both carry the same setup and hold constraints; they differ in the clock-to-output delays, since one value for each edge cannot give both the late path and the early one.
+
+The arcs already hold the block's on-chip variation, so the top gives the block's cell no derate, for delays or for checks. Each stand-alone SDC does so in four lines, which a top copies for the models it reads::
+
+  set_timing_derate -early 1.0 -cell_delay [get_lib_cells {itp_slow_early/itp itp_slow_late/itp}]
+  set_timing_derate -late 1.0 -cell_delay [get_lib_cells {itp_slow_early/itp itp_slow_late/itp}]
+  set_timing_derate -early 1.0 -cell_check [get_lib_cells {itp_slow_early/itp itp_slow_late/itp}]
+  set_timing_derate -late 1.0 -cell_check [get_lib_cells {itp_slow_early/itp itp_slow_late/itp}]
+
+The top's own derates then apply to its cells and wires, the clock tree up to the block's clock pins included, so every delay is derated once. The models' clock insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) is the nominal insertion times 0.95 and 1.05, the block's own derates, for the top's clock balancing.
+
+How the margins are made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each port and edge, flow/scripts/model_margins.py compares the slack of the flat block as sign-off times it (final.odb, final.spef and the block's own SDC, derates and all) with the slack of the nominal model read back with the stand-alone SDC, and adds the difference, plus 0.5 ps, to the input's setup or hold constraint or to the output's clock-to-output delay. On an output, the late model takes the setup shortfall and the early model the hold shortfall; the delay's slope over load is scaled by 1.05 in the late model and 0.95 in the early one, as the output's own driver would be. The margins at SS in ``func``:
+
+================================ ============================= ==================================
+Arc                              Margin at SS (TT, FF smaller) Largest at
+================================ ============================= ==================================
+Input setup constraint           +7.3 to +33.6 ps              ``l2_req_ready``
+Input hold constraint            +10.4 to +27.1 ps             ``scan_in[0]``
+Output delay, late model         +0.6 to +15.6 ps              ``l2_req_valid``
+Output delay, early model        -26.4 to -56.7 ps             ``l2_req_valid``
+``rst_n``, ``presetn`` setup     +253.2 and +54.6 ps           see below
+================================ ============================= ==================================
+
+Each margin is the nominal model's excess over the flat block under the stand-alone SDC, which is the derates that ``write_timing_model`` leaves out and, on outputs, a shift of up to 11 ps in its clock-to-output values whose cause was not found (runs/008-release-1.0.2.rst), plus up to 3.7 ps at SS from the difference between the two SDCs, whose clock ports are driven in the block's SDC and not in the stand-alone one. build/flow/handoff/margins_MODE_CORNER.txt lists every arc's margin, and its head the split. ``rst_n`` and ``presetn`` are bounded by ``set_max_delay -ignore_clock_latency``, which the stand-alone SDC keeps; their setup arcs hold the clock insertion that the bound leaves out, so under any other constraint they read that much pessimistic. In ``shift``, ``rst_n`` has setup arcs to both clocks, and both take the margin of its worse check. In ``func`` the clock-to-output arcs of ``scan_out`` keep their nominal late values, since their setup check is false in that mode.
+
+What the check shows
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads each pair of models exactly as above, with the stand-alone SDC of the same mode and corner, and compares every port's setup and hold slack with the flat block's. It takes no difference out. It fails where a model reads more than 2 ps better than the block or more than 10 ps worse, or where a port that passes flat fails against its model. On release 1.0.2 every compared slack of every model reads 0.5 ps below the flat block's, so every port that passes flat passes against its model: hold at FF, 6.5 ps flat at ``fetch_addr1[44]``, reads 6.0 ps. The check fails on release 1.0.1's SS model read the same way (optimistic by up to 33 ps at input setup, 27 ps at input hold, 23 ps at output setup and 48 ps at output hold, the bounded resets apart), on models with 20 ps more margin (pessimistic by 20.5 ps) and on a stand-alone SDC whose redirect budget is 20 ps late.
+
+The margins are exact at the stand-alone SDC's operating point. ``make views-probe`` moves it in both SDCs alike: with 10 fF on every output, or ``BUFx12f_ASAP7_75t_R`` on every data input, the models at SS and FF read from 6.2 ps below to 0.2 ps above the flat block. The input constraints are scalar, so a slower input slew than BUFx4's is not covered; the Connection section asks for BUFx4 or stronger.
 
 Estimates
 ---------
@@ -64,15 +106,16 @@ Estimates
 Margins
 -------
 
-The narrowest figure is hold at FF. The ECO repairs every path that its estimate puts under 5 ps to 8 ps. In release 1.0.1 its last round read 7.4 ps and sign-off 6.5 ps at an input port, so a change at a port that costs more than 6 ps of hold needs another ECO round, and a top whose parasitics or clock arrival take more than that from the ports must repair them there.
+The narrowest figure is hold at FF. The ECO repairs every path that its estimate puts under 5 ps to 8 ps. In release 1.0.1, whose layout release 1.0.2 keeps, its last round read 7.4 ps and sign-off 6.5 ps at an input port (``fetch_addr1[44]``); the FF models read that port 6.0 ps. A change at a port that costs more than 6 ps of hold needs another ECO round, and a top whose parasitics or clock arrival take more than that from the ports must repair them there.
 
 The post-route drift, +29.8 ps against the specification's 30 ps, is the other narrow figure. It is the extracted setup slack (+62.1 ps) above the clock tree's (+32.3 ps): timing got better after the tree, and a route that gains 0.2 ps more would break the target.
 
 
 =========================================== ============== =========== =========================================
-Figure                                      Release 1.0.1  Limit       Note
+Figure                                      Release 1.0.2  Limit       Note
 =========================================== ============== =========== =========================================
 Hold at FF, worst (``fetch_addr1[44]``)     +6.5 ps        0           the ECO repairs to 8 ps by its estimate
+Hold at FF against the FF models            +6.0 ps        0           0.5 ps of guard in the margins
 Setup at SS, worst                          +62.1 ps       0
 Post-route drift from the clock tree        +29.8 ps       30 ps       extracted +62.1 ps against +32.3 ps
 Port-register skew from the mean            21.6 ps        58.8 ps     ``clk`` ports at SS, 5% of the period

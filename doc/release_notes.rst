@@ -1,6 +1,37 @@
 FEALE-ITP release notes
 =======================
 
+Release 1.0.2
+-------------
+
+Release 1.0.2 keeps release 1.0.1's layout and replaces its timing models and stand-alone SDCs, so that a chip team can time the block from its models. Nothing from the netlist to the GDS changed: the placed, routed and final DEF of a clean build of the release commit equal release 1.0.1's. Figures come from runs/008-release-1.0.2.rst and runs/signoff.csv.
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Two Liberty models for each mode and corner in place of one: ``itp_CORNER_early.lib``, read with ``read_liberty -min``, and ``itp_CORNER_late.lib``, read with ``-max`` (``itp_shift_CORNER_*`` in ``shift``). Their arcs hold the block's on-chip variation, so the top gives the block's cell no derate; read alone, release 1.0.1's models read up to 33 ps optimistic at input setup and 48 ps at output hold against the block. *FEALE-ITP integration notes*, section Timing at the ports, says how to read them and what the margins are.
+* One stand-alone SDC for each mode and corner (``itp_MODE_CORNER.sdc``) in place of one for each mode. Each counts the port budgets from its own corner's reference arrival, so no corner reads a port pessimistic or optimistic by the difference between corners' arrivals (up to 103 ps at FF in 1.0.1), and each takes the derates off the models' cell.
+* ``rst_n`` and ``presetn``, bounded by ``set_max_delay -ignore_clock_latency``, now read against their models as against the block; under any other constraint their setup arcs read pessimistic by the clock insertion.
+* ``make signoff`` now builds from an empty build folder. It used to stop for want of a rule for final.spef, which the last ECO round writes beside final.odb, so earlier releases ran ``make final views defaults`` first.
+* The layout, GDS, LEF abstract, netlist and SPEF are release 1.0.1's, and so are the figures: setup at SS +62.1 ps, hold at FF +6.5 ps at ``fetch_addr1[44]`` (6.0 ps against the FF model), hold at SS +14.4 ps, IR drop 1.16%, power 49.1 mW.
+
+What was run
+~~~~~~~~~~~~
+
+The views were built from the release 1.0.1 layout (a clean build of c837d45) and committed with the flow changes (6d15b11, 551ec6b). A clean clone of the release commit 551ec6b ran ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` from an empty build folder: every stage, the views and defaults, the sign-off command in both modes at every corner with ``rebuilt`` comparing the fresh views with the committed ones, and the project's own scripts with ``make check-views``. ``signoff run --release`` ran afterwards on the same build, and ``make check-signoff-cases`` (the three bad inputs of the timing-model check among them). Its placed, routed and final DEF were compared with release 1.0.1's build. ``make views-probe`` ran on the build of the views. CI ran on a clean clone of the final commit.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+As for release 1.0.1, and: the models were read back only by OpenSTA, in the wrapper that ``make check-views`` builds; no chip-level run and no other timer read them. The margins are exact at the stand-alone SDC's driving cell and load, and were probed at one other load and one other driver only.
+
+Open items
+~~~~~~~~~~
+
+* The global-route wire capacitance is within 10% of the extraction for 47.3% of nets over 20 um, against the specification's 90%. It stays in signoff/pending, and the block is therefore not signed off at every target, although the sign-off command passes.
+* The post-route drift is +29.8 ps against the specification's 30 ps, with 0.2 ps to spare, and one drawn mutant survives, as in release 1.0.1.
+* The models' margins come from the same flat slacks that ``make check-views`` compares with, so at the stand-alone SDC's operating point the check shows that the models are written and read as intended, not an independent error; ``make views-probe`` is the only look away from that point. ``write_timing_model``'s clock-to-output values moved by up to 11 ps when only the SDC's ``-min`` delays changed, for a reason not found; the margins absorb it.
+
 Release 1.0.1
 -------------
 

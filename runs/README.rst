@@ -28,4 +28,9 @@ second build                    sign-off                                        
                                 sign-off at                                        router    10,438 macros rebuilt passes on the other's views;
                                 e4ec67f,                                                                   SIGNOFF PASS; capacitance target open
                                 recorded
+008-release-1.0.2.rst   551ec6b GDS, whole    +62.1    0        +6.5 (FF) 0        0 + 0     6,931 cells + Release 1.0.2: layout equal to 1.0.1's;
+                                sign-off from                                      router    10,438 macros early and late models bound the block
+                                a clean                                                                    (0.5 ps below flat); SIGNOFF PASS
+                                checkout,
+                                recorded
 ======================= ======= ============= ======== ======== ========= ======== ========= ============= =========================================

@@ -2,19 +2,20 @@
 
 FEALE-ITP is the nested-walk instruction-translation prefetcher in each core of a virtualized server CPU. It watches the branch predictor's fetch addresses, predicts the pages that fetch is about to cross into, walks their two-dimensional (guest and host) translations through three walk caches and the L2, and keeps the results in a 16-entry prefetch TLB that the iTLB probes on a miss. The L2's 552-bit instruction-fill bus passes through it in two flop stages. It is one flat level, `itp`, in the ASAP7 kit at 850 MHz, with about 46,900 placed cells and seven SRAM macros on a 218.8 x 147.4 um die.
 
-![Final layout of release 1.0.1, flops coloured by unit](runs/007-release-1.0.1.png)
+![Final layout of release 1.0.2, which is release 1.0.1's, flops coloured by unit](runs/007-release-1.0.1.png)
 
-## Status of release 1.0.1
+## Status of release 1.0.2
 
-Release 1.0.1 is the last commit on main. It replaces release 1.0's layout and views, and differs from it in one step of the clock-tree stage (doc/release_notes.rst). Its figures come from two clean clones of commit c837d45, each built from an empty folder with `make final views defaults THREADS=8`, whose layouts, views and defaults were equal. The first build's views and defaults were committed (e4ec67f), and the second build was signed off at that commit with `make signoff SIGNOFF_ARGS=--record THREADS=8`, which rebuilt no stage. The commits after e4ec67f change only documents, run records and the wording of the pending row. runs/007-release-1.0.1.rst records the run, and runs/signoff.csv its figures.
+Release 1.0.2 is the last commit on main. It keeps release 1.0.1's layout and replaces its timing models and stand-alone SDCs: each mode and corner now has an early and a late Liberty model, read with `-min` and `-max`, whose arcs hold the block's own on-chip variation, and a stand-alone SDC of its own (doc/release_notes.rst, doc/integration.rst). Its figures come from a clean clone of the release commit 551ec6b, which built every stage from an empty folder and was signed off with `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`; its placed, routed and final DEF equal release 1.0.1's. The commits after 551ec6b change only documents and run records. runs/008-release-1.0.2.rst records the run, and runs/signoff.csv its figures.
 
-- The sign-off command's verdict is **SIGNOFF PASS**: 29 checks passed in both modes at every corner, including the comparison of the committed views and defaults (from the first build) with the ones the second build made (not applicable: frozen, antenna, levels, faults, and record, which the run wrote). `signoff run --release` on the same build: SIGNOFF PASS, 30 checks, the record check included.
+- The sign-off command's verdict is **SIGNOFF PASS**: 29 checks passed in both modes at every corner, including `rebuilt`, which found the 12 committed models, 6 stand-alone SDCs, the LEF abstract and the 6 flow-defaults files equal to the ones the clean build made (not applicable: frozen, antenna, levels, faults, and record, which the run wrote). `signoff run --release` on the same build: SIGNOFF PASS, 30 checks, the record check included.
+- The timing-model check reads every model as doc/integration.rst tells a chip team to and compares every port with the flat block, taking no difference out: every model slack reads 0.5 ps below the flat block's, and the check fails on release 1.0.1's models, on models with 20 ps more margin and on a late budget.
 - The project's own scripts: scan shift, reset outputs, stage margins and the timing-model check pass; the global-route capacitance correlation fails (47.3% of nets within 10%, against 90%).
 - The block is therefore **not signed off**: by the specification, that needs both, and one target stays open in signoff/pending after three attempts.
 
 ## Targets and results
 
-| Target (the specification's) | Release 1.0.1 | Met |
+| Target (the specification's) | Release 1.0.2 | Met |
 |---|---|---|
 | Core clock 850 MHz at SS, 0.63 V, 100 C | setup slack +62.1 ps, extracted, func | yes |
 | Hold at SS and FF | +6.5 ps at FF, +14.4 ps at SS | yes |
@@ -46,14 +47,14 @@ The tools are the machine's: OpenROAD-flow-scripts with the ASAP7 platform (`$FL
 | `make bench` | The testbench runs, coverage and mutants through the sign-off command |
 | `make check-bench-cases` | Builds the bench on faulty copies of the design (tests/cases/bench_*) and expects it to fail |
 | `make final` | Clock tree, global and detailed routing, ECO rounds until one finds nothing to repair, and GDS (build/flow/final.odb, final.gds) |
-| `make views` | Hand-off views: LEF abstract, Liberty per mode and corner, stand-alone SDC per mode, netlist, SPEF; `make views-commit` copies the committed ones to views/ |
+| `make views` | Hand-off views: LEF abstract, early and late Liberty per mode and corner with the block's on-chip variation in their arcs, stand-alone SDC per mode and corner, netlist, SPEF; `make views-commit` copies the committed ones to views/ |
 | `make defaults` | Flow defaults for later blocks into build/defaults; `make defaults-commit` copies them to flow/defaults/ |
-| `make check-views` | Reads each timing model back with its SDC and compares its port slacks with flat timing |
+| `make check-views` | Reads each pair of timing models back as the integration notes say, with its SDC, and compares every port's slack with the flat block's; `make views-probe` does the same at another load and driver |
 | `make signoff` | Everything above, `signoff run` in both modes at every corner, then the project's own scripts: scan shift simulation, four-state reset simulation, stage margins, post-route drift and SLVT share, wire-capacitance correlation with its split by cause, and the timing-model check. Every own script runs even if another fails. `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-signoff-cases` | Runs each own script on its bad input in tests/cases and expects it to fail |
 | `make rc-study-neighbour`, `make rc-study-fill` | The two capacitance-correlation studies of runs/005 on the current build |
 
-`THREADS=N` sets the thread count for synthesis and placement (4 by default; the recorded run and CI use 8); the stages from the clock tree on always use 8, so that they repeat exactly. A stage is redone when the content of its inputs changes. A full `make signoff` from an empty build folder takes 60 to 75 minutes on 8 threads (release 1.0.1: synthesis 1, floorplan and placement 7, clock tree to GDS 27, views and defaults 4, sign-off 11, own scripts 7; release 1.0 took 55 minutes to the views, with three ECO rounds). Two builds at the same commit and thread count give the same layout and views.
+`THREADS=N` sets the thread count for synthesis and placement (4 by default; the recorded run and CI use 8); the stages from the clock tree on always use 8, so that they repeat exactly. A stage is redone when the content of its inputs changes. A full `make -j4 signoff THREADS=8` from an empty build folder took 52 minutes in release 1.0.2 (synthesis 1, floorplan and placement 6, clock tree to GDS 29, views and defaults 1, sign-off 12, own scripts 2, with `-j4` running the timing-model sessions side by side); release 1.0 took 55 minutes to the views alone, with three ECO rounds. Two builds at the same commit and thread count give the same layout and views.
 
 ## Layout of the repository
 
@@ -74,13 +75,13 @@ The tools are the machine's: OpenROAD-flow-scripts with the ASAP7 platform (`$FL
 
 ## Closed and open
 
-Closed: the full-size design from RTL to GDS through the project's stages; a whole sign-off run that passes in both modes at every corner; the hand-off views and flow defaults, committed and compared by every sign-off run; a build that repeats: two clean builds at one commit gave equal layouts and views, and the sign-off of one compared its views with the other's (runs/007-release-1.0.1.rst); hold at the L2 port, where the flow's estimate agrees with sign-off within 1 ps (runs/005-capacitance-and-port-hold.rst); APB transfers back to back, covered by the bench. The RTL is frozen, and CI runs coverage with the bench.
+Closed: the full-size design from RTL to GDS through the project's stages; a whole sign-off run that passes in both modes at every corner; the hand-off views and flow defaults, committed and compared by every sign-off run; a build that repeats: two clean builds at one commit gave equal layouts and views, and the sign-off of one compared its views with the other's (runs/007-release-1.0.1.rst), and the clean build of release 1.0.2 gave release 1.0.1's layout again; timing models that bound the block: early and late models whose arcs hold its own on-chip variation, read back at every port within 0.5 ps below the flat block, with a check that fails on models without margins, with too much margin or with a wrong budget (runs/008-release-1.0.2.rst); hold at the L2 port, where the flow's estimate agrees with sign-off within 1 ps (runs/005-capacitance-and-port-hold.rst); APB transfers back to back, covered by the bench. The RTL is frozen, and CI runs coverage with the bench.
 
 Open:
 
 - Global-route wire capacitance reads 47.3% of nets within 10% of extraction, against the specification's 90%. The estimate gives each layer one capacitance per um, and the extracted figure follows the neighbouring wires. A neighbour term that may only raise the estimate reached 47.7%, and grounded fill beside sparse wires 53.4% at a cost of 30 ps of setup (runs/005-capacitance-and-port-hold.rst, on release 1.0's layout). The block is not signed off while this row stays in signoff/pending.
 - The post-route drift passes with 0.2 ps to spare (+29.8 ps against 30 ps): the extracted slack rose that much above the clock tree's. Hold at FF has 6.5 ps, at an input port.
 - One drawn mutant survives. It changes only the U/S bit of an invalid walk-cache way, which no port can observe; the argument is in runs/004-clean-signoff.rst.
-- The timing models carry no on-chip variation of their own and read up to 32 ps optimistic against flat timing at SS; doc/integration.rst says how to time the block at the top.
+- The timing models' margins come from the same flat slacks that their check compares with, at the stand-alone SDC's driving cell and load, so there the check shows that the models are written and read as intended rather than measuring an independent error. They were probed at one other load and one other driver (within 6.2 ps pessimistic and 0.2 ps optimistic). OpenSTA alone has read them, and no chip-level run has used them. `write_timing_model`'s clock-to-output values moved by up to 11 ps when only the SDC's `-min` delays changed, for a reason not found; the margins absorb it.
 - The command's release bars judge only its own checks, so the open row, which belongs to the project's own scripts, does not show in the `--release` verdict.
 - The repeat is shown at 8 threads only; a build at another thread count was not compared.
