@@ -136,6 +136,7 @@ module itp #(
     itp_recent_pages u_recent_pages (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (scan_en),
         .cand_valid     (cand_valid),
         .cand_vpn0      (cand_vpn0),
         .cand_vpn1      (cand_vpn1),
@@ -241,6 +242,7 @@ module itp #(
         .fill_user      (fill_user),
         .fill_cancel    (squash | invalidate),
         .clear          (invalidate),
+        .scan_en        (scan_en),
         .event_probe    (event_probe),
         .event_hit      (event_hit)
     );
@@ -271,6 +273,7 @@ module itp #(
         .apb_pslverr          (apb_pslverr),
         .clk                  (clk),
         .rst                  (rst),
+        .scan_en              (scan_en),
         .walk_enable          (walk_enable),
         .taken_enable         (taken_enable),
         .seq_enable           (seq_enable),

@@ -4,6 +4,7 @@ module itp_l2_port #(
 ) (
     input clk,
     input rst,
+    input scan_en,
 
     // reads wanted by the contexts
     input [WALK_CONTEXTS-1:0] read_valid,
@@ -235,15 +236,22 @@ module itp_l2_port #(
             reg [1:0] entry_level_q;
             reg [35:0] entry_key_q;
             reg entry_user_q;
+            wire entry_clk;
 
-            always @(posedge clk) begin
-                if (allocate[e]) begin
-                    entry_context_q <= grant_context;
-                    entry_host_q <= grant_host;
-                    entry_level_q <= grant_level;
-                    entry_key_q <= grant_key;
-                    entry_user_q <= grant_user;
-                end
+            // clock the entry only in the cycle that allocates it
+            itp_clock_gate u_gate (
+                .clk(clk),
+                .enable(allocate[e]),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_context_q <= grant_context;
+                entry_host_q <= grant_host;
+                entry_level_q <= grant_level;
+                entry_key_q <= grant_key;
+                entry_user_q <= grant_user;
             end
 
             assign table_context[3*e +: 3] = entry_context_q;

@@ -15,6 +15,7 @@ module itp_prefetch_tlb (
     input  wire        fill_user,
     input  wire        fill_cancel,
     input  wire        clear,
+    input  wire        scan_en,
     output wire        event_probe,
     output wire        event_hit
 );
@@ -22,9 +23,9 @@ module itp_prefetch_tlb (
     localparam ENTRIES = 16;
 
     reg [ENTRIES-1:0] entry_valid_q;
-    reg [35:0]        entry_vpn_q [0:ENTRIES-1];
-    reg [39:0]        entry_ppn_q [0:ENTRIES-1];
-    reg [ENTRIES-1:0] entry_user_q;
+    wire [35:0]       entry_vpn_q [0:ENTRIES-1];
+    wire [39:0]       entry_ppn_q [0:ENTRIES-1];
+    wire [ENTRIES-1:0] entry_user_q;
     reg [3:0]         fill_pointer_q;
 
     // Probe port flops
@@ -120,14 +121,32 @@ module itp_prefetch_tlb (
             entry_valid_q <= entry_valid_q | fill_select;
     end
 
-    always @(posedge clk) begin
-        for (i = 0; i < ENTRIES; i = i + 1) begin
-            if (fill_select[i]) begin
-                entry_vpn_q[i] <= fill_vpn;
-                entry_ppn_q[i] <= fill_ppn;
-                entry_user_q[i] <= fill_user;
+    // Clock each entry only in the cycle that writes it
+    genvar entry;
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : gen_entry
+            wire       entry_clk;
+            reg [35:0] vpn_q;
+            reg [39:0] ppn_q;
+            reg        user_q;
+
+            itp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (fill_select[entry]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                vpn_q <= fill_vpn;
+                ppn_q <= fill_ppn;
+                user_q <= fill_user;
             end
+
+            assign entry_vpn_q[entry] = vpn_q;
+            assign entry_ppn_q[entry] = ppn_q;
+            assign entry_user_q[entry] = user_q;
         end
-    end
+    endgenerate
 
 endmodule

@@ -3,6 +3,7 @@
 module itp_recent_pages (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire [1:0]  cand_valid,
     input  wire [35:0] cand_vpn0,
     input  wire [35:0] cand_vpn1,
@@ -20,7 +21,7 @@ module itp_recent_pages (
 
     reg [ENTRIES-1:0] entry_valid_q;
     reg [ENTRIES-1:0] entry_pending_q;
-    reg [35:0]        entry_vpn_q [0:ENTRIES-1];
+    wire [35:0]       entry_vpn_q [0:ENTRIES-1];
     reg [3:0]         insert_pointer_q;
 
     reg               hold_valid_q;
@@ -104,12 +105,27 @@ module itp_recent_pages (
         end
     end
 
-    always @(posedge clk) begin
-        for (i = 0; i < ENTRIES; i = i + 1) begin
-            if (first_valid && insert_pointer_q == i[3:0])
-                entry_vpn_q[i] <= first_vpn;
+    // Clock each entry's page only in the cycle that inserts it
+    genvar entry;
+    generate
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : gen_entry
+            wire       entry_clk;
+            reg [35:0] vpn_q;
+
+            itp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (first_valid && insert_pointer_q == entry),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                vpn_q <= first_vpn;
+            end
+
+            assign entry_vpn_q[entry] = vpn_q;
         end
-    end
+    endgenerate
 
     // Hide the registered offer in a squash cycle, because the queue is emptied then
     assign offer_valid = offer_valid_q & ~squash;

@@ -18,6 +18,7 @@ module itp_registers #(
     // Core side
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     output wire        walk_enable,
     output wire        taken_enable,
     output wire        seq_enable,
@@ -120,13 +121,20 @@ module itp_registers #(
     end
 
     // Load the held request registers while the request is low
-    always @(posedge pclk) begin
-        if (transfer_start) begin
-            held_addr_q <= apb_paddr[11:2];
-            held_write_q <= apb_pwrite;
-            held_wdata_q <= apb_pwdata;
-            held_strobe_q <= apb_pstrb;
-        end
+    wire held_clk;
+
+    itp_clock_gate u_held_gate (
+        .clk         (pclk),
+        .enable      (transfer_start),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_addr_q <= apb_paddr[11:2];
+        held_write_q <= apb_pwrite;
+        held_wdata_q <= apb_pwdata;
+        held_strobe_q <= apb_pstrb;
     end
 
     assign apb_pready = pready_q;
@@ -198,45 +206,105 @@ module itp_registers #(
 
     // Write the control registers through the byte strobes
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             ctrl_q <= 3'd0;
-            threshold_q <= 12'hC00;
-            gcr3_low_q <= 20'd0;
-            gcr3_high_q <= 20'd0;
-            ncr3_low_q <= 20'd0;
-            ncr3_high_q <= 20'd0;
-        end else begin
-            if (write_ctrl)
-                ctrl_q <= (ctrl_q & ~strobe_mask[2:0]) | write_bits[2:0];
-            if (write_lookahead)
-                threshold_q <= (threshold_q & ~strobe_mask[11:0]) | write_bits[11:0];
-            if (write_gcr3_low)
-                gcr3_low_q <= (gcr3_low_q & ~strobe_mask[31:12]) | write_bits[31:12];
-            if (write_gcr3_high)
-                gcr3_high_q <= (gcr3_high_q & ~strobe_mask[19:0]) | write_bits[19:0];
-            if (write_ncr3_low)
-                ncr3_low_q <= (ncr3_low_q & ~strobe_mask[31:12]) | write_bits[31:12];
-            if (write_ncr3_high)
-                ncr3_high_q <= (ncr3_high_q & ~strobe_mask[19:0]) | write_bits[19:0];
-        end
+        else if (write_ctrl)
+            ctrl_q <= (ctrl_q & ~strobe_mask[2:0]) | write_bits[2:0];
+    end
+
+    // Clock each wider register only in reset and in the cycle that writes it
+    wire threshold_clk;
+    wire gcr3_low_clk;
+    wire gcr3_high_clk;
+    wire ncr3_low_clk;
+    wire ncr3_high_clk;
+
+    itp_clock_gate u_threshold_gate (
+        .clk         (clk),
+        .enable      (rst | write_lookahead),
+        .test_enable (scan_en),
+        .gated_clk   (threshold_clk)
+    );
+
+    itp_clock_gate u_gcr3_low_gate (
+        .clk         (clk),
+        .enable      (rst | write_gcr3_low),
+        .test_enable (scan_en),
+        .gated_clk   (gcr3_low_clk)
+    );
+
+    itp_clock_gate u_gcr3_high_gate (
+        .clk         (clk),
+        .enable      (rst | write_gcr3_high),
+        .test_enable (scan_en),
+        .gated_clk   (gcr3_high_clk)
+    );
+
+    itp_clock_gate u_ncr3_low_gate (
+        .clk         (clk),
+        .enable      (rst | write_ncr3_low),
+        .test_enable (scan_en),
+        .gated_clk   (ncr3_low_clk)
+    );
+
+    itp_clock_gate u_ncr3_high_gate (
+        .clk         (clk),
+        .enable      (rst | write_ncr3_high),
+        .test_enable (scan_en),
+        .gated_clk   (ncr3_high_clk)
+    );
+
+    always @(posedge threshold_clk) begin
+        threshold_q <= rst ? 12'hC00 : (threshold_q & ~strobe_mask[11:0]) | write_bits[11:0];
+    end
+
+    always @(posedge gcr3_low_clk) begin
+        gcr3_low_q <= rst ? 20'd0 : (gcr3_low_q & ~strobe_mask[31:12]) | write_bits[31:12];
+    end
+
+    always @(posedge gcr3_high_clk) begin
+        gcr3_high_q <= rst ? 20'd0 : (gcr3_high_q & ~strobe_mask[19:0]) | write_bits[19:0];
+    end
+
+    always @(posedge ncr3_low_clk) begin
+        ncr3_low_q <= rst ? 20'd0 : (ncr3_low_q & ~strobe_mask[31:12]) | write_bits[31:12];
+    end
+
+    always @(posedge ncr3_high_clk) begin
+        ncr3_high_q <= rst ? 20'd0 : (ncr3_high_q & ~strobe_mask[19:0]) | write_bits[19:0];
     end
 
     // Count events; a clear in the same cycle wins
-    reg [31:0] counter_q [0:COUNTERS-1];
-    integer i;
+    wire [31:0] counter_q [0:COUNTERS-1];
 
-    always @(posedge clk) begin
-        for (i = 0; i < COUNTERS; i = i + 1) begin
-            if (rst || write_count_clear)
-                counter_q[i] <= 32'd0;
-            else if (i == 8)
-                counter_q[i] <= counter_q[i] + {29'd0, event_squashed_q};
-            else if (i < 8)
-                counter_q[i] <= counter_q[i] + {31'd0, event_q[i]};
-            else
-                counter_q[i] <= counter_q[i] + {31'd0, event_q[i-1]};
+    genvar counter;
+    generate
+        for (counter = 0; counter < COUNTERS; counter = counter + 1) begin : gen_counter
+            wire [2:0] step;
+            wire       counter_clk;
+            reg [31:0] count_q;
+
+            // Counter 8 takes the squashed walks, a count of up to six; the later ones move up one event
+            assign step = counter == 8 ? event_squashed_q : {2'd0, event_q[counter < 8 ? counter : counter - 1]};
+
+            // Clock the counter only when it counts or clears
+            itp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (rst | write_count_clear | (|step)),
+                .test_enable (scan_en),
+                .gated_clk   (counter_clk)
+            );
+
+            always @(posedge counter_clk) begin
+                if (rst || write_count_clear)
+                    count_q <= 32'd0;
+                else
+                    count_q <= count_q + {29'd0, step};
+            end
+
+            assign counter_q[counter] = count_q;
         end
-    end
+    endgenerate
 
     // Select the read data
     reg [31:0] read_data;
@@ -286,11 +354,18 @@ module itp_registers #(
     end
 
     // Hold the response through a reset, so an acknowledge already on its way to pclk keeps its data
-    always @(posedge clk) begin
-        if (access && !rst) begin
-            response_error_q <= ~address_mapped;
-            response_data_q <= read_data;
-        end
+    wire response_clk;
+
+    itp_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (access & ~rst),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk) begin
+        response_error_q <= ~address_mapped;
+        response_data_q <= read_data;
     end
 
     assign walk_enable = ctrl_q[0];

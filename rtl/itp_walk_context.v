@@ -2,6 +2,7 @@
 module itp_walk_context (
     input clk,
     input rst,
+    input scan_en,
 
     input start,
     input [35:0] start_vpn,
@@ -92,7 +93,6 @@ module itp_walk_context (
 
     reg [2:0] state_next;
     reg squashed_next;
-    reg [35:0] vpn_next;
     reg [39:0] guest_page_next;
     reg [39:0] host_frame_next;
     reg [1:0] guest_level_next;
@@ -101,11 +101,10 @@ module itp_walk_context (
     reg final_next;
     reg fault_next;
     reg host_read_next;
-    reg req_host_next;
-    reg [1:0] req_level_next;
-    reg [26:0] req_tag_next;
-    reg [8:0] req_low_next;
 
+    reg load_vpn;
+    reg load_guest;
+    reg load_host;
     reg do_lookup;
     reg lookup_host;
     reg [1:0] lookup_level;
@@ -119,20 +118,18 @@ module itp_walk_context (
     always @* begin
         state_next = state;
         squashed_next = squashed;
-        vpn_next = vpn;
-        guest_page_next = guest_page;
-        host_frame_next = host_frame;
+        guest_page_next = response_page;
+        host_frame_next = response_page;
         guest_level_next = guest_level;
         host_level_next = host_level;
         user_next = user;
         final_next = final_step;
         fault_next = fault;
         host_read_next = host_read;
-        req_host_next = req_host;
-        req_level_next = req_level;
-        req_tag_next = req_tag;
-        req_low_next = req_low;
 
+        load_vpn = 1'b0;
+        load_guest = 1'b0;
+        load_host = 1'b0;
         do_lookup = 1'b0;
         lookup_host = 1'b0;
         lookup_level = 2'd1;
@@ -147,7 +144,7 @@ module itp_walk_context (
             IDLE: begin
                 // take a new page, probe the guest cache at level 2
                 if (start) begin
-                    vpn_next = start_vpn;
+                    load_vpn = 1'b1;
                     user_next = 1'b1;
                     fault_next = 1'b0;
                     do_lookup = 1'b1;
@@ -164,6 +161,7 @@ module itp_walk_context (
                 if (result_valid & ~req_host) begin
                     // guest cache result
                     if (result_hit) begin
+                        load_guest = 1'b1;
                         guest_page_next = result_frame;
                         guest_level_next = req_level - 2'd1;
                         user_next = result_user;
@@ -173,6 +171,7 @@ module itp_walk_context (
                         do_lookup = 1'b1;
                         lookup_level = req_level + 2'd1;
                     end else begin
+                        load_guest = 1'b1;
                         guest_page_next = gcr3_frame;
                         guest_level_next = 2'd3;
                         user_next = 1'b1;
@@ -185,6 +184,7 @@ module itp_walk_context (
                         do_host_done = 1'b1;
                         host_page = result_frame;
                     end else if (result_hit) begin
+                        load_host = 1'b1;
                         host_frame_next = result_frame;
                         host_level_next = req_level - 2'd1;
                         host_read_next = 1'b1;
@@ -195,6 +195,7 @@ module itp_walk_context (
                         lookup_level = req_level + 2'd1;
                         lookup_key = guest_page[35:0];
                     end else begin
+                        load_host = 1'b1;
                         host_frame_next = ncr3_frame;
                         host_level_next = 2'd3;
                         host_read_next = 1'b1;
@@ -217,6 +218,7 @@ module itp_walk_context (
                     if (response_leaf) begin
                         do_host_done = 1'b1;
                     end else begin
+                        load_host = 1'b1;
                         host_frame_next = response_page;
                         host_level_next = host_level - 2'd1;
                         state_next = READ;
@@ -224,6 +226,7 @@ module itp_walk_context (
                 end else if (response_valid) begin
                     // guest entry; translate its frame or the final page
                     user_next = user & response_user;
+                    load_guest = 1'b1;
                     guest_page_next = response_page;
                     if (~response_leaf)
                         guest_level_next = guest_level - 2'd1;
@@ -244,6 +247,7 @@ module itp_walk_context (
 
         // end a host walk: read the guest entry, or finish
         if (do_host_done) begin
+            load_host = 1'b1;
             host_frame_next = host_page;
             host_read_next = 1'b0;
             state_next = final_step ? DONE : READ;
@@ -263,14 +267,8 @@ module itp_walk_context (
             end
         end
 
-        // load the request register
-        if (do_lookup) begin
+        if (do_lookup)
             state_next = LOOKUP;
-            req_host_next = lookup_host;
-            req_level_next = lookup_level;
-            req_tag_next = level_tag(lookup_key[35:9], lookup_level);
-            req_low_next = lookup_key[8:0];
-        end
 
         // drop the walk; a lookup in the pipeline is waited for
         if (squashed & result_valid) begin
@@ -297,19 +295,65 @@ module itp_walk_context (
     end
 
     always @(posedge clk) begin
-        vpn <= vpn_next;
-        guest_page <= guest_page_next;
-        host_frame <= host_frame_next;
-        guest_level <= guest_level_next;
-        host_level <= host_level_next;
         user <= user_next;
         final_step <= final_next;
         fault <= fault_next;
+    end
+
+    // clock each group of walk registers only in a cycle that loads it
+    wire vpn_clk;
+    wire request_clk;
+    wire guest_clk;
+    wire host_clk;
+
+    itp_clock_gate u_vpn_gate (
+        .clk(clk),
+        .enable(load_vpn),
+        .test_enable(scan_en),
+        .gated_clk(vpn_clk)
+    );
+
+    itp_clock_gate u_request_gate (
+        .clk(clk),
+        .enable(do_lookup),
+        .test_enable(scan_en),
+        .gated_clk(request_clk)
+    );
+
+    itp_clock_gate u_guest_gate (
+        .clk(clk),
+        .enable(load_guest),
+        .test_enable(scan_en),
+        .gated_clk(guest_clk)
+    );
+
+    itp_clock_gate u_host_gate (
+        .clk(clk),
+        .enable(load_host),
+        .test_enable(scan_en),
+        .gated_clk(host_clk)
+    );
+
+    always @(posedge vpn_clk) begin
+        vpn <= start_vpn;
+    end
+
+    always @(posedge request_clk) begin
+        req_host <= lookup_host;
+        req_level <= lookup_level;
+        req_tag <= level_tag(lookup_key[35:9], lookup_level);
+        req_low <= lookup_key[8:0];
+    end
+
+    always @(posedge guest_clk) begin
+        guest_page <= guest_page_next;
+        guest_level <= guest_level_next;
+    end
+
+    always @(posedge host_clk) begin
+        host_frame <= host_frame_next;
+        host_level <= host_level_next;
         host_read <= host_read_next;
-        req_host <= req_host_next;
-        req_level <= req_level_next;
-        req_tag <= req_tag_next;
-        req_low <= req_low_next;
     end
 
     assign busy = state != IDLE;

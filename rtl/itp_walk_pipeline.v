@@ -151,6 +151,7 @@ module itp_walk_pipeline #(
             itp_walk_context u_context (
                 .clk(clk),
                 .rst(rst),
+                .scan_en(scan_en),
                 .start(start[c]),
                 .start_vpn(queue_vpn),
                 .gcr3_frame(gcr3_frame),
@@ -232,12 +233,12 @@ module itp_walk_pipeline #(
     wire nested_lookup = host_lookup & (grant_level == 2'd1);
 
     // fill queue
-    reg [1:0] queue_target [0:7];
-    reg [1:0] queue_level [0:7];
-    reg [27:0] queue_tag [0:7];
-    reg [7:0] queue_index [0:7];
-    reg [39:0] queue_frame [0:7];
-    reg queue_user [0:7];
+    wire [1:0] queue_target [0:7];
+    wire [1:0] queue_level [0:7];
+    wire [27:0] queue_tag [0:7];
+    wire [7:0] queue_index [0:7];
+    wire [39:0] queue_frame [0:7];
+    wire queue_user [0:7];
     reg [2:0] fill_head;
     reg [2:0] fill_tail;
     reg [3:0] fill_count;
@@ -298,16 +299,42 @@ module itp_walk_pipeline #(
             fill_count <= fill_count_next;
     end
 
-    always @(posedge clk) begin
-        if (fill_push) begin
-            queue_target[fill_tail] <= push_target;
-            queue_level[fill_tail] <= push_level;
-            queue_tag[fill_tail] <= push_tag;
-            queue_index[fill_tail] <= push_index;
-            queue_frame[fill_tail] <= push_frame;
-            queue_user[fill_tail] <= push_user;
+    // clock each queue entry only in the cycle that pushes into it
+    genvar q;
+    generate
+        for (q = 0; q < 8; q = q + 1) begin : gen_queue
+            wire entry_clk;
+            reg [1:0] target_q;
+            reg [1:0] level_q;
+            reg [27:0] tag_q;
+            reg [7:0] index_q;
+            reg [39:0] frame_q;
+            reg user_q;
+
+            itp_clock_gate u_gate (
+                .clk(clk),
+                .enable(fill_push & (fill_tail == q)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                target_q <= push_target;
+                level_q <= push_level;
+                tag_q <= push_tag;
+                index_q <= push_index;
+                frame_q <= push_frame;
+                user_q <= push_user;
+            end
+
+            assign queue_target[q] = target_q;
+            assign queue_level[q] = level_q;
+            assign queue_tag[q] = tag_q;
+            assign queue_index[q] = index_q;
+            assign queue_frame[q] = frame_q;
+            assign queue_user[q] = user_q;
         end
-    end
+    endgenerate
 
     // walk caches and nested TLB
     wire walk_clear = clear_run & (clear_count[7:6] == 2'b00);
@@ -439,6 +466,7 @@ module itp_walk_pipeline #(
     ) u_l2_port (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .read_valid(read_valid),
         .read_host(read_host),
         .read_level(read_level),
