@@ -158,6 +158,7 @@ module itp #(
     itp_crossing_queue u_crossing_queue (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (scan_en),
         .offer_valid (offer_valid),
         .offer_vpn   (offer_vpn),
         .squash      (front_squash),

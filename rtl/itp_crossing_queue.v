@@ -3,6 +3,7 @@
 module itp_crossing_queue (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire        offer_valid,
     input  wire [35:0] offer_vpn,
     input  wire        squash,
@@ -17,7 +18,7 @@ module itp_crossing_queue (
 
     // Entry 0 is the head; valid bits are packed from entry 0 up
     reg [DEPTH-1:0] entry_valid_q;
-    reg [35:0]      entry_vpn_q [0:DEPTH-1];
+    wire [35:0]     entry_vpn_q [0:DEPTH-1];
 
     wire full = entry_valid_q[DEPTH-1];
     wire take_head = pop & head_valid;
@@ -64,10 +65,28 @@ module itp_crossing_queue (
             entry_valid_q <= shifted_valid | push_slot;
     end
 
-    always @(posedge clk) begin
-        for (i = 0; i < DEPTH; i = i + 1)
-            entry_vpn_q[i] <= push_slot[i] ? offer_vpn : shifted_vpn[i];
-    end
+    // Clock each entry only when it takes a push or the shift
+    genvar entry;
+    generate
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : gen_entry
+            wire       entry_clk;
+            reg [35:0] vpn_q;
+
+            itp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (push_slot[entry] | (shift & (entry != DEPTH - 1))),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            // The last entry only ever takes a push
+            always @(posedge entry_clk) begin
+                vpn_q <= (push_slot[entry] || entry == DEPTH - 1) ? offer_vpn : shifted_vpn[entry];
+            end
+
+            assign entry_vpn_q[entry] = vpn_q;
+        end
+    endgenerate
 
     // Offer no head in a squash cycle
     assign head_valid = entry_valid_q[0] & ~squash;

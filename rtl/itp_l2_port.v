@@ -179,11 +179,19 @@ module itp_l2_port #(
             stage_valid <= 1'b0;
     end
 
-    always @(posedge clk) begin
-        if (stage_load) begin
-            stage_addr <= {grant_frame, level_index(grant_key, grant_level)};
-            stage_id <= free_id;
-        end
+    // clock the staging register only when it loads
+    wire stage_clk;
+
+    itp_clock_gate u_stage_gate (
+        .clk(clk),
+        .enable(stage_load),
+        .test_enable(scan_en),
+        .gated_clk(stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
+        stage_addr <= {grant_frame, level_index(grant_key, grant_level)};
+        stage_id <= free_id;
     end
 
     // count reads the L2 took

@@ -570,13 +570,21 @@ module itp_walk_pipeline #(
         end
     end
 
-    always @(posedge clk) begin
-        if (done_issue) begin
-            fill_vpn <= grant_vpn;
-            fill_ppn <= grant_page;
-            fill_user <= grant_user;
-            walk_end_vpn <= grant_vpn;
-        end
+    // clock the finished walk's registers only when a walk is taken
+    wire done_clk;
+
+    itp_clock_gate u_done_gate (
+        .clk(clk),
+        .enable(done_issue),
+        .test_enable(scan_en),
+        .gated_clk(done_clk)
+    );
+
+    always @(posedge done_clk) begin
+        fill_vpn <= grant_vpn;
+        fill_ppn <= grant_page;
+        fill_user <= grant_user;
+        walk_end_vpn <= grant_vpn;
     end
 
     // Count squashed walks. A walk waiting in the fill register during a squash

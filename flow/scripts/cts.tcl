@@ -108,7 +108,7 @@ puts "cts: $moved registers moved to a leaf net"
 estimate_parasitics -placement
 
 # Nets of the ungated tree below the macros' old clock net, each with its
-# driver's output pin, fast arrival and location
+# driver's fast arrival and the locations of its driver and loads
 proc ungated_tree {root_name} {
   set found {}
   set queue [list [[ord::get_db_block] findNet $root_name]]
@@ -119,7 +119,12 @@ proc ungated_tree {root_name} {
     if {$driver ne "NULL"} {
       set inst [$driver getInst]
       set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
-      lappend found [list $net [clock_arrival $pin fast] [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+      set points {}
+      foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend points [list [$box xMin] [$box yMin]]
+      }
+      lappend found [list $net [clock_arrival $pin fast] $points]
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -165,14 +170,24 @@ set tap_lead 20
 set tap_buffer [[ord::get_db] findMaster [lindex $tech(cts_buffers) 0]]
 set tree [ungated_tree $macro_clock_net]
 
-# The net nearest the target arrival among those driven near the pin. A
-# far tap would need repeaters to keep the clock-pin slew.
+# The net nearest the target arrival among those that pass near the pin,
+# at their driver or at one of their loads. A far tap would need repeaters
+# to keep the clock-pin slew. With most registers near some macros behind
+# clock gates, the ungated tree reaches them only through the nets that
+# feed the gates.
 proc pick_tap {target pin_box} {
   global tree
   set best ""
   foreach entry $tree {
-    lassign $entry net arrival x y
-    set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / 1000.0}]
+    lassign $entry net arrival points
+    set distance ""
+    foreach point $points {
+      lassign $point x y
+      set d [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / 1000.0}]
+      if {$distance eq "" || $d < $distance} {
+        set distance $d
+      }
+    }
     if {$distance > 50} continue
     set cost [expr {abs($arrival - $target)}]
     if {$best eq "" || $cost < $best} {
@@ -223,7 +238,7 @@ foreach inst [macro_insts] {
 foreach round {1 2 3} {
   dict for {name tap} $taps {
     set inst [$block findInst $name]
-    lassign [pick_tap [dict get $tap target] [[$inst findITerm clk] getBBox]] net arrival x y
+    lassign [pick_tap [dict get $tap target] [[$inst findITerm clk] getBBox]] net arrival
     set buffer [dict get $tap buffer]
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
