@@ -12,6 +12,7 @@ all: place
 include flow/flow.mk
 include flow/views.mk
 include flow/defaults.mk
+include flow/power.mk
 
 # sign-off groups run in CI
 lock:
