@@ -54,7 +54,8 @@ The tools are the machine's: OpenROAD-flow-scripts with the ASAP7 platform (`$FL
 | `make check-signoff-cases` | Runs each own script on its bad input in tests/cases and expects it to fail |
 | `make rc-study-neighbour`, `make rc-study-fill` | The two capacitance-correlation studies of runs/005 on the current build |
 | `make power-split` | Splits the sign-off power of build/signoff/full by group (clock tree, registers, logic, macros), by unit and by register bank, reconciled with report.json, into build/power/split.txt and split.tsv. `POWER_SIGNOFF` and `POWER_DB` name another sign-off folder and database |
-| `make check-power-cases` | Runs the power split on its bad inputs in tests/cases and expects it to fail |
+| `make enable-activity` | Builds the bench with sim/enable_probe.sv bound into the RTL, runs the workload and writes how often each register bank's enable is active and its value changes, and each clock gate's enable, to build/power/enable_activity.txt and .tsv. `ENABLE_GATES_ONLY=1` keeps only the clock-gate probe |
+| `make check-power-cases` | Runs both power reports on their bad inputs in tests/cases and expects them to fail |
 
 `THREADS=N` sets the thread count for synthesis and placement (4 by default; the recorded run and CI use 8); the stages from the clock tree on always use 8, so that they repeat exactly. A stage is redone when the content of its inputs changes. A full `make -j4 signoff THREADS=8` from an empty build folder took 52 minutes in release 1.0.2 (synthesis 1, floorplan and placement 6, clock tree to GDS 29, views and defaults 1, sign-off 12, own scripts 2, with `-j4` running the timing-model sessions side by side); release 1.0 took 55 minutes to the views alone, with three ECO rounds. Two builds at the same commit and thread count give the same layout and views.
 
@@ -63,7 +64,7 @@ The tools are the machine's: OpenROAD-flow-scripts with the ASAP7 platform (`$FL
 | Folder | Content |
 |---|---|
 | rtl/ | Verilog, one module per file; top `itp` |
-| sim/ | Behavioural models of the two SRAM macros |
+| sim/ | Behavioural models of the two SRAM macros, and the enable-activity probe |
 | model/ | Reference model used by the testbench |
 | tb/ | Self-checking testbench |
 | constraints/ | SDC for the modes `func` and `shift` |
