@@ -75,4 +75,9 @@ F3   medium   The bench's master always idled between transfers, so APB4   None 
               exercised.                                                   the next setup phase, and a monitor checks the phases of     ``INVALIDATE`` then ``STATUS``,
                                                                            every transfer.                                              and chains from the first cycle
                                                                                                                                         after each reset
+F4   medium   Release 1.0.2 drew 15.2 mW in logic and clock tree on the    Every bank of 12 bits or more whose enable is active in      Run 009 (power split and enable
+              workload, and 7.3 mW of it in registers: the prefetch-TLB,   under 16% of cycles is clocked through its own gate and      activity); the testbench, gate-level
+              recent-page, queue and walk-context banks were clocked in    loses its hold multiplexer (Clock gating in the              simulation, equivalence and scan
+              every cycle, though enabled in 0.2 to 6% of them, at about   specification). The RTL changed after its freeze for this    shift on release 1.1; the power
+              1 uW a register.                                             finding.                                                     figure of release 1.1's run
 ==== ======== ============================================================ ============================================================ ==================================

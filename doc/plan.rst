@@ -148,12 +148,56 @@ The minimum length of ``rst_n`` follows from the handshake. The ``clk`` domain i
 
 ``rst_n`` is asserted only together with the reset of the L2's page-table port, so no L2 response outlives it, and the testbench's L2 model resets with it. The fill pipeline has no reset, so no fill is lost to a reset of this block.
 
-Clock gates are ``ICGx*`` cells behind ``itp_clock_gate``, with the test enable on ``scan_en``. Full scan uses the ``SDFH`` flops, with 8 chains, 7 on ``clk`` and 1 on ``pclk``, never mixed. OpenROAD's ``scan_replace`` crashes on ASAP7, so the flow swaps and stitches flops with its own database script. The RTL declares the scan ports and ties ``scan_out`` low.
+Clock gates are ``ICGx1`` cells behind ``itp_clock_gate``, with the test enable on ``scan_en``, so every gated register shifts in ``shift``. Full scan uses the ``SDFH`` flops, with 8 chains, 7 on ``clk`` and 1 on ``pclk``, never mixed. OpenROAD's ``scan_replace`` crashes on ASAP7, so the flow swaps and stitches flops with its own database script. The RTL declares the scan ports and ties ``scan_out`` low.
+
+Clock gating
+------------
+
+A register bank with an enable is clocked through its own gate, and loses its hold multiplexer. Gates use an enable that the RTL already has, and each gates one bank. The table gives each gated bank with the fraction of ``clk`` cycles (``pclk`` for the APB hold registers) in which its enable was active in the workload run of the testbench, measured on release 1.0.2's RTL (``make enable-activity``, run record 009).
+
+=========================================== ============ ================================================ ==========
+Bank                                        Gates x bits Enable                                           Active
+=========================================== ============ ================================================ ==========
+Prefetch-TLB entries                        16 x 77      the entry's fill select                          0.17%
+Recent-page entries                         16 x 36      insert at the entry's pointer                    0.28%
+Fill-queue entries                          8 x 81       push at the entry's tail                         0.26%
+L2 outstanding-read entries                 8 x 43       allocate                                         0.73%
+L2 staging register                         1 x 52       stage load                                       5.9%
+Finished-walk registers                     1 x 113      done issue                                       3.6%
+Walk context: page                          6 x 36       start in ``IDLE``                                0.4 to 0.8%
+Walk context: lookup request                6 x 39       lookup                                           1.7 to 3.3%
+Walk context: guest page and level          6 x 42       guest result or guest entry                      0.8 to 1.5%
+Walk context: host frame, level, read       6 x 43       host result, host entry or host walk end         1.0 to 1.9%
+Crossing-queue entries                      4 x 36       push, or the shift (not the last entry)          0.9 to 6.7%
+Event counters                              12 x 32      the counter's event, clear or reset              0.04 to 15%
+``threshold``, ``gcr3``, ``ncr3`` registers 5 x 12 to 20 the register's write or reset                    0.04% or less
+APB hold registers (``pclk``)               1 x 47       transfer start                                   4.3%
+Response registers                          1 x 33       access                                           0.5%
+=========================================== ============ ================================================ ==========
+
+The walk-context groups split 160 of the context's 163 walk bits by the cycle that loads them, because the context as a whole is busy in 42 to 74% of cycles while its values change in 2.8 to 5.2%. The context activities above are the gates' own, measured on this release's RTL with ``make enable-activity ENABLE_GATES_ONLY=1``.
+
+The eight gates of release 1.0 stay: the two fill-bus stages, whose enable is active in 60% of cycles, and the capture and write registers of the two walk caches and the nested TLB (0.3 to 8.2%).
+
+A bank narrower than 12 bits is not gated. At low activity an ``ICGx1`` draws 0.3 to 0.5 uW in release 1.0.2's power report, against about 1.0 uW for a free-running flop and 0.1 uW for a gated one, so a narrow bank saves a few microwatts, while each gate adds a branch for the clock tree to balance and a gating check to close. These banks keep their hold multiplexers:
+
+=================================================== ====== ======================================================
+Register                                            Bits   Reason
+=================================================== ====== ======================================================
+``l2_req_addr``, ``l2_req_id``                      55     output port registers, whose clock skew is held to the port budget
+Crossing detector's ``last_vpn_q``                  36     enable active in 92% of cycles
+Recent-page ``offer_vpn_q``, ``hold_vpn_q``         72     loaded every cycle; the RTL has no enable for them
+Fill pointers, masks, ``clear_count``, ``ctrl_q``   3 to 8 under 12 bits
+Walk caches' and nested TLB's ``lfsr``              8      under 12 bits
+Single-bit valid, pending and state flags           1      under 12 bits
+=================================================== ====== ======================================================
+
+A gate's clock arrives ahead of its registers' by the depth of the subtree behind it, so its enable path is shorter than a register's by that much. The flow places each gate near its bank before the clock tree is built, and the stage reports give the gating setup and hold slack in both modes. In ``shift``, ``scan_en`` makes every gate transparent, so scan shifts through every gated register.
 
 Floorplan
 ---------
 
-The outline is a rectangle of aspect 1.5, long side east-west. The starting utilization is 53%, counted as OpenROAD's floorplan and the placement figure count it: standard cells and macros over the core.
+The outline is a rectangle of aspect 1.5, long side east-west. The starting utilization was 53% at RTL freeze, counted as OpenROAD's floorplan and the placement figure count it: standard cells and macros over the core. That outline is kept (die 218.808 x 147.420 um). Release 1.1's clock gating removed the hold multiplexers of the gated banks, so its netlist starts at 50.5% in the same core.
 
 ==================================== =================================================================================
 Region                               Content
