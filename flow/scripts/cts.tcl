@@ -107,6 +107,99 @@ foreach net $branches {
 puts "cts: $moved registers moved to a leaf net"
 estimate_parasitics -placement
 
+# Registers below a clock net, through buffers and inverters, and the
+# clock gates met on the way
+proc tree_sinks {net} {
+  set registers {}
+  set gates {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {[is_register $inst]} {
+        lappend registers $iterm
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return [list $registers $gates]
+}
+
+# Mean fast arrival over about eight of the registers
+proc mean_arrival {iterms} {
+  set step [expr {max(1, [llength $iterms] / 8)}]
+  set sum 0.0
+  set count 0
+  for {set i 0} {$i < [llength $iterms]} {incr i $step} {
+    set iterm [lindex $iterms $i]
+    set sum [expr {$sum + [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] fast]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Delay each clock gate's input until its registers' mean arrival meets
+# that of its clock's free-running registers at the fast corner, where hold
+# binds. The tree builder clocked the gated banks up to 70 ps early, and
+# the port budgets count from the mean of all registers, so the
+# free-running port registers fell 60 ps late for hold. A gate whose
+# registers are already late is left as it is.
+note "gated branches"
+set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set balance_step 6
+set inserted 0
+foreach clock {clk pclk} {
+  lassign [tree_sinks [[$block findBTerm $clock] getNet]] free gates
+  set target [mean_arrival $free]
+  set pending {}
+  foreach gate $gates {
+    lappend pending [list $gate [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]]
+  }
+  foreach round {1 2 3 4 5 6 7 8} {
+    set next {}
+    foreach entry $pending {
+      lassign $entry gate registers
+      set short [expr {$target - [mean_arrival $registers]}]
+      if {$short < $balance_step} continue
+      set input [$gate findITerm CLK]
+      set box [$gate getBBox]
+      set name clkbal_[string map {. _ [ _ ] _ \\ {}} [$gate getName]]_$round
+      set buffer [odb::dbInst_create $block $balance_master $name]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set net [$input getNet]
+      set gate_net [odb::dbNet_create $block ${name}_net]
+      $gate_net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $gate_net
+      $input connect $gate_net
+      incr inserted
+      lappend next $entry
+    }
+    if {![llength $next]} break
+    global_connect
+    estimate_parasitics -placement
+    set pending $next
+  }
+  foreach gate $gates {
+    set mean [mean_arrival [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 0]]
+    puts [format "cts: %s %s registers %+.1f ps from the free-running mean %.1f ps" $clock [$gate getName] [expr {$mean - $target}] $target]
+  }
+}
+puts "cts: $inserted buffers delay the gated branches"
+estimate_parasitics -placement
+
 # Nets of the ungated tree below the macros' old clock net, each with its
 # driver's fast arrival and the locations of its driver and loads
 proc ungated_tree {root_name} {
@@ -274,7 +367,7 @@ repair_timing -setup -setup_margin $tech(setup_margin,cts)
 # Repair hold at both corners, with the scan paths timed
 note "hold repair"
 free_test_controls
-repair_timing -hold -hold_margin 5 -setup_margin $tech(setup_margin,cts)
+repair_timing -hold -hold_margin 5 -setup_margin $tech(setup_margin,cts) -max_buffer_percent 40
 hold_test_controls
 
 note "detailed placement"
