@@ -14,7 +14,7 @@ proc read_timing {mode} {
 proc retime_ports {mode} {
   set ::clock_tree_built 1
   set_propagated_clock [all_clocks]
-  read_sdc constraints/$mode.sdc
+  read_sdc [mode_sdc $mode]
   set_propagated_clock [all_clocks]
 }
 

@@ -6,19 +6,7 @@ read_libraries
 read_db $::env(ITP_DB)
 read_constraints $mode
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# would leave the gated registers untimed in shift mode. Hold only the
-# flops' SE pins at 1 here, so that the clock gates stay transparent, and
-# time nothing from scan_en, which is static in this mode.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      set_case_analysis 1 [get_pins [$inst getName]/SE]
-    }
-  }
-  set_false_path -from [get_ports scan_en]
-} else {
+if {$mode eq "func"} {
   require_constrained
 }
 estimate_parasitics -placement
