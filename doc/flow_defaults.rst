@@ -121,6 +121,15 @@ The global-route repair aims 5 ps above its margin because legalizing and rerout
 
 Note that check_stages.py carries the specification's margins itself and does not read tech.tcl. A margin that you raise in your set-up is repaired toward, but the check still holds the stage only to the specification's value.
 
+Clock gates and shift mode
+--------------------------
+
+Each stage report gives, at the slow and the fast corner, the worst setup and hold slack of the clock gates' enable checks (each ICG's ENA against its CLK). Shift mode has a report of its own for each stage: timing_shift.txt at placement, and cts_shift.txt, grt_shift.txt, route_shift.txt and final_shift.txt after it. flow/scripts/stage_shift.tcl writes each of these in a session of its own, from the stage's database and with the parasitics that the stage's own report used, and adds the worst setup and hold slack of the registers behind the gates.
+
+check_stages.py holds the gating setup slack to the stage's margin and the gating hold slack to 0, in both modes and at both corners. In shift mode it holds the registers behind the gates to the same two limits, except for their hold at placement, where the clocks are still ideal and hold has not been repaired. ``make check-signoff-cases`` runs it on tests/cases/check_stages_gating, whose only miss is a gating hold slack below 0, and expects that line to fail.
+
+The flow never reads constraints/shift.sdc as it is. OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the registers behind the gates would be untimed and left out of the mean clock arrival that the port budgets count from. flow/scripts/common.tcl writes build/flow/sdc/shift.sdc instead, in which the case analysis on ``scan_en`` is moved to the SE pins of the scan flops, and nothing is timed from ``scan_en``. Sign-off reads the original file, and times those registers itself.
+
 Correlation on release 1.0.1
 ----------------------------
 

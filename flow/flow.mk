@@ -91,8 +91,9 @@ $(eval $(call itp_stamp,place,$(ITP_FLOW)/7_global.odb $(ITP_SCRIPTS)/place.tcl 
 $(ITP_FLOW)/place.odb: $(ITP_HASH)/place.sha256
 	$(ITP_OPENROAD) $(ITP_SCRIPTS)/place.tcl
 
-# Timing at the slow corner in each mode
-$(ITP_FLOW)/reports/timing_%.txt: $(ITP_FLOW)/place.odb $(ITP_SCRIPTS)/report.tcl $(ITP_ROOT)/constraints/%.sdc
+# Timing in each mode, with the clock gates at both corners
+$(ITP_FLOW)/reports/timing_%.txt: $(ITP_FLOW)/place.odb $(ITP_SCRIPTS)/report.tcl $(ITP_ROOT)/constraints/%.sdc \
+  $(ITP_SCRIPTS)/late.tcl $(ITP_COMMON)
 	$(call itp_openroad,ITP_MODE=$* ITP_DB=$<) $(ITP_SCRIPTS)/report.tcl
 
 place: $(ITP_FLOW)/place.odb $(ITP_FLOW)/reports/timing_func.txt $(ITP_FLOW)/reports/timing_shift.txt
@@ -127,7 +128,18 @@ ITP_LATE := $(ITP_SCRIPTS)/late.tcl $(ITP_COMMON)
 $(eval $(call itp_stamp,cts,$(ITP_FLOW)/place.odb $(ITP_SCRIPTS)/cts.tcl $(ITP_LATE) $(ITP_SDC)))
 $(ITP_FLOW)/cts.odb: $(ITP_HASH)/cts.sha256
 	$(call itp_late) $(ITP_SCRIPTS)/cts.tcl
-cts: $(ITP_FLOW)/cts.odb
+cts: $(ITP_FLOW)/cts.odb $(ITP_FLOW)/reports/cts_shift.txt
+
+# Shift mode of each stage in a session of its own. A session holds one
+# mode's constraints, and the port budgets of a second SDC cannot replace
+# the first's.
+define itp_shift_rule
+$(ITP_FLOW)/reports/$(1)_shift.txt: $(ITP_FLOW)/$(1).odb $(ITP_SCRIPTS)/stage_shift.tcl $(ITP_LATE) \
+  $(ITP_ROOT)/constraints/shift.sdc
+	$$(call itp_late,ITP_STAGE=$(1)) $(ITP_SCRIPTS)/stage_shift.tcl
+endef
+ITP_STAGE_SHIFT := $(foreach stage,cts grt route final,$(ITP_FLOW)/reports/$(stage)_shift.txt)
+$(foreach stage,cts grt route final,$(eval $(call itp_shift_rule,$(stage))))
 
 $(eval $(call itp_stamp,grt,$(ITP_FLOW)/cts.odb $(ITP_SCRIPTS)/grt.tcl $(ITP_LATE) $(ITP_SDC)))
 $(ITP_FLOW)/grt.odb: $(ITP_HASH)/grt.sha256
@@ -136,7 +148,7 @@ $(ITP_FLOW)/grt.odb: $(ITP_HASH)/grt.sha256
 $(eval $(call itp_stamp,route,$(ITP_FLOW)/grt.odb $(ITP_SCRIPTS)/drt.tcl $(ITP_LATE) $(ITP_SDC)))
 $(ITP_FLOW)/route.odb: $(ITP_HASH)/route.sha256
 	$(call itp_late) $(ITP_SCRIPTS)/drt.tcl
-route: $(ITP_FLOW)/route.odb
+route: $(ITP_FLOW)/route.odb $(ITP_FLOW)/reports/route_shift.txt
 
 $(eval $(call itp_stamp,eco,$(ITP_FLOW)/route.odb $(ITP_SCRIPTS)/eco.tcl $(ITP_LATE) $(ITP_SDC)))
 # Up to three ECO rounds, each routed and extracted, until one finds
@@ -156,7 +168,7 @@ $(ITP_FLOW)/final.gds: $(ITP_HASH)/gds.sha256
 	cd $(ITP_ROOT) && $(PYTHON_EXE) scripts/stream_gds.py --def $(ITP_FLOW)/final.def \
 	  --out $@ --picture $(ITP_FLOW)/reports/final.png
 gds: $(ITP_FLOW)/final.gds
-final: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds
+final: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds $(ITP_STAGE_SHIFT)
 
 # Whole sign-off, then the project's own checks of the layout. Every own
 # check runs even when sign-off or another check fails.
@@ -171,7 +183,8 @@ own-scan-shift: $(ITP_VIEWS)/itp.v
 	cd $(ITP_ROOT) && python3 scripts/check_scan_shift.py
 own-reset-outputs: $(ITP_VIEWS)/itp.v
 	cd $(ITP_ROOT) && python3 scripts/check_reset_outputs.py
-own-stages: $(ITP_FLOW)/final.odb $(ITP_FLOW)/reports/timing_func.txt
+own-stages: $(ITP_FLOW)/final.odb $(ITP_FLOW)/reports/timing_func.txt $(ITP_FLOW)/reports/timing_shift.txt \
+  $(ITP_STAGE_SHIFT)
 	cd $(ITP_ROOT) && python3 scripts/check_stages.py
 own-rc: $(ITP_FLOW)/reports/rc_causes.txt
 	cd $(ITP_ROOT) && python3 scripts/check_rc.py
@@ -221,7 +234,13 @@ check-signoff-cases: check-views-case
 	  --chains tests/cases/check_scan_shift_broken/scan_chains.txt --work build/flow/sim/case_scan
 	cd $(ITP_ROOT) && ! python3 scripts/check_reset_outputs.py --netlist tests/cases/check_reset_outputs_x/itp.v \
 	  --work build/flow/sim/case_reset
-	cd $(ITP_ROOT) && ! python3 scripts/check_stages.py tests/cases/check_stages_margin
+	@mkdir -p $(ITP_FLOW)/reports
+	cd $(ITP_ROOT) && ! python3 scripts/check_stages.py tests/cases/check_stages_margin \
+	  > $(ITP_FLOW)/reports/case_stages_margin.txt && \
+	  grep "FAIL grt slow setup WNS 9.0 ps >= margin 15 ps" $(ITP_FLOW)/reports/case_stages_margin.txt
+	cd $(ITP_ROOT) && ! python3 scripts/check_stages.py tests/cases/check_stages_gating \
+	  > $(ITP_FLOW)/reports/case_stages_gating.txt && \
+	  grep "FAIL cts shift fast clock gating hold WNS -2.4 ps >= 0 ps" $(ITP_FLOW)/reports/case_stages_gating.txt
 	cd $(ITP_ROOT) && ! python3 scripts/check_rc.py --grt tests/cases/check_rc_scaled/grt.spef \
 	  --rcx tests/cases/check_rc_scaled/rcx.spef --def tests/cases/check_rc_scaled/route.def \
 	  --table build/flow/reports/case_rc.txt

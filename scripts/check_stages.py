@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stage margins, SLVT share and floorplan utilization of the layout."""
+"""Stage margins, clock gating, SLVT share and floorplan utilization of the layout."""
 
 import argparse
 import os
@@ -13,6 +13,8 @@ SLVT_CAP_PCT = 35
 DIE_UM = (218.808, 147.420)
 UTILIZATION_AT_FREEZE_PCT = 53.0
 WNS_DRIFT_PS = 30
+GATING_MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
 
 failures = []
 
@@ -45,6 +47,47 @@ def stage_wns(reports, stage):
         return {}
     return {corner: float(value) for corner, value in
             re.findall(r"^%s (\w+): setup WNS ([-0-9.]+) ps" % stage, text, re.M)}
+
+
+def mode_report(reports, stage, mode):
+    if stage == "place":
+        return os.path.join(reports, "timing_%s.txt" % mode)
+    if mode == "func":
+        return os.path.join(reports, stage + ".txt")
+    return os.path.join(reports, "%s_%s.txt" % (stage, mode))
+
+
+def gating_slacks(reports, stage, mode):
+    """Clock-gating and gated-register setup and hold WNS by corner, in ps."""
+    text = read(mode_report(reports, stage, mode))
+    if text is None:
+        return {}
+    pattern = (r"^%s %s (\w+): (clock gating|gated registers) setup WNS ([-0-9.]+) ps at \S+, "
+               r"hold WNS ([-0-9.]+) ps at \S+;" % (stage, mode))
+    return {(corner, kind): (float(setup), float(hold)) for corner, kind, setup, hold in
+            re.findall(pattern, text, re.M)}
+
+
+def judge_gating(reports):
+    """Gating setup against each stage's margin, gating hold at least 0, in
+    both modes; in shift also the registers behind the gates. Hold ahead of
+    the tree is left out for those registers, since hold is repaired with
+    the tree."""
+    for stage, margin in MARGINS.items():
+        for mode in GATING_MODES:
+            slacks = gating_slacks(reports, stage, mode)
+            kinds = ["clock gating"] + (["gated registers"] if mode == "shift" else [])
+            for corner in CORNERS:
+                for kind in kinds:
+                    name = "%s %s %s %s" % (stage, mode, corner, kind)
+                    if (corner, kind) not in slacks:
+                        judge(False, "%s: report gives no setup and hold WNS" % name)
+                        continue
+                    setup, hold = slacks[(corner, kind)]
+                    judge(setup >= margin, "%s setup WNS %.1f ps >= margin %d ps" % (name, setup, margin))
+                    if kind == "gated registers" and stage == "place":
+                        continue
+                    judge(hold >= 0, "%s hold WNS %.1f ps >= 0 ps" % (name, hold))
 
 
 def main():
@@ -93,6 +136,9 @@ def main():
             value, UTILIZATION_AT_FREEZE_PCT))
     else:
         judge(False, "floorplan report gives no die size or utilization")
+
+    # Clock gates and the registers behind them, in both modes
+    judge_gating(args.reports)
 
     if failures:
         print("check_stages: %d failed" % len(failures))

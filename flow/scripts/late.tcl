@@ -108,14 +108,135 @@ proc port_register_skew {scenes} {
   return $lines
 }
 
-# Stage summary at each corner, with the clock figures once a tree exists
-proc report_stage {name margin scenes {tree 1}} {
+proc clock_gates {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Registers' clock pins behind a clock gate and the tree cells between.
+# The tree builder's dummy loads drive nothing and count as neither.
+proc gate_fanout {gate} {
+  set sinks {}
+  set buffers {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        lappend sinks $iterm
+        continue
+      }
+      if {[$master isSequential]} {
+        if {![string match ICG* [$master getName]]} {
+          lappend sinks $iterm
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend buffers $inst
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+# Data and enable pins of the registers behind every clock gate
+proc gated_register_pins {} {
+  set pins {}
+  set count 0
+  foreach gate [clock_gates] {
+    lassign [gate_fanout $gate] sinks
+    foreach sink $sinks {
+      set inst [$sink getInst]
+      incr count
+      foreach iterm [$inst getITerms] {
+        if {$iterm ne $sink && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  return [list $count $pins]
+}
+
+# Worst slack in ps among paths that end on the pins, with its endpoint
+proc worst_ending {pins scene side} {
+  set worst ""
+  set endpoint ""
+  if {![llength $pins]} {
+    return [list $worst $endpoint]
+  }
+  foreach path [find_timing_paths -to $pins -scenes $scene -path_delay $side -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set endpoint [get_full_name [get_property $path endpoint]]
+    }
+  }
+  return [list $worst $endpoint]
+}
+
+proc slack_text {pair} {
+  lassign $pair slack endpoint
+  if {$slack eq ""} {
+    return "none"
+  }
+  return [format "%.1f ps at %s" $slack $endpoint]
+}
+
+# Clock-gating checks (each gate's enable against its clock) and, in shift
+# mode, the registers behind the gates
+proc gating_lines {label mode scenes} {
+  set enables {}
+  foreach gate [clock_gates] {
+    lappend enables [get_pins [$gate getName]/ENA]
+  }
+  if {$mode eq "shift"} {
+    lassign [gated_register_pins] registers pins
+  }
+  set lines {}
+  foreach scene $scenes {
+    lappend lines [format "%s %s %s: clock gating setup WNS %s, hold WNS %s; %d gates" $label $mode $scene \
+      [slack_text [worst_ending $enables $scene max]] [slack_text [worst_ending $enables $scene min]] [llength $enables]]
+    if {$mode eq "shift"} {
+      lappend lines [format "%s %s %s: gated registers setup WNS %s, hold WNS %s; %d registers" $label $mode $scene \
+        [slack_text [worst_ending $pins $scene max]] [slack_text [worst_ending $pins $scene min]] $registers]
+    }
+  }
+  return $lines
+}
+
+# Stage summary at each corner, with the clock figures once a tree exists.
+# Modes other than func go to a report of their own.
+proc report_stage {name margin scenes {tree 1} {mode func}} {
   global itp_reports
+  set label $name
   set file $itp_reports/$name.txt
+  if {$mode ne "func"} {
+    set label "$name $mode"
+    set file $itp_reports/${name}_$mode.txt
+  }
   set out [open $file w]
   foreach scene $scenes {
     set line [format "%s %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps; margin %d ps" \
-      $name $scene [worst_ps $scene max] [tns_ps $scene] [worst_ps $scene min] $margin]
+      $label $scene [worst_ps $scene max] [tns_ps $scene] [worst_ps $scene min] $margin]
+    puts "report: $line"
+    puts $out $line
+  }
+  foreach line [gating_lines $name $mode $scenes] {
     puts "report: $line"
     puts $out $line
   }
@@ -149,6 +270,20 @@ proc report_stage {name margin scenes {tree 1}} {
     report_checks -scenes $scene -path_delay max -fields {slew cap fanout} -digits 1 >> $file
     report_checks -scenes $scene -path_delay min -fields {slew cap fanout} -digits 1 >> $file
     report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators >> $file
+  }
+  report_gating_paths $file $scenes
+}
+
+# Worst clock-gating paths at each corner
+proc report_gating_paths {file scenes} {
+  set enables {}
+  foreach gate [clock_gates] {
+    lappend enables [get_pins [$gate getName]/ENA]
+  }
+  if {![llength $enables]} return
+  foreach scene $scenes {
+    report_checks -scenes $scene -path_delay min_max -to $enables -group_path_count [llength $enables] \
+      -format end >> $file
   }
 }
 
