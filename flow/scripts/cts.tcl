@@ -407,6 +407,43 @@ foreach inst [$block getInsts] {
 puts $out "hold buffers in all: $holds"
 close $out
 
+# Each clock gate's sub-tree: registers, tree cells, the gate's distance
+# from its registers' centroid, and their spread and mean against every
+# register of the clock. The tree builder moves each gate to the root of
+# its sub-tree, since the placer leaves it near its enable logic (up to 78
+# um from its registers in release 1.0.2).
+set out [open $itp_reports/cts_gates.txt w]
+lassign [::clock_arrival::measure clk] clock_name pins means
+foreach scene $scenes {
+  set clock_mean [sta::time_sta_ui [dict get $means $scene]]
+  foreach gate [clock_gates] {
+    lassign [gate_fanout $gate] sinks buffers
+    if {![llength $sinks]} {
+      error "clock gate [$gate getName] drives no register"
+    }
+    set values {}
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lappend values [clock_arrival [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] $scene]
+      set box [[$sink getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set box [$gate getBBox]
+    set offset [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x / [llength $sinks])
+      + abs(([$box yMin] + [$box yMax]) / 2.0 - $y / [llength $sinks])) / 1000.0}]
+    set values [lsort -real $values]
+    set text [format "%s %s: %d registers, %d buffers, %.1f um from their centroid, latency %.1f to %.1f ps, skew %.1f ps, mean %+.1f ps from the clock's %.1f ps" \
+      [$gate getName] $scene [llength $sinks] [llength $buffers] $offset [lindex $values 0] [lindex $values end] \
+      [expr {[lindex $values end] - [lindex $values 0]}] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $clock_mean}] $clock_mean]
+    puts "cts: $text"
+    puts $out $text
+  }
+}
+close $out
+
 report_stage cts $tech(setup_margin,cts) $scenes
 check_slvt
 save_stage cts
