@@ -128,6 +128,8 @@ Each stage report gives, at the slow and the fast corner, the worst setup and ho
 
 check_stages.py holds the gating setup slack to the stage's margin and the gating hold slack to 0, in both modes and at both corners. In shift mode it holds the registers behind the gates to the same two limits, except for their hold at placement, where the clocks are still ideal and hold has not been repaired. ``make check-signoff-cases`` runs it on tests/cases/check_stages_gating, whose only miss is a gating hold slack below 0, and expects that line to fail.
 
+After the tree, reports/cts_gates.txt gives, at both corners, each gate's registers, tree buffers, distance from its registers' centroid, skew, and mean latency against the clock's. The tree builder moves each gate to the root of its own sub-tree, but balances the gated branches against the free ones only coarsely. With 38 gates on a study copy of this block, the gated means spread over 61 ps at SS and the hold buffers doubled, mostly at scan inputs (run record *Clock gates in both modes, and the drift after the tree*, section Many clock gates), so check the spread when you add gates.
+
 The flow never reads constraints/shift.sdc as it is. OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the registers behind the gates would be untimed and left out of the mean clock arrival that the port budgets count from. flow/scripts/common.tcl writes build/flow/sdc/shift.sdc instead, in which the case analysis on ``scan_en`` is moved to the SE pins of the scan flops, and nothing is timed from ``scan_en``. Sign-off reads the original file, and times those registers itself.
 
 Correlation on release 1.0.1
