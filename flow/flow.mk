@@ -114,6 +114,11 @@ check-flow-cases: $(ITP_SETUP)/tech.tcl $(ITP_FLOW)/place.odb
 	$(call itp_openroad,ITP_DB=$(ITP_ROOT)/tests/cases/check_scan_mixed_chain.v) \
 	  $(ITP_ROOT)/scripts/check_scan.tcl > $(ITP_FLOW)/reports/case_scan.txt 2>&1; \
 	  grep "FAIL chain 7 holds one domain" $(ITP_FLOW)/reports/case_scan.txt
+	cd $(ITP_ROOT) && ITP_FLOORPLAN_DB=$(ITP_FLOW)/1_floorplan.odb ITP_CASE_DB=$(ITP_FLOW)/case_outline.odb \
+	  openroad -no_init -no_splash -exit tests/cases/check_floorplan_outline.tcl
+	$(call itp_openroad,ITP_DB=$(ITP_FLOW)/place.odb ITP_FLOORPLAN_DB=$(ITP_FLOW)/case_outline.odb) \
+	  $(ITP_ROOT)/scripts/check_floorplan.tcl > $(ITP_FLOW)/reports/case_outline.txt 2>&1; \
+	  grep "FAIL die 222.264 x 147.420 um is the outline set at RTL freeze" $(ITP_FLOW)/reports/case_outline.txt
 	@echo "flow: each check failed on its bad input"
 
 # Clock tree, routing and the final database, each stage at a fixed thread
@@ -241,6 +246,9 @@ check-signoff-cases: check-views-case
 	cd $(ITP_ROOT) && ! python3 scripts/check_stages.py tests/cases/check_stages_gating \
 	  > $(ITP_FLOW)/reports/case_stages_gating.txt && \
 	  grep "FAIL cts shift fast clock gating hold WNS -2.4 ps >= 0 ps" $(ITP_FLOW)/reports/case_stages_gating.txt
+	cd $(ITP_ROOT) && ! python3 scripts/check_stages.py tests/cases/check_stages_outline \
+	  > $(ITP_FLOW)/reports/case_stages_outline.txt && \
+	  grep "FAIL die 222.264 x 150.660 um is the outline set at RTL freeze" $(ITP_FLOW)/reports/case_stages_outline.txt
 	cd $(ITP_ROOT) && ! python3 scripts/check_rc.py --grt tests/cases/check_rc_scaled/grt.spef \
 	  --rcx tests/cases/check_rc_scaled/rcx.spef --def tests/cases/check_rc_scaled/route.def \
 	  --table build/flow/reports/case_rc.txt

@@ -43,51 +43,51 @@ set_timing_derate -late 1.0 -cell_check [get_lib_cells {itp_shift_fast_early/itp
 # block's SDC picks its reference pin: its late arrival for -max and its
 # early arrival for -min, as OpenSTA times a reference pin, measured at this
 # corner (fast) on final.odb with final.spef and the clock ports undriven (ps):
-#   clk   late 184.8, early 159.8 (mean 172.3) at u_recent_pages.entry_valid_q[6]$_SDFF_PP0_/CLK
-#   pclk  late 43.5, early 36.4 (mean 39.9) at u_registers.held_addr_q[1]$_DFFE_PP_/CLK
+#   clk   late 234.2, early 204.0 (mean 219.1) at u_walk_pipeline.gen_context[3].u_context.squashed$_SDFFE_PP0P_/CLK
+#   pclk  late 82.8, early 72.1 (mean 77.4) at u_registers.prdata_q[10]$_SDFF_PP0_/CLK
 # The arrival differs from corner to corner, so each corner has its own file.
 
 # North edge: fetch and probe ports
-set_input_delay 714.8 -clock clk -max [get_ports {fetch_* itlb_req_*}]
-set_input_delay 159.8 -clock clk -min [get_ports {fetch_* itlb_req_*}]
-set_output_delay 345.2 -clock clk -max [get_ports itlb_rsp_*]
-set_output_delay -159.8 -clock clk -min [get_ports itlb_rsp_*]
+set_input_delay 764.2 -clock clk -max [get_ports {fetch_* itlb_req_*}]
+set_input_delay 204.0 -clock clk -min [get_ports {fetch_* itlb_req_*}]
+set_output_delay 295.8 -clock clk -max [get_ports itlb_rsp_*]
+set_output_delay -204.0 -clock clk -min [get_ports itlb_rsp_*]
 
 # North and south edges: fill bus
-set_input_delay 774.8 -clock clk -max [get_ports fill_in_*]
-set_input_delay 159.8 -clock clk -min [get_ports fill_in_*]
-set_output_delay 405.2 -clock clk -max [get_ports fill_out_*]
-set_output_delay -159.8 -clock clk -min [get_ports fill_out_*]
+set_input_delay 824.2 -clock clk -max [get_ports fill_in_*]
+set_input_delay 204.0 -clock clk -min [get_ports fill_in_*]
+set_output_delay 355.8 -clock clk -max [get_ports fill_out_*]
+set_output_delay -204.0 -clock clk -min [get_ports fill_out_*]
 
 # South edge: L2 page-table port
-set_input_delay 834.8 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_input_delay 159.8 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_output_delay 465.2 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
-set_output_delay -159.8 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_input_delay 884.2 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_input_delay 204.0 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_output_delay 415.8 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_output_delay -204.0 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
 
 # West edge: redirect
-set_input_delay 834.8 -clock clk -max [get_ports redirect_*]
-set_input_delay 159.8 -clock clk -min [get_ports redirect_*]
+set_input_delay 884.2 -clock clk -max [get_ports redirect_*]
+set_input_delay 204.0 -clock clk -min [get_ports redirect_*]
 
 # West edge: APB on pclk
-set_input_delay 4043.5 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
-set_input_delay 36.4 -clock pclk -min [get_ports apb_p* -filter "direction == input"]
-set_output_delay 3956.5 -clock pclk -max [get_ports apb_p* -filter "direction == output"]
-set_output_delay -36.4 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
+set_input_delay 4082.8 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
+set_input_delay 72.1 -clock pclk -min [get_ports apb_p* -filter "direction == input"]
+set_output_delay 3917.2 -clock pclk -max [get_ports apb_p* -filter "direction == output"]
+set_output_delay -72.1 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
 
 # Scan: chains 0 to 6 on clk, chain 7 on pclk
-set_input_delay 2184.8 -clock clk -max [get_ports scan_en]
-set_input_delay 159.8 -clock clk -min [get_ports scan_en]
-set_input_delay 2043.5 -clock pclk -max -add_delay [get_ports scan_en]
-set_input_delay 36.4 -clock pclk -min -add_delay [get_ports scan_en]
-set_input_delay 2184.8 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay 159.8 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay 1815.2 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -159.8 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay 2043.5 -clock pclk -max [get_ports {scan_in[7]}]
-set_input_delay 36.4 -clock pclk -min [get_ports {scan_in[7]}]
-set_output_delay 1956.5 -clock pclk -max [get_ports {scan_out[7]}]
-set_output_delay -36.4 -clock pclk -min [get_ports {scan_out[7]}]
+set_input_delay 2234.2 -clock clk -max [get_ports scan_en]
+set_input_delay 204.0 -clock clk -min [get_ports scan_en]
+set_input_delay 2082.8 -clock pclk -max -add_delay [get_ports scan_en]
+set_input_delay 72.1 -clock pclk -min -add_delay [get_ports scan_en]
+set_input_delay 2234.2 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay 204.0 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay 1765.8 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -204.0 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay 2082.8 -clock pclk -max [get_ports {scan_in[7]}]
+set_input_delay 72.1 -clock pclk -min [get_ports {scan_in[7]}]
+set_output_delay 1917.2 -clock pclk -max [get_ports {scan_out[7]}]
+set_output_delay -72.1 -clock pclk -min [get_ports {scan_out[7]}]
 
 # Resets: each enters its own two-flop synchronizer
 set_input_delay 0 -clock clk [get_ports rst_n]

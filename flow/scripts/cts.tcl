@@ -410,8 +410,8 @@ close $out
 # Each clock gate's sub-tree: registers, tree cells, the gate's distance
 # from its registers' centroid, and their spread and mean against every
 # register of the clock. The tree builder moves each gate to the root of
-# its sub-tree, since the placer leaves it near its enable logic (up to 78
-# um from its registers in release 1.0.2).
+# its sub-tree. The placer left gates up to about 80 um from their
+# registers in release 1.0.2.
 set out [open $itp_reports/cts_gates.txt w]
 lassign [::clock_arrival::measure clk] clock_name pins means
 foreach scene $scenes {
