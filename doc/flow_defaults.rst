@@ -130,7 +130,9 @@ check_stages.py holds the gating setup slack to the stage's margin and the gatin
 
 After the tree, reports/cts_gates.txt gives, at both corners, each gate's registers, tree buffers, distance from its registers' centroid, skew, and mean latency against the clock's. The tree builder moves each gate to the root of its own sub-tree, but balances the gated branches against the free ones only coarsely. With 38 gates on a study copy of this block, the gated means spread over 61 ps at SS and the hold buffers doubled, mostly at scan inputs (run record *Clock gates in both modes, and the drift after the tree*, section Many clock gates), so check the spread when you add gates.
 
-The flow never reads constraints/shift.sdc as it is. OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the registers behind the gates would be untimed and left out of the mean clock arrival that the port budgets count from. flow/scripts/common.tcl writes build/flow/sdc/shift.sdc instead, in which the case analysis on ``scan_en`` is moved to the SE pins of the scan flops, and nothing is timed from ``scan_en``. Sign-off reads the original file, and times those registers itself.
+With release 1.1's 105 gates the tree builder clocked the gated banks up to 70 ps ahead of the free-running registers at the slow corner. The port registers are mostly free-running, and the port budgets count from the mean arrival of all registers, so they fell 60 ps late for hold at the inputs. After the tree is built, cts.tcl therefore puts ``BUFx4`` buffers in front of each gate's clock input, one round at a time, until its registers' mean fast arrival is within 6 ps below the free-running registers' or later. A gate already late is left alone. Balancing at the fast corner leaves the gated banks up to about 20 ps late at the slow one, where hold has more room. Hold repair after the tree may add buffers up to 40% of the cells, against the default 20%: release 1.1's tree stage added 7,442 hold buffers on the development build, against 3,274 in release 1.0.2.
+
+The flow's stage sessions never read constraints/shift.sdc as it is. OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the registers behind the gates would be untimed and left out of the mean clock arrival that the port budgets count from. flow/scripts/common.tcl writes build/flow/sdc/shift.sdc instead, in which the case analysis on ``scan_en`` is moved to the SE pins of the scan flops, and nothing is timed from ``scan_en``. Sign-off reads the original file, and times those registers itself.
 
 Correlation on release 1.0.1
 ----------------------------

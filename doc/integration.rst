@@ -1,7 +1,7 @@
 FEALE-ITP integration notes
 ===========================
 
-``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.0.2 (runs/008-release-1.0.2.rst), whose layout is release 1.0.1's, unless a section names another run.
+``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.1 (runs/011-release-1.1.rst) unless a section names another run.
 
 Connection
 ----------
@@ -11,7 +11,7 @@ Connection
 * Drive every input from a flop or a buffer no weaker than ``BUFx4_ASAP7_75t_R``, and keep each output's load near 3 fF. Inside, every input that the logic reads, except the clocks, loads exactly one buffer, and every output is driven by one.
 * Reset the L2's page-table port together with ``rst_n``. An L2 that keeps responses across ``rst_n`` can answer a new read with an old entry.
 * ``l2_req_ready`` and ``l2_rsp_valid`` may arrive late in the cycle (0.65 ns); ``l2_rsp_ready`` comes from a flop.
-* Tie ``scan_en`` and ``test_mode`` low in functional use.
+* Tie ``scan_en`` and ``test_mode`` low in functional use. ``scan_en`` also opens every clock gate, so with it high the block loses its clock-gating saving.
 
 Views
 -----
@@ -93,41 +93,53 @@ Each margin is the nominal model's excess over the flat block under the stand-al
 What the check shows
 ~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` reads each pair of models exactly as above, with the stand-alone SDC of the same mode and corner, and compares every port's setup and hold slack with the flat block's. It takes no difference out. It fails where a model reads more than 2 ps better than the block or more than 10 ps worse, or where a port that passes flat fails against its model. On release 1.0.2 every compared slack of every model reads 0.5 ps below the flat block's, so every port that passes flat passes against its model: hold at FF, 6.5 ps flat at ``fetch_addr1[44]``, reads 6.0 ps. The check fails on release 1.0.1's SS model read the same way (optimistic by up to 33 ps at input setup, 27 ps at input hold, 23 ps at output setup and 48 ps at output hold, the bounded resets apart), on models with 20 ps more margin (pessimistic by 20.5 ps) and on a stand-alone SDC whose redirect budget is 20 ps late.
+``make check-views`` reads each pair of models exactly as above, with the stand-alone SDC of the same mode and corner, and compares every port's setup and hold slack with the flat block's. It takes no difference out. It fails where a model reads more than 2 ps better than the block or more than 10 ps worse, or where a port that passes flat fails against its model. On release 1.1 every compared slack of every model reads 0.5 ps below the flat block's, so every port that passes flat passes against its model: the worst input hold at FF, 8.3 ps flat at ``apb_pwdata[18]``, reads 7.8 ps. The check fails on this release's nominal SS model, which has no margins, read the same way (all 2962 slacks optimistic, by up to 29 ps at output hold among those listed), on models with 20 ps more margin (pessimistic by 20.5 ps) and on a stand-alone SDC whose redirect budget is 20 ps late.
 
-The margins are exact at the stand-alone SDC's operating point. ``make views-probe`` moves it in both SDCs alike: with 10 fF on every output, or ``BUFx12f_ASAP7_75t_R`` on every data input, the models at SS and FF read from 6.2 ps below to 0.2 ps above the flat block. The input constraints are scalar, so a slower input slew than BUFx4's is not covered; the Connection section asks for BUFx4 or stronger.
+The margins are exact at the stand-alone SDC's operating point. ``make views-probe`` moves it in both SDCs alike: on release 1.0.2, with 10 fF on every output, or ``BUFx12f_ASAP7_75t_R`` on every data input, the models at SS and FF read from 6.2 ps below to 0.2 ps above the flat block. It was not run on release 1.1. The input constraints are scalar, so a slower input slew than BUFx4's is not covered; the Connection section asks for BUFx4 or stronger.
+
+Power and clock gating
+----------------------
+
+On the testbench's workload the block draws 43.7 mW at TT: 33.9 mW in the seven SRAM macros (the specification's fixed power per macro included), 2.5 mW in the clock tree, 3.1 mW in registers and 4.1 mW in other logic. Release 1.0.2 drew 49.1 mW, 15.2 mW of it outside the macros.
+
+Every register bank of 12 bits or more with an enable is clocked through its own ``ICGx1_ASAP7_75t_R``, 105 gates in all. *FEALE-ITP plan*, section Clock gating, lists them with the fraction of cycles in which each is enabled on the workload, and names the banks left free-running. A workload whose fetch stream crosses pages far more often, or that keeps the counters or the APB busy, opens the gates more often and draws more; the gates change no function.
+
+In ``shift``, ``scan_en`` at 1 opens every gate through its test enable, so every chain shifts through the gated registers as through the others. Hold ``scan_en`` low in functional use, or every gate stays open and the saving is lost.
 
 Estimates
 ---------
 
 * The SRAM macros have a typical Liberty view only, which sign-off uses at every corner with twice the derate (10%). Every path into or out of a macro, and the power and IR drop of the macros, are estimates.
-* Power (49.1 mW, release 1.0.1) comes from the bench's workload without cell delays, so glitch power is left out. IR drop takes the specification's macro power (2 mW per 64x256, 3 mW per 256x128) and feeds each rail at its 20 M9 pin shapes.
+* Power (43.7 mW) comes from the bench's workload without cell delays, so glitch power is left out. IR drop takes the specification's macro power (2 mW per 64x256, 3 mW per 256x128) and feeds each rail at its 20 M9 pin shapes.
 
 Margins
 -------
 
-The narrowest figure is hold at FF. The ECO repairs every path that its estimate puts under 5 ps to 8 ps. In release 1.0.1, whose layout release 1.0.2 keeps, its last round read 7.4 ps and sign-off 6.5 ps at an input port (``fetch_addr1[44]``); the FF models read that port 6.0 ps. A change at a port that costs more than 6 ps of hold needs another ECO round, and a top whose parasitics or clock arrival take more than that from the ports must repair them there.
+The narrowest figure is hold at FF. The ECO repairs every path that its estimate puts under 5 ps to 8 ps. In release 1.1 its last round read -6.3 ps before its repair and sign-off then 7.9 ps, inside the prefetch TLB on a scan path. At the ports the worst input hold at FF is 8.3 ps (``apb_pwdata[18]``), 7.8 ps against the FF models. A change at a port that costs more than 7 ps of hold needs another ECO round, and a top whose parasitics or clock arrival take more than that from the ports must repair them there.
 
-The post-route drift, +29.8 ps against the specification's 30 ps, is the other narrow figure. It is the extracted setup slack (+62.1 ps) above the clock tree's (+32.3 ps): timing got better after the tree, and a route that gains 0.2 ps more would break the target.
-
+Setup at SS has 24.6 ps, on a walk context's path into the nested TLB's tag macro, and the clock gates' own enable checks have 24.8 ps at a recent-page entry's gate.
 
 =========================================== ============== =========== =========================================
-Figure                                      Release 1.0.2  Limit       Note
+Figure                                      Release 1.1    Limit       Note
 =========================================== ============== =========== =========================================
-Hold at FF, worst (``fetch_addr1[44]``)     +6.5 ps        0           the ECO repairs to 8 ps by its estimate
-Hold at FF against the FF models            +6.0 ps        0           0.5 ps of guard in the margins
-Setup at SS, worst                          +62.1 ps       0
-Post-route drift from the clock tree        +29.8 ps       30 ps       extracted +62.1 ps against +32.3 ps
-Port-register skew from the mean            21.6 ps        58.8 ps     ``clk`` ports at SS, 5% of the period
-Clock-pin slew at TT                        35.1 ps        60 ps
-IR drop                                     1.16%          2%          static, macros at the specification's
+Hold at FF, worst                           +7.9 ps        0           the ECO repairs to 8 ps by its estimate
+Hold at FF, worst input port                +8.3 ps        0           at ``apb_pwdata[18]``
+Hold at FF against the FF models            +7.8 ps        0           0.5 ps of guard in the margins
+Setup at SS, worst                          +24.6 ps       0
+Clock-gate enable setup at SS               +24.8 ps       0
+Post-route drift from the clock tree        -13.2 ps       30 ps       extracted +24.6 ps against +37.8 ps
+Port-register skew from the mean            38.1 ps        58.8 ps     ``clk`` ports at SS, 5% of the period
+Clock-pin slew at TT                        31.8 ps        60 ps
+IR drop                                     1.27%          2%          static, macros at the specification's
                                                                        power
 =========================================== ============== =========== =========================================
 
 Open items
 ----------
 
-One target of the specification is not met: the global-route wire capacitance is within 10% of the extraction for 47.3% of nets over 20 um, against 90% (signoff/pending, row ``rc-correlation``). It does not change the block's timing or layout, which are judged on the extraction, but the per-layer RC in flow/defaults carries the same limit into the next block (*FEALE-ITP flow defaults*).
+Two targets of the specification are not met. The global-route wire capacitance is within 10% of the extraction for 45.3% of nets over 20 um, against 90% (signoff/pending, row ``rc-correlation``). It does not change the block's timing or layout, which are judged on the extraction, but the per-layer RC in flow/defaults carries the same limit into the next block (*FEALE-ITP flow defaults*).
+
+The starting utilization is 50.5% in the outline set at RTL freeze, against 53%. Release 1.1 keeps the die, and its clock gating removed the gated banks' hold multiplexers. It changes nothing at the block's boundary.
 
 Bring-up
 --------
@@ -142,4 +154,4 @@ After changing a guest or host page table, write ``INVALIDATE`` and wait for the
 Scan
 ----
 
-There are 8 chains, 0 to 6 on ``clk`` and 7 on ``pclk``. In shift mode hold ``test_mode`` and ``scan_en`` at 1 and run both clocks at up to 100 MHz. The scan flops have an inverting output, so a chain may invert the shifted data; the chain order and inversion are in the scan report that the flow writes.
+There are 8 chains, 0 to 6 on ``clk`` and 7 on ``pclk``. ``scan_en`` at 1 opens every clock gate, so the gated registers shift with the rest. In shift mode hold ``test_mode`` and ``scan_en`` at 1 and run both clocks at up to 100 MHz. The scan flops have an inverting output, so a chain may invert the shifted data; the chain order and inversion are in the scan report that the flow writes.

@@ -192,7 +192,7 @@ Walk caches' and nested TLB's ``lfsr``              8      under 12 bits
 Single-bit valid, pending and state flags           1      under 12 bits
 =================================================== ====== ======================================================
 
-A gate's clock arrives ahead of its registers' by the depth of the subtree behind it, so its enable path is shorter than a register's by that much. The flow places each gate near its bank before the clock tree is built, and the stage reports give the gating setup and hold slack in both modes. In ``shift``, ``scan_en`` makes every gate transparent, so scan shifts through every gated register.
+A gate's clock arrives ahead of its registers' by the depth of the subtree behind it, so its enable path is shorter than a register's by that much. The tree builder places each gate at the root of its own subtree, beside its bank. It clocked the gated banks up to 70 ps ahead of the free-running registers, so the tree stage then delays each gate's input with buffers until its registers' mean arrival at the fast corner meets the free-running registers'. Without that, the port registers, which are mostly free-running, fall late against the mean arrival that the port budgets count from. Every stage report gives the gating setup and hold slack in both modes. In ``shift``, ``scan_en`` makes every gate transparent, so scan shifts through every gated register.
 
 Floorplan
 ---------

@@ -1,6 +1,43 @@
 FEALE-ITP release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 clocks the enabled register banks through gates of their own, to cut the block's logic and clock-tree power. The function, the ports, the pin positions, the die and the constraints are release 1.0.2's, and the same locked testbench and reference model pass with the same crossing and lookup rates. The netlist, the layout and every view are new. Figures come from runs/011-release-1.1.rst and runs/signoff.csv; runs/009-power-before.rst has the power split and enable activity of release 1.0.2 that chose the banks.
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Power on the workload is 43.7 mW, against 49.1 mW. Logic and clock tree draw 9.73 mW of it, against 15.2 mW (36% less): clock tree 2.54 mW (4.35), registers 3.12 mW (7.29), combinational logic 4.07 mW (3.55). The macros' 33.9 mW is unchanged. The split by unit is in the release record.
+* 97 new clock gates, 105 in all, each an ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``. In ``shift`` every gate is transparent, so nothing changes for the tester; the chains are rebuilt (8 chains, 0 to 6 on ``clk`` and 7 on ``pclk``, as before).
+* New GDS, netlist, SPEF, LEF abstract (same pins), the 12 timing models and 6 stand-alone SDCs. The reference arrivals in the SDCs moved with the new tree (``clk`` at SS 368.8 ps late, against 281.9 ps).
+* Setup at SS +24.6 ps (1.0.2: +62.1 ps), hold at FF +7.9 ps (+6.5 ps), hold at SS +19.8 ps (+14.4 ps). The worst setup path is still a register into the nested TLB's tag macro.
+* 45,581 cells (46,882), cell area 6,795 um2 (6,931), on the same die. The starting utilization of the kept outline is 50.5%, below the specification's 53%, because the gated banks lost their hold multiplexers.
+
+What was run
+~~~~~~~~~~~~
+
+The power split and the enable activity of release 1.0.2 (runs/009-power-before.rst) chose the banks. The RTL change passed the locked testbench, coverage and mutants through the sign-off command at each step. The views and flow defaults came from a development build of the final RTL (8dbbec5) and were committed with the flow. A clean clone of the release commit 3b2e850 then ran ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` from an empty build folder: every stage, the views and defaults, the sign-off command in both modes at every corner, with ``rebuilt`` comparing the fresh views and defaults with the committed ones, and the project's own scripts. ``signoff run --release`` ran afterwards on the same build, and ``make check-signoff-cases``, ``make check-power-cases``, ``make power-split`` and ``make enable-activity ENABLE_GATES_ONLY=1`` on it. The timing-model check's no-margins bad input, release 1.0.1's model, no longer failed at input setup against this netlist; it is now this release's own nominal model, which fails at every slack. CI ran on a clean clone of the final commit.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+As for release 1.0.2, and: the enable activity was measured in an RTL simulation of the workload run, not in the gate-level simulation whose activity the power check reads. ``make views-probe`` was not run on this release; ``make check-bench-cases`` ran on the development clone, at the release's RTL, and every planted fault was caught. No build at another thread count was compared.
+
+Release 1.0.2 stays buildable from its commit. In a clean clone with the specification's lock beside it, ``git checkout 551ec6b`` and run ``make -j4 signoff THREADS=8``: it builds that release's layout, views and figures from an empty build folder in about 52 minutes (runs/008-release-1.0.2.rst). Its views are also in the history under views/ at that commit.
+
+Open items
+~~~~~~~~~~
+
+* The global-route wire capacitance is within 10% of the extraction for 45.3% of nets over 20 um, against the specification's 90%. It stays in signoff/pending, and the block is therefore not signed off at every target, although the sign-off command passes.
+* The starting utilization is 50.5% in the outline set at RTL freeze, against the specification's 53%. The release keeps the die, and the gated banks' hold multiplexers are gone. The floorplan checks now hold the die to that outline and report the utilization.
+* The mutant score fell from 96.7% to 90.0% of all drawn mutants (29 to 27 of 30) and from 100% to 95% in control logic (20 to 19 of 20). Two of the three new survivors are in the event counters: one holds a counter gate's test enable at 1, which only opens the gate in cycles where the counter adds 0, and one holds bit 18 of a counter's adder input at 0, which no run counts far enough to reach. The third holds one bit of the lowest-match mask in the guest walk cache, which shows only when two ways hold the same tag. The testbench is locked, so no test was added for them.
+* Line and branch coverage read 99.73% and 99.30% (99.74% and 99.34% in release 1.0.2). The same two lines and two branches are unreached; the percentages fell because the hold branches of the gated banks, all reached, left the count.
+* The layout holds 9,569 hold buffers (3,987 in release 1.0.2). The gated banks sit behind branches of their own from near the root, so more of their paths see on-chip variation on both sides of the clock. Scan chains stitched by clock gate were not tried.
+* The post-route drift is -13.2 ps: the extracted slack came out below the tree's, where release 1.0.2's was 29.8 ps above it. The cause of the change in sign was not analysed.
+* The shift stand-alone SDCs take their reference arrival from a session that reads constraints/shift.sdc as it is, which leaves the gated registers out of the mean; the models' margins are measured against the flat block, so the timing-model check is not affected.
+
 Release 1.0.2
 -------------
 

@@ -90,8 +90,8 @@ check-views: $(ITP_CHECK_RESULTS) $(ITP_ROOT)/scripts/check_timing_model.py
 
 # The check's bad inputs, each at func slow. Each must fail for its own
 # reason and for no other:
-# - release 1.0.1's model, which has no margins, read as both the early and
-#   the late model: optimistic
+# - this release's nominal model, which has no margins, read as both the
+#   early and the late model: optimistic
 # - the models with 20 ps more on every margin: pessimistic
 # - the stand-alone SDC with the redirect_* setup budget 20 ps late:
 #   pessimistic at redirect_* setup alone

@@ -33,4 +33,17 @@ second build                    sign-off                                        
                                 a clean                                                                    (0.5 ps below flat); SIGNOFF PASS
                                 checkout,
                                 recorded
+009-power-before.rst    1b115ce power split   --       --       --        --       --        --            Gate every enabled bank of 12 bits or
+                                and enable                                                                 more active in under 16% of cycles;
+                                activity of                                                                logic and tree draw 15.2 mW
+                                008's build
+010-clock-gate-flow-    e1dc96a GDS, flow     +64.5    0        +6.6 (FF) --       0 router  --            Gating slack judged at every stage in
+study.rst                       only; studies                   flow                                       both modes; shift sessions read a copy
+                                on 008's                                                                   of shift.sdc with scan_en at the flops;
+                                databases                                                                  the tree's higher repair target not kept
+011-release-1.1.rst     3b2e850 GDS, whole    +24.6    0        +7.9 (FF) 0        0 + 0     6,795 cells + Release 1.1: 105 clock gates; logic and
+                                sign-off from                                      router    10,438 macros tree 9.73 mW (was 15.19); SIGNOFF PASS
+                                a clean
+                                checkout,
+                                recorded
 ======================= ======= ============= ======== ======== ========= ======== ========= ============= =========================================
