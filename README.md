@@ -6,7 +6,7 @@ FEALE-ITP is the nested-walk instruction-translation prefetcher in each core of 
 
 ## Status of release 1.1
 
-Release 1.1 is the last release on main. It clocks every enabled register bank of 12 bits or more through a gate of its own (105 gates), which cuts the power of logic and clock tree on the workload from 15.19 to 9.73 mW, 36%, with the same function, ports, die and constraints (doc/release_notes.rst, runs/011-release-1.1.rst). Its figures come from a clean clone of the release commit 3b2e850, which built every stage from an empty folder and was signed off with `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`. The commits after 3b2e850 change only documents, run records and one bad input of the timing-model check. runs/signoff.csv holds the recorded figures.
+Release 1.1 is the last release on main. It clocks every enabled register bank of 12 bits or more through a gate of its own (105 gates), which cuts the power of logic and clock tree on the workload from 15.19 to 9.73 mW, 36%, with the same function, ports, die and constraints (doc/release_notes.rst, runs/011-release-1.1.rst). Its figures come from a clean clone of the release commit 3b2e850, which built every stage from an empty folder and was signed off with `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`. The commits after 3b2e850 change only documents, run records, and the timing-model check's no-margins bad input with the comment in flow/views.mk that names it. runs/signoff.csv holds the recorded figures.
 
 - The sign-off command's verdict is **SIGNOFF PASS**: 29 checks passed in both modes at every corner, with `rebuilt` finding the 12 committed models, 6 stand-alone SDCs, the LEF abstract and 6 flow-defaults files equal to the ones the clean build made (not applicable: frozen, antenna, levels, faults, and record, which the run wrote). `signoff run --release` on the same build: SIGNOFF PASS, 30 checks, the record check included.
 - Power: 43.66 mW against 49.12 mW in release 1.0.2, from the same power check on the same workload; `make power-split` gives clock tree 2.54 mW (4.35), registers 3.12 mW (7.29), combinational logic 4.07 mW (3.55), macros 33.93 mW (33.93).
