@@ -177,7 +177,7 @@ Response registers                          1 x 33       access                 
 
 The walk-context groups split 160 of the context's 163 walk bits by the cycle that loads them, because the context as a whole is busy in 42 to 74% of cycles while its values change in 2.8 to 5.2%. The context activities above are the gates' own, measured on this release's RTL with ``make enable-activity ENABLE_GATES_ONLY=1``.
 
-The eight gates of release 1.0 stay: the two fill-bus stages, whose enable is active in 60% of cycles, and the capture and write registers of the two walk caches and the nested TLB (0.3 to 8.2%).
+The eight gates of release 1.0 stay: the capture and write registers of the two walk caches and the nested TLB (0.3 to 8.2%), and the two fill-bus stages. The fill-bus stages are the one exception to the rule that no bank enabled in most cycles is gated: their enable is active in 60% of cycles, and they are left as release 1.0 built them. Whether their gates pay at that activity was not measured.
 
 A bank narrower than 12 bits is not gated. At low activity an ``ICGx1`` draws 0.3 to 0.5 uW in release 1.0.2's power report, against about 1.0 uW for a free-running flop and 0.1 uW for a gated one, so a narrow bank saves a few microwatts, while each gate adds a branch for the clock tree to balance and a gating check to close. These banks keep their hold multiplexers:
 

@@ -86,4 +86,4 @@ The counters range from 0.04% to 15% (the lookup counters). The walk contexts ar
 Decision
 --------
 
-Every bank of 12 bits or more whose enable is active in under 16% of cycles is gated in release 1.1: 4,625 registers, which drew about 4.6 mW here, nearly all of it in their clock pins, before their share of the tree. Not gated: the crossing detector's ``last_vpn_q`` (enabled in 92% of cycles), the recent-page offer and hold registers (no enable in the RTL), the L2 request port registers (port registers, whose skew is held to the port budget), and banks under 12 bits. The list and the reasons are in the specification's Clock gating section.
+Every bank of 12 bits or more whose enable is active in under 16% of cycles is gated in release 1.1: 4,625 register bits of the RTL (4,565 registers in release 1.1's netlist, where synthesis merges equal ones), which drew about 4.6 mW here, nearly all of it in their clock pins, before their share of the tree. Not gated: the crossing detector's ``last_vpn_q`` (enabled in 92% of cycles), the recent-page offer and hold registers (no enable in the RTL), the L2 request port registers (port registers, whose skew is held to the port budget), and banks under 12 bits. The list and the reasons are in the specification's Clock gating section.
