@@ -95,7 +95,7 @@ What the check shows
 
 ``make check-views`` reads each pair of models exactly as above, with the stand-alone SDC of the same mode and corner, and compares every port's setup and hold slack with the flat block's. It takes no difference out. It fails where a model reads more than 2 ps better than the block or more than 10 ps worse, or where a port that passes flat fails against its model. On release 1.1 every compared slack of every model reads 0.5 ps below the flat block's, so every port that passes flat passes against its model: the worst input hold at FF, 8.3 ps flat at ``apb_pwdata[18]``, reads 7.8 ps. The check fails on this release's nominal SS model, which has no margins, read the same way (all 2962 slacks optimistic, by up to 29 ps at output hold among those listed), on models with 20 ps more margin (pessimistic by 20.5 ps) and on a stand-alone SDC whose redirect budget is 20 ps late.
 
-The margins are exact at the stand-alone SDC's operating point. ``make views-probe`` moves it in both SDCs alike: on release 1.0.2, with 10 fF on every output, or ``BUFx12f_ASAP7_75t_R`` on every data input, the models at SS and FF read from 6.2 ps below to 0.2 ps above the flat block. It was not run on release 1.1. The input constraints are scalar, so a slower input slew than BUFx4's is not covered; the Connection section asks for BUFx4 or stronger.
+The margins are exact at the stand-alone SDC's operating point. ``make views-probe`` moves it in both SDCs alike. With 10 fF on every output the models at SS and FF read from 0.9 to 0.1 ps below the flat block. With ``BUFx12f_ASAP7_75t_R`` on every data input they read from 7.1 ps below to 2.4 ps above it: at SS, 428 input hold slacks read more than the check's 2 ps optimistic, up to 2.4 ps at ``fill_in_data[322]``, where the flat block still has at least 25 ps of hold. At FF, where input hold is narrow, they read at most 0.2 ps above. If you drive the inputs with cells much stronger than BUFx4, keep 3 ps of your own hold margin at the block's inputs at SS. The input constraints are scalar, so a slower input slew than BUFx4's is not covered; the Connection section asks for BUFx4 or stronger.
 
 Power and clock gating
 ----------------------

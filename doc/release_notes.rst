@@ -23,7 +23,7 @@ The power split and the enable activity of release 1.0.2 (runs/009-power-before.
 What was not run
 ~~~~~~~~~~~~~~~~
 
-As for release 1.0.2, and: the enable activity was measured in an RTL simulation of the workload run, not in the gate-level simulation whose activity the power check reads. ``make views-probe`` was not run on this release; ``make check-bench-cases`` ran on the development clone, at the release's RTL, and every planted fault was caught. No build at another thread count was compared.
+As for release 1.0.2, and: the enable activity was measured in an RTL simulation of the workload run, not in the gate-level simulation whose activity the power check reads. ``make check-bench-cases`` ran on the development clone, at the release's RTL, and every planted fault was caught. No build at another thread count was compared.
 
 Release 1.0.2 stays buildable from its commit. In a clean clone with the specification's lock beside it, ``git checkout 551ec6b`` and run ``make -j4 signoff THREADS=8``: it builds that release's layout, views and figures from an empty build folder in about 52 minutes (runs/008-release-1.0.2.rst). Its views are also in the history under views/ at that commit.
 
@@ -37,6 +37,7 @@ Open items
 * The layout holds 9,569 hold buffers (3,987 in release 1.0.2). The gated banks sit behind branches of their own from near the root, so more of their paths see on-chip variation on both sides of the clock. Scan chains stitched by clock gate were not tried.
 * The post-route drift is -13.2 ps: the extracted slack came out below the tree's, where release 1.0.2's was 29.8 ps above it. The cause of the change in sign was not analysed.
 * The shift stand-alone SDCs take their reference arrival from a session that reads constraints/shift.sdc as it is, which leaves the gated registers out of the mean; the models' margins are measured against the flat block, so the timing-model check is not affected.
+* ``make views-probe``, run after the release: with ``BUFx12f_ASAP7_75t_R`` on every data input, 428 input hold slacks at SS read more than 2 ps optimistic against the models (up to 2.4 ps, at ports with 25 ps or more of hold), where release 1.0.2 stayed within 0.2 ps. At FF the models read at most 0.2 ps optimistic, and with 10 fF loads at most 0.1 ps below the block's. The cause was not analysed.
 
 Release 1.0.2
 -------------

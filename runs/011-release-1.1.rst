@@ -155,6 +155,20 @@ Findings
 * Hold buffers rose from 3,987 to 9,569. The gated banks hang on branches that part from the free-running tree near the root, so paths between them see the 5% derate on most of the clock path at both ends. Scan chains stitched by clock gate were not tried.
 * The shift stand-alone SDCs take their reference arrival from a session that reads constraints/shift.sdc as it is, which leaves the registers behind the gates out of the mean (flow/scripts/handoff_arrival.tcl). The models' margins are measured against the flat block, so the timing-model check does not see this.
 
+Probe away from the operating point
+-----------------------------------
+
+``make views-probe`` ran in the same clone afterwards, at ``func`` SS and FF:
+
+============================ ================================== ===================================
+Case                         SS, model minus flat               FF, model minus flat
+============================ ================================== ===================================
+10 fF on every output        -0.9 to -0.1 ps                    -0.9 to -0.1 ps
+BUFx12f on every data input  -7.1 to +2.4 ps                    -2.6 to +0.2 ps
+============================ ================================== ===================================
+
+With the stronger driver, 428 input hold slacks at SS read more than the check's 2.0 ps optimistic, among them the fill bus's inputs (``fill_in_data[322]``, +2.4 ps), where the flat block keeps 25.1 ps of hold or more. Release 1.0.2's models stayed within 0.2 ps optimistic in the same probe. The models' input constraints are scalar, taken at BUFx4's slew, so a sharper slew moves the block's hold by more than they carry; why this release's ports move more was not analysed. The integration notes ask for 3 ps of hold margin at the inputs at SS with drivers much stronger than BUFx4.
+
 What was not run
 ----------------
 

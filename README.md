@@ -88,7 +88,7 @@ Open:
 - Hold buffers rose from 3,987 to 9,569, because the gated branches part from the free-running tree near the root. Hold at FF has 7.9 ps, at a scan input in the prefetch TLB. Scan chains stitched by clock gate were not tried.
 - The post-route drift is -13.2 ps: the extracted slack came out below the tree's, where release 1.0.2's was 29.8 ps above it. The cause of the change in sign was not analysed.
 - The shift stand-alone SDCs take their reference arrival from a session that reads constraints/shift.sdc as it is, which leaves the registers behind the gates out of the mean; the timing-model check, which compares with the flat block, does not see it.
-- The timing models' margins come from the same flat slacks that their check compares with, at the stand-alone SDC's driving cell and load, so there the check shows that the models are written and read as intended rather than measuring an independent error. They were probed at one other load and one other driver on release 1.0.2 (within 6.2 ps pessimistic and 0.2 ps optimistic); `make views-probe` was not run on release 1.1. OpenSTA alone has read them, and no chip-level run has used them.
+- The timing models' margins come from the same flat slacks that their check compares with, at the stand-alone SDC's driving cell and load, so there the check shows that the models are written and read as intended rather than measuring an independent error. `make views-probe` moved that point on release 1.1: with 10 fF loads the models read within 0.9 ps pessimistic, but with BUFx12f drivers 428 input hold slacks at SS read more than the check's 2 ps optimistic (up to 2.4 ps, at ports with 25 ps or more of hold), while FF stayed within 0.2 ps (runs/011-release-1.1.rst). On release 1.0.2 the same probe stayed within 0.2 ps optimistic. OpenSTA alone has read them, and no chip-level run has used them.
 - The enable activity that chose the gated banks comes from an RTL simulation of the workload run, not from the gate-level simulation that the power check reads.
 - The command's release bars judge only its own checks, so the open row, which belongs to the project's own scripts, does not show in the `--release` verdict.
 - The repeat is shown at 8 threads only; a build at another thread count was not compared.
