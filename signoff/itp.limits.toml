@@ -81,7 +81,8 @@ min = 1000
 figure = "bench_lookup_rate_permille"
 min = 1000
 
-# outline at RTL freeze: 53% starting utilization, aspect 1.5 (die 218.808 x 147.420 um)
+# outline: 53% starting utilization, aspect 1.5. Release 1.2's die is 213.678 x 143.910 um
+# (30,750 um2); the ceiling leaves room for a spare-cell fabric of up to about 6% of the cell area.
 [[goal]]
 figure = "die_area_um2"
-max = 32257
+max = 31500
