@@ -55,7 +55,7 @@ $(ITP_FLOW)/synth.v: $(ITP_HASH)/synth.sha256
 synth: $(ITP_FLOW)/synth.v
 
 # Floorplan
-$(eval $(call itp_stamp,floorplan,$(ITP_FLOW)/synth.v $(ITP_SCRIPTS)/floorplan.tcl $(ITP_COMMON)))
+$(eval $(call itp_stamp,floorplan,$(ITP_FLOW)/synth.v $(ITP_SCRIPTS)/floorplan.tcl $(ITP_SCRIPTS)/spares.tcl $(ITP_COMMON)))
 $(ITP_FLOW)/1_floorplan.odb: $(ITP_HASH)/floorplan.sha256
 	$(ITP_OPENROAD) $(ITP_SCRIPTS)/floorplan.tcl
 
@@ -88,7 +88,7 @@ $(ITP_FLOW)/7_global.odb: $(ITP_HASH)/global.sha256
 	$(ITP_OPENROAD) $(ITP_SCRIPTS)/global_place.tcl
 
 $(eval $(call itp_stamp,place,$(ITP_FLOW)/7_global.odb $(ITP_SCRIPTS)/place.tcl $(ITP_SCRIPTS)/scan.tcl \
-  $(ITP_SCRIPTS)/clock_gates.tcl $(ITP_COMMON) $(ITP_SDC)))
+  $(ITP_SCRIPTS)/clock_gates.tcl $(ITP_SCRIPTS)/spares.tcl $(ITP_COMMON) $(ITP_SDC)))
 $(ITP_FLOW)/place.odb: $(ITP_HASH)/place.sha256
 	$(ITP_OPENROAD) $(ITP_SCRIPTS)/place.tcl
 
@@ -104,6 +104,7 @@ check-floorplan: $(ITP_FLOW)/place.odb
 	$(call itp_openroad,ITP_DB=$< ITP_FLOORPLAN_DB=$(ITP_FLOW)/1_floorplan.odb ITP_SETTINGS=$(ITP_SETUP)/tech.tcl) \
 	  $(ITP_ROOT)/scripts/check_floorplan.tcl
 	$(call itp_openroad,ITP_DB=$<) $(ITP_ROOT)/scripts/check_scan.tcl
+	$(call itp_openroad,ITP_DB=$<) $(ITP_ROOT)/scripts/check_spares.tcl
 
 # The checks, each on its bad input, must fail for the reason the input shows
 check-flow-cases: $(ITP_SETUP)/tech.tcl $(ITP_FLOW)/place.odb
@@ -120,6 +121,11 @@ check-flow-cases: $(ITP_SETUP)/tech.tcl $(ITP_FLOW)/place.odb
 	$(call itp_openroad,ITP_DB=$(ITP_FLOW)/place.odb ITP_FLOORPLAN_DB=$(ITP_FLOW)/case_outline.odb) \
 	  $(ITP_ROOT)/scripts/check_floorplan.tcl > $(ITP_FLOW)/reports/case_outline.txt 2>&1; \
 	  grep "FAIL utilization at the floorplan" $(ITP_FLOW)/reports/case_outline.txt
+	cd $(ITP_ROOT) && ITP_DB=$(ITP_FLOW)/place.odb ITP_CASE_DB=$(ITP_FLOW)/case_spares.odb \
+	  openroad -no_init -no_splash -exit tests/cases/check_spares_gap.tcl
+	$(call itp_openroad,ITP_DB=$(ITP_FLOW)/case_spares.odb) \
+	  $(ITP_ROOT)/scripts/check_spares.tcl > $(ITP_FLOW)/reports/case_spares.txt 2>&1; \
+	  grep "FAIL farthest register from a spare flop" $(ITP_FLOW)/reports/case_spares.txt
 	@echo "flow: each check failed on its bad input"
 
 # Clock tree, routing and the final database, each stage at a fixed thread

@@ -51,8 +51,7 @@ foreach inst [$floorplan_block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
 }
-set utilization [expr {100.0 * $area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
-judge {abs($utilization - $target_utilization) <= 1.0} [format "utilization at the floorplan %.2f%% (%.0f%% +-1)" $utilization $target_utilization]
+set floorplan_core_area [expr {[$floorplan_core dx] * double([$floorplan_core dy])}]
 odb::dbDatabase_destroy $floorplan_db
 
 # Read the placed design
@@ -66,6 +65,18 @@ switch [file extension $design] {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Utilization at the floorplan counts the spare cells that placement adds
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+set utilization [expr {100.0 * ($area + $spare_area) / $floorplan_core_area}]
+judge {abs($utilization - $target_utilization) <= 1.0} [format "utilization at the floorplan %.2f%% with %.1f um2 of spares (%.0f%% +-1)" \
+  $utilization [expr {$spare_area / ($dbu * $dbu)}] $target_utilization]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 proc um {value} { return [expr {$value / double($::dbu)}] }

@@ -53,6 +53,22 @@ foreach inst [$block getInsts] {
 set flops [scan_flops]
 judge {[llength $plain] == 0} "every flop is a scan flop ([llength $flops] scan, [llength $plain] plain[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}])"
 
+# Spare flops stay out of the chains, with SI and SE tied low
+set spare_flops 0
+set spare_on_chain {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+  incr spare_flops
+  foreach pin {SI SE} {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      lappend spare_on_chain [$inst getName]/$pin
+    }
+  }
+}
+judge {[llength $spare_on_chain] == 0} "spare flops sit out of the chains ($spare_flops spare flops, [llength $spare_on_chain] pins not tied[expr {[llength $spare_on_chain] ? ": [lrange $spare_on_chain 0 4]" : ""}])"
+
 # SE on scan_en, through buffers only
 set wrong_se {}
 foreach inst $flops {

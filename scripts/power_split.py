@@ -463,9 +463,14 @@ def run(args):
 
     group_mw = collections.Counter()
     group_count = collections.Counter()
+    spare_mw = collections.Counter()
+    spare_count = collections.Counter()
     for name, kind in group.items():
         group_mw[kind] += watts(name) * 1e3
         group_count[kind] += 1
+        if plain(name).startswith("spare_"):
+            spare_mw[kind] += watts(name) * 1e3
+            spare_count[kind] += 1
     macro_cells = collections.Counter(netlist.cell[name] for name in macros)
     no_adder = [cell for cell in macro_cells if cell not in adders]
     if no_adder:
@@ -580,6 +585,14 @@ def run(args):
                                                      total_mw - figures["power_mw"]))
     rows.append({"table": "group", "name": "total", "cells": len(netlist.cell), "total_mw": total_mw,
                  "tool_mw": figures["power_mw"]})
+    lines.append("%-22s %8d %11.4f" % ("spares", sum(spare_count.values()), sum(spare_mw.values())))
+    for kind in ("clock", "registers", "combinational"):
+        lines.append("%-22s %8d %11.4f" % ("  " + kind, spare_count[kind], spare_mw[kind]))
+    rows.append({"table": "group", "name": "spares", "cells": sum(spare_count.values()),
+                 "total_mw": sum(spare_mw.values()), "clock_mw": spare_mw["clock"],
+                 "registers_mw": spare_mw["registers"], "combinational_mw": spare_mw["combinational"]})
+    lines.append("The spare cells (named spare_*) are counted in the groups above as well: their clock gates")
+    lines.append("in the clock tree, their flops with the registers, their gates and ties as combinational.")
     lines.append("")
     lines.append("The tool counts as clock every instance whose output carries a clock, and as sequential every")
     lines.append("register and macro of its timing graph. Its groups, taken from its own instance lists, add up to")

@@ -60,7 +60,7 @@ proc split_clock_gates {size master_name report_file} {
   puts $report "# Clock gate copies: gate, registers, copies, registers per copy"
   set gates {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend gates $inst
     }
   }

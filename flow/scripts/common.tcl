@@ -103,7 +103,7 @@ proc mode_sdc {mode} {
 proc scan_flop_enables {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend pins [get_pins [$inst getName]/SE]
     }
   }

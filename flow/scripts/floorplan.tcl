@@ -1,24 +1,37 @@
 # Floorplan
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 read_physical_libraries
 read_libraries
 read_verilog $itp_flow/synth.v
 link_design itp
 set_dont_use $tech(dont_use)
 
-# Size the core from the synthesized cell and macro area at 53% utilization
-# and 1.5 wide to 1 high, in whole rows and sites. The die edge sits
-# 2.16 um outside the core, a multiple of both the row height and the M4
-# pitch, so that rows and macro pins share one grid from the core's corner.
+# Size the core from the synthesized cell and macro area and the spare
+# fabric at 53% utilization and 1.5 wide to 1 high, in whole rows and
+# sites. The fabric's full clusters follow the core's cell-row area, so the
+# reserve is found by iteration. The die edge sits 2.16 um outside the core,
+# a multiple of both the row height and the M4 pitch, so that rows and
+# macro pins share one grid from the core's corner.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set synth_area 0.0
+set block_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set synth_area [expr {$synth_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set synth_area [expr {$synth_area + $area}]
+  if {[$master isBlock]} {
+    set block_area [expr {$block_area + $area}]
+  }
 }
-set core_area [expr {$synth_area / 0.53}]
+set spare_area 0.0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set core_area [expr {($synth_area + $spare_area) / 0.53}]
+  set spare_area [spare_reserve [expr {$core_area - $block_area}]]
+}
+set core_area [expr {($synth_area + $spare_area) / 0.53}]
 set core_height [expr {0.27 * round(sqrt($core_area / 1.5) / 0.27)}]
 set core_width [expr {0.054 * round($core_area / $core_height / 0.054)}]
 set margin 2.16
@@ -43,13 +56,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
 set report [open $itp_reports/floorplan.txt w]
 foreach line [list \
   [format "die_um %.3f %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] \
   [format "core_um %.3f %.3f" $core_width $core_height] \
   [format "aspect %.3f" [expr {$core_width / $core_height}]] \
   [format "cell_area_um2 %.1f" $cell_area] \
+  [format "spare_area_um2 %.1f" $spare_area] \
   [format "macro_area_um2 %.1f" $macro_area] \
   [format "utilization_pct %.2f" $utilization]] {
   puts "floorplan: $line"

@@ -111,7 +111,7 @@ proc port_register_skew {scenes} {
 proc clock_gates {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend found $inst
     }
   }

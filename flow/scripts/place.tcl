@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 load_stage 7_global
 read_constraints func
 
@@ -11,6 +12,11 @@ read_constraints func
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
+
+# Add the spare fabric on the globally placed design. Spare flops stay out
+# of the scan chains, so that a metal-only change never alters a chain.
+note "spares"
+place_spare_fabric $itp_reports/spares.txt
 
 # Split each clock gate into copies that drive no more registers than the
 # tree builder's leaf cluster, before the chains are stitched by gate

@@ -104,7 +104,9 @@ proc scan_domain {inst} {
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { lappend flops $inst }
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      lappend flops $inst
+    }
   }
   return $flops
 }

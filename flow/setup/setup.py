@@ -36,6 +36,21 @@ GATE_BALANCE = (20, 12)
 # Scan chains are stitched gate group by gate group
 SCAN_ORDER = "gate_groups"
 
+# Spare cells: a full cluster on every point of a square grid over the
+# standard-cell rows, and logic clusters at the grid's cell centres where the
+# control registers lie thickest. Counts follow the control logic's cones
+# re-mapped onto the spare types (scripts/spare_mix.py).
+SPARE_PITCH_UM = 17.28
+SPARE_FULL = [("SDFHx1", 2), ("ICGx1", 1), ("AND2x2", 3), ("AOI21x1", 2), ("AO22x1", 2), ("OAI21x1", 2),
+              ("NOR2x1", 2), ("INVx1", 2), ("OAI22x1", 1), ("OR2x2", 1), ("NAND2x1", 1), ("XNOR2x1", 1),
+              ("XOR2x1", 1), ("BUFx2", 1), ("BUFx4", 1), ("TIEHIx1", 1), ("TIELOx1", 2)]
+SPARE_LOGIC = [("AND2x2", 2), ("AOI21x1", 1), ("AO22x1", 1), ("OAI21x1", 1), ("NOR2x1", 1), ("INVx1", 1),
+               ("OAI22x1", 1), ("NAND2x1", 1), ("XNOR2x1", 1), ("BUFx2", 1), ("TIELOx1", 1)]
+SPARE_LOGIC_CLUSTERS = 40
+SPARE_CONTROL = ["*gen_context*", "u_registers.*", "u_crossing_detector.*", "u_recent_pages.*",
+                 "*u_l2_port.*", "*squash*"]
+SPARE_VT = "L"
+
 # Setup margin in ps for the repairs of each stage
 SETUP_MARGIN = {"place": 60, "cts": 30, "grt": 15, "final": 0}
 
@@ -189,6 +204,15 @@ def main():
     if gate_cell not in liberty_cells(sequential[0]):
         sys.exit("setup: clock gate %s missing from %s" % (gate_cell, sequential[0]))
 
+    # Every spare type must be a cell of the spare Vt
+    spare_libs = [f for f in orfs["WC_NLDM_LIB_FILES"] if "_%sVT_" % SPARE_VT in f]
+    spare_cells = set()
+    for lib in spare_libs:
+        spare_cells.update(liberty_cells(lib))
+    for cell, count in SPARE_FULL + SPARE_LOGIC:
+        if "%s_ASAP7_75t_%s" % (cell, SPARE_VT) not in spare_cells:
+            sys.exit("setup: spare cell %s_ASAP7_75t_%s is in no library of its Vt" % (cell, SPARE_VT))
+
     # Take the larger of the platform's estimate and the extraction rules
     layer_rc, wire_rc, via_r = platform_rc(one["SET_RC_TCL"])
     pitch, width = track_pitch(one["TECH_LEF"])
@@ -233,6 +257,12 @@ def main():
         out.write("set tech(gate_cluster) %s\n" % tcl_list([str(v) for v in GATE_CLUSTER]))
         out.write("set tech(gate_balance) %s\n" % tcl_list([str(v) for v in GATE_BALANCE]))
         out.write("set tech(scan_order) %s\n" % SCAN_ORDER)
+        out.write("set tech(spare_pitch) %s\n" % SPARE_PITCH_UM)
+        for name, cells in (("spare_full", SPARE_FULL), ("spare_logic", SPARE_LOGIC)):
+            out.write("set tech(%s) %s\n" % (name, tcl_list(
+                "%s_ASAP7_75t_%s %d" % (cell, SPARE_VT, count) for cell, count in cells)))
+        out.write("set tech(spare_logic_clusters) %d\n" % SPARE_LOGIC_CLUSTERS)
+        out.write("set tech(spare_control) %s\n" % tcl_list(SPARE_CONTROL))
         for stage, margin in SETUP_MARGIN.items():
             out.write("set tech(setup_margin,%s) %d\n" % (stage, margin))
     print("setup: wrote " + tcl)
