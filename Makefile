@@ -14,6 +14,7 @@ include flow/views.mk
 include flow/defaults.mk
 include flow/power.mk
 include flow/hold.mk
+include flow/eco.mk
 
 # sign-off groups run in CI
 lock:

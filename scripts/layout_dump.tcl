@@ -13,6 +13,7 @@ puts $out "die,[$die xMin],[$die yMin],[$die xMax],[$die yMax],die"
 # Name each instance's unit by its hierarchy
 proc unit_of {name master} {
   foreach {pattern unit} {
+    spare_* spares
     *u_guest_cache* guest_cache
     *u_host_cache* host_cache
     *u_nested_tlb* nested_tlb

@@ -26,6 +26,7 @@ colours = {
     "registers": "#f0c000",
     "physical": "#e8e8e8",
     "other": "#c49c94",
+    "spares": "#000000",
 }
 
 # Build one layer a unit

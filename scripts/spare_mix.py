@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import os
 import re
 import subprocess
@@ -47,7 +48,7 @@ def control_cones(instances, patterns):
             if pin in OUTPUT_PINS:
                 driver[net] = (name, cell, pins)
     registers = [inst for inst in instances
-                 if inst[1].startswith("DFF") and any(re.search(p, inst[0]) for p in patterns)]
+                 if inst[1].startswith("DFF") and any(fnmatch.fnmatchcase(inst[0], p) for p in patterns)]
     if not registers:
         sys.exit("spare_mix: no register matches %s" % patterns)
     cone = {}
@@ -92,7 +93,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="libraries for the cells' functions")
     parser.add_argument("--map-liberty", action="append", required=True, help="libraries of the spare types")
     parser.add_argument("--spare-types", required=True)
-    parser.add_argument("--control", action="append", required=True, help="register name pattern")
+    parser.add_argument("--control", action="append", required=True, help="register name pattern, * for any text")
     args = parser.parse_args()
 
     instances = read_netlist(args.netlist)

@@ -128,6 +128,10 @@ def tcl_list(name, items):
     return ["set tech(%s) {" % name] + ["  " + item for item in items] + ["}"]
 
 
+def tcl_pairs(name, items):
+    return ["set tech(%s) {" % name] + ["  %s %s" % pair for pair in zip(items[0::2], items[1::2])] + ["}"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--setup", default="build/setup")
@@ -150,10 +154,16 @@ def main():
             fail("%s: tech(%s) is not a number: %s" % (shown(tech), name, settings[name]))
     if not settings["dont_use"] or not settings["cts_buffers"]:
         fail("%s has an empty don't-use or clock-tree list" % shown(tech))
-    gate_names = ["gate_registers", "gate_cell", "gate_cluster", "gate_balance", "scan_order"]
+    gate_names = ["gate_registers", "gate_cell", "gate_cluster", "gate_balance", "scan_order", "spare_pitch",
+                  "spare_full", "spare_logic", "spare_logic_clusters", "spare_control", "eco_reach_pitches",
+                  "eco_hold_margin", "eco_delay_cell"]
     missing = [name for name in gate_names if name not in settings]
     if missing:
         fail("%s sets no %s" % (shown(tech), ", ".join("tech(%s)" % name for name in missing)))
+    for name in ("spare_full", "spare_logic"):
+        pairs = settings[name]
+        if len(pairs) % 2 or not all(re.fullmatch(r"\d+", count) for count in pairs[1::2]):
+            fail("%s: tech(%s) is not cell and count pairs: %s" % (shown(tech), name, pairs))
     for name in ("gate_cluster", "gate_balance"):
         if len(settings[name]) != 2 or not all(re.fullmatch(NUMBER, v) for v in settings[name]):
             fail("%s: tech(%s) is not two numbers: %s" % (shown(tech), name, settings[name]))
@@ -174,6 +184,17 @@ def main():
         "set tech(gate_cluster) {%s}" % " ".join(settings["gate_cluster"]),
         "set tech(gate_balance) {%s}" % " ".join(settings["gate_balance"]),
         "set tech(scan_order) %s" % settings["scan_order"]])
+    write(args.out, "spares.tcl", tech, [
+        "# Spare fabric: grid pitch in um, a full and a logic cluster's cells and",
+        "# counts, logic clusters placed, the control registers they follow; the",
+        "# metal-only ECO's reach in pitches, hold margin in ps and delay cell"]
+        + ["set tech(spare_pitch) %s" % settings["spare_pitch"]]
+        + tcl_pairs("spare_full", settings["spare_full"]) + tcl_pairs("spare_logic", settings["spare_logic"])
+        + ["set tech(spare_logic_clusters) %s" % settings["spare_logic_clusters"],
+           "set tech(spare_control) {%s}" % " ".join(settings["spare_control"]),
+           "set tech(eco_reach_pitches) %s" % settings["eco_reach_pitches"],
+           "set tech(eco_hold_margin) %s" % settings["eco_hold_margin"],
+           "set tech(eco_delay_cell) %s" % settings["eco_delay_cell"]])
     write(args.out, "stage_margins.tcl", tech, ["# Least setup WNS in ps that each stage must keep"] + [
         "set tech(setup_margin,%s) %s" % (stage, settings["setup_margin," + stage]) for stage in STAGES])
 

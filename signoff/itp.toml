@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 database = "final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$database.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/$database.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -125,15 +126,15 @@ reason = "page-table entries are 8 bytes, so every read address is 8-byte aligne
 # Committed views and flow defaults, rebuilt by every sign-off run
 [[rebuilt]]
 committed = "views/*.lib"
-built = "build/flow/views/*.lib"
+built = "$flow/views/*.lib"
 
 [[rebuilt]]
 committed = "views/*.lef"
-built = "build/flow/views/*.lef"
+built = "$flow/views/*.lef"
 
 [[rebuilt]]
 committed = "views/*.sdc"
-built = "build/flow/views/itp_*.sdc"
+built = "$flow/views/itp_*.sdc"
 
 [[rebuilt]]
 committed = "flow/defaults/*"

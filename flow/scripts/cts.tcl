@@ -85,9 +85,11 @@ proc driver_distance {net x y} {
   return [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / 1000.0}]
 }
 
-# Move each register that the tree builder hung on a branch net far from
-# its buffer to the nearest leaf net. One flop left 96 um from its branch
-# buffer broke the clock-pin slew limit.
+# Move each register that the tree builder hung on a branch net to the
+# nearest leaf net. Such a register skips the leaf level: one flop left
+# 96 um from its branch buffer broke the clock-pin slew limit, and three
+# within 20 um of theirs ran 36 ps ahead of the registers' mean at the fast
+# corner, which set the skew.
 lassign [tree_nets $macro_clock_net] leaves branches
 set moved 0
 foreach net $branches {
@@ -95,7 +97,6 @@ foreach net $branches {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![is_register $inst]} continue
     lassign [$inst getLocation] x y
-    if {[driver_distance $net $x $y] <= 20} continue
     set nearest ""
     foreach leaf $leaves {
       set distance [driver_distance $leaf $x $y]

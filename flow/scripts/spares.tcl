@@ -85,9 +85,9 @@ proc spare_cluster {prefix cells x y} {
 }
 
 # Tie every input of a cluster low, and clock its flops from a spare gate
-# whose enable is tied low. Ties and gates keep dont_touch so that repair
-# neither removes nor resizes them. The gate and flops stay free, because
-# the tree builder must reconnect the gate's clock pin.
+# whose enable is tied low. Ties, gates and tie nets get dont_touch, so that
+# repair neither removes nor resizes them. The gate and flops stay free,
+# because the tree builder must reconnect the gate's clock pin.
 proc spare_wire {prefix cells clock_net} {
   set block [ord::get_db_block]
   set ties {}
@@ -99,7 +99,7 @@ proc spare_wire {prefix cells clock_net} {
     if {[string match TIELO* $name]} {
       lappend ties $inst
     } elseif {[string match TIEHI* $name]} {
-      $inst setDoNotTouch 1
+      lappend ::spare_protected $inst
     } elseif {[string match ICG* $name]} {
       set gate $inst
     } elseif {[string match SDF* $name]} {
@@ -112,7 +112,7 @@ proc spare_wire {prefix cells clock_net} {
   foreach tie $ties {
     set net [odb::dbNet_create $block ${prefix}_tie[llength $nets]]
     [$tie findITerm L] connect $net
-    $tie setDoNotTouch 1
+    lappend ::spare_protected $tie
     lappend nets $net
   }
   set sequential_tie [lindex $nets 0]
@@ -138,11 +138,9 @@ proc spare_wire {prefix cells clock_net} {
         $iterm connect $logic_tie
       }
     }
-    $inst setDoNotTouch 1
+    lappend ::spare_protected $inst
   }
-  foreach net $nets {
-    $net setDoNotTouch 1
-  }
+  lappend ::spare_protected {*}$nets
 }
 
 # Place full clusters on a square grid over the rows, and logic clusters
@@ -155,6 +153,7 @@ proc place_spare_fabric {report_file} {
   set pitch $tech(spare_pitch)
   set margin 2.0
 
+  set ::spare_protected {}
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -254,6 +253,11 @@ proc place_spare_fabric {report_file} {
   set area [expr {$full * [spare_cluster_area $tech(spare_full)] + $logic * [spare_cluster_area $tech(spare_logic)]}]
   puts [format "spares: %d full and %d logic clusters at a pitch of %.2f um, %d grid points on macros, %.1f um2" \
     $full $logic $pitch $skipped $area]
+
+  # Join the supplies before dont_touch, which global_connect respects
   global_connect
+  foreach object $::spare_protected {
+    $object setDoNotTouch 1
+  }
   return $area
 }

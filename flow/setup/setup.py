@@ -42,14 +42,21 @@ SCAN_ORDER = "gate_groups"
 # re-mapped onto the spare types (scripts/spare_mix.py).
 SPARE_PITCH_UM = 17.28
 SPARE_FULL = [("SDFHx1", 2), ("ICGx1", 1), ("AND2x2", 3), ("AOI21x1", 2), ("AO22x1", 2), ("OAI21x1", 2),
-              ("NOR2x1", 2), ("INVx1", 2), ("OAI22x1", 1), ("OR2x2", 1), ("NAND2x1", 1), ("XNOR2x1", 1),
-              ("XOR2x1", 1), ("BUFx2", 1), ("BUFx4", 1), ("TIEHIx1", 1), ("TIELOx1", 2)]
+              ("NOR2x1", 2), ("INVx1", 2), ("OAI22x1", 1), ("AOI22x1", 1), ("OR2x2", 1), ("NAND2x1", 1),
+              ("XNOR2x1", 1), ("XOR2x1", 1), ("BUFx2", 1), ("BUFx4", 1), ("TIEHIx1", 1), ("TIELOx1", 2)]
 SPARE_LOGIC = [("AND2x2", 2), ("AOI21x1", 1), ("AO22x1", 1), ("OAI21x1", 1), ("NOR2x1", 1), ("INVx1", 1),
                ("OAI22x1", 1), ("NAND2x1", 1), ("XNOR2x1", 1), ("BUFx2", 1), ("TIELOx1", 1)]
 SPARE_LOGIC_CLUSTERS = 40
 SPARE_CONTROL = ["*gen_context*", "u_registers.*", "u_crossing_detector.*", "u_recent_pages.*",
                  "*u_l2_port.*", "*squash*"]
 SPARE_VT = "L"
+
+# Metal-only ECO: how far a patch cell may land from where its nets pull it,
+# in pitches of the fabric, the hold margin at the changed endpoints in ps,
+# and the spare that serves as a hold delay
+ECO_REACH_PITCHES = 2
+ECO_HOLD_MARGIN_PS = 5
+ECO_DELAY_CELL = "BUFx2"
 
 # Setup margin in ps for the repairs of each stage
 SETUP_MARGIN = {"place": 60, "cts": 30, "grt": 15, "final": 0}
@@ -263,6 +270,9 @@ def main():
                 "%s_ASAP7_75t_%s %d" % (cell, SPARE_VT, count) for cell, count in cells)))
         out.write("set tech(spare_logic_clusters) %d\n" % SPARE_LOGIC_CLUSTERS)
         out.write("set tech(spare_control) %s\n" % tcl_list(SPARE_CONTROL))
+        out.write("set tech(eco_reach_pitches) %d\n" % ECO_REACH_PITCHES)
+        out.write("set tech(eco_hold_margin) %d\n" % ECO_HOLD_MARGIN_PS)
+        out.write("set tech(eco_delay_cell) %s_ASAP7_75t_%s\n" % (ECO_DELAY_CELL, SPARE_VT))
         for stage, margin in SETUP_MARGIN.items():
             out.write("set tech(setup_margin,%s) %d\n" % (stage, margin))
     print("setup: wrote " + tcl)
