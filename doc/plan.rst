@@ -217,6 +217,49 @@ North and south bands, east part     The fill bus flop stages, under their pins.
 
 Macros keep R0 or MY, since their pins are on M4 and must be reached along the track. The macros obstruct M1 to M4. Their inputs need 50 ps of hold at every corner, so each macro's clock pin is tapped off the tree ahead of the flops that drive it, rather than padding about 1,500 inputs with hold buffers. Signals use M1 to M7. The grid is M1 and M2 rails with straps on M8 and M9, and the block's supply pins are its M9 straps. Each rail meets every M9 strap of its net through a stack one cut wide. The M8 straps (0.08 um, 10.8 um pitch) lie midway between two rails, so that they clear the stacks' M8 pads by 75 nm, and join the M9 straps that they cross.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers carry a fabric of spare cells, so that a late change of function can be made in the metal layers alone. The flow adds the spares after global placement, ties their inputs low through tie cells in their own cluster, leaves their outputs open and legalizes them with the other cells. Every spare gate, tie cell and tie net has dont_touch, so repair never removes or resizes one. The spare flops and their clock gate stay free, since the tree builder must reconnect the gate's clock pin. Cells are named ``spare_f<n>_<cell>_<i>`` in full clusters and ``spare_l<n>_<cell>_<i>`` in logic clusters.
+
+A full cluster holds the following cells, a logic cluster the subset in its column. The counts follow the cones of the control registers, where late changes are expected to land (walk contexts, registers and counters, crossing detector and recent-page filter, L2 port, squash logic), re-mapped onto the spare types by ``make spare-mix``. The kit has no MUX2, so a 2:1 multiplexer is an ``AO22`` with an inverter on the select. The RTL resets synchronously, so a register with reset is a spare flop behind an ``AND2``, and the fabric needs no flop with a reset pin.
+
+=========== ===== ===== ============ =====================================================================
+Cell        Full  Logic Share in the Use
+                        cones
+=========== ===== ===== ============ =====================================================================
+``SDFHx1``  2     0                  registers, with or without reset
+``ICGx1``   1     0                  the spare flops' clock gate, enable and test enable tied low
+``AND2x2``  3     2     17.3%        conditions, synchronous reset
+``AOI21x1`` 2     1     11.8%        conditions
+``AO22x1``  2     1     11.3%        2:1 multiplexers
+``OAI21x1`` 2     1     9.8%         conditions
+``NOR2x1``  2     1     9.7%         conditions
+``INVx1``   2     1     9.5%         inversion, multiplexer selects
+``OAI22x1`` 1     1     7.9%         conditions
+``OR2x2``   1     0     6.7%         conditions
+``NAND2x1`` 1     1     6.4%         conditions
+``XNOR2x1`` 1     1     6.2%         compares
+``XOR2x1``  1     0     1.8%         counters, parity
+``AOI22x1`` 1     0     1.4%         conditions; the mapper needs it in its library
+``BUFx2``   1     1                  hold delay on a short new path
+``BUFx4``   1     0                  driver of a long new net
+``TIEHIx1`` 1     0                  a constant one
+``TIELOx1`` 2     1                  the cluster's ties (flops and gate, gates)
+=========== ===== ===== ============ =====================================================================
+
+Full clusters stand at the centres of a square grid of 17.28 um (64 rows or 320 sites) over the core, wherever a centre lies on the rows and at least 2 um from a macro. The grid puts a column into each channel of the macro field and rows into the north and south bands. Logic clusters stand at the half-pitch points between full clusters that hold the most control registers within half a pitch, which places all of them in the west region. ``scripts/check_spares.tcl`` measures the fabric on the placed database: every cluster holds its cells, every spare input is tied low in its cluster, and the farthest register from a spare flop and the farthest cell from a full cluster lie within 1.5 pitches (25.92 um) along the routing.
+
+The spare flops of a full cluster hang on the cluster's spare gate, whose enable and test enable are tied low and whose clock pin is a sink of the ``clk`` tree. An unused flop therefore sees no clock edge and draws no clock power, and only the gate's own clock pin does. The tree builder balances that pin with the other sinks, so a flop put to use joins a balanced net by a short wire: it moves onto the gate's clock-pin net for a free-running register, or onto the nearest copy of its RTL clock gate for a gated one. A flop with its clock pin tied off would need a new branch from the tree, and a gate per flop would cost a gate's area for each. There is no spare gate on ``pclk``, so a new APB-side register cannot be built from spares.
+
+Spare flops sit out of the scan chains, with SI and SE tied low, so that a metal-only change leaves every chain as it was. A spare flop put to use is not scanned. Its output is then controlled only through functional cycles, and the stuck-at faults that only its D pin observes, which are those of its own fan-in cone in the patch, are lost to scan test.
+
+The floorplan counts the spares in the starting utilization. It reserves the fabric's area, with the full clusters predicted from the core's cell-row area, and sizes the core at 53% of the netlist's cells, the reserve and the macros. The floorplan check judges the utilization with the spares that placement added.
+
+The metal-only ECO stage (``make eco-metal ECO_RTL=<folder>``, ``flow/eco.mk``) takes a changed RTL and the final database. It synthesizes the RTL with the flow's own settings, and ``scripts/eco_patch.py`` finds the changed logic: it matches the nets of both netlists by structure and by random simulation, proves the candidates that did not change and drops them, and builds each changed endpoint as a rewire, as the old net corrected by a difference, or as its new cone, whichever is smallest. The patch is re-mapped onto the spare types and proven equal to the new netlist. ``flow/scripts/eco_metal.tcl`` then places each patch cell and new register on the nearest free spare of its type, by where its nets pull it, rewires them, takes the wires off every net whose pins changed and routes those nets on M2 to M7. M8 and M9 carry the grid and stay untouched. The stage extracts the result and writes its database, DEF, GDS and views into ``build/eco``. A change is signed off with ``make eco-signoff``, which runs sign-off with a ``[frozen]`` section against the released final database.
+
+The stage adds, removes, moves and resizes no cell. Hold at a changed endpoint below 5 ps is fixed with up to three spare ``BUFx2`` in front of it, setup only by the choice of spares. It stops with a message when no free spare of a needed type lies within two pitches (34.56 um) of where the patch wants it, when hold cannot be met with spare buffers, for a new register on ``pclk``, and for an endpoint that becomes a constant. The router may move wires of neighbouring nets in the rows that it reopens.
+
 Sizes and margins
 -----------------
 
