@@ -31,7 +31,7 @@ check-bench-cases:
 early: place
 	signoff run signoff/itp.toml --early build/flow/place.odb --out build/signoff/early -j $(THREADS)
 
-ci: bench place check-floorplan check-flow-cases early
+ci: bench place check-floorplan check-flow-cases check-eco-patch early
 
 clean:
 	rm -rf build/flow build/setup build/signoff

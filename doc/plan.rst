@@ -229,7 +229,7 @@ Cell        Full  Logic Share in the Use
                         cones
 =========== ===== ===== ============ =====================================================================
 ``SDFHx1``  2     0                  registers, with or without reset
-``ICGx1``   1     0                  the spare flops' clock gate, enable and test enable tied low
+``ICGx1``   1     0                  the spare flops' clock gate, every pin tied low
 ``AND2x2``  3     2     17.3%        conditions, synchronous reset
 ``AOI21x1`` 2     1     11.8%        conditions
 ``AO22x1``  2     1     11.3%        2:1 multiplexers
@@ -250,7 +250,7 @@ Cell        Full  Logic Share in the Use
 
 Full clusters stand at the centres of a square grid of 17.28 um (64 rows or 320 sites) over the core, wherever a centre lies on the rows and at least 2 um from a macro. The grid puts a column into each channel of the macro field and rows into the north and south bands. Logic clusters stand at the half-pitch points between full clusters that hold the most control registers within half a pitch, which places all of them in the west region. ``scripts/check_spares.tcl`` measures the fabric on the placed database: every cluster holds its cells, every spare input is tied low in its cluster, and the farthest register from a spare flop and the farthest cell from a full cluster lie within 1.5 pitches (25.92 um) along the routing.
 
-The spare flops of a full cluster hang on the cluster's spare gate, whose enable and test enable are tied low and whose clock pin is a sink of the ``clk`` tree. An unused flop therefore sees no clock edge and draws no clock power, and only the gate's own clock pin does. The tree builder balances that pin with the other sinks, so a flop put to use joins a balanced net by a short wire: it moves onto the gate's clock-pin net for a free-running register, or onto the nearest copy of its RTL clock gate for a gated one. A flop with its clock pin tied off would need a new branch from the tree, and a gate per flop would cost a gate's area for each. There is no spare gate on ``pclk``, so a new APB-side register cannot be built from spares.
+The spare flops of a full cluster hang on the cluster's spare clock gate, and every pin of that gate, its clock pin included, is tied low. An unused flop therefore sees no clock edge and draws no clock power, and the fabric adds no sink to the tree. As sinks of the tree, the 54 spare gates took 30 more tree cells and 0.27 mW more clock power on one layout, and hanging them on the nearest leaf nets after the tree took back only 0.13 mW of that at the tree stage, so both were dropped. A change joins a used flop to the nearest leaf net of its clock by metal for a free-running register, or to the nearest copy of its RTL clock gate for a gated one, and the spare gate serves a change that needs a gate of its own. A used flop's clock arrives with the leaf's other sinks, a few picoseconds later for the added pin and wire.
 
 Spare flops sit out of the scan chains, with SI and SE tied low, so that a metal-only change leaves every chain as it was. A spare flop put to use is not scanned. Its output is then controlled only through functional cycles, and the stuck-at faults that only its D pin observes, which are those of its own fan-in cone in the patch, are lost to scan test.
 
@@ -258,7 +258,7 @@ The floorplan counts the spares in the starting utilization. It reserves the fab
 
 The metal-only ECO stage (``make eco-metal ECO_RTL=<folder>``, ``flow/eco.mk``) takes a changed RTL and the final database. It synthesizes the RTL with the flow's own settings, and ``scripts/eco_patch.py`` finds the changed logic: it matches the nets of both netlists by structure and by random simulation, proves the candidates that did not change and drops them, and builds each changed endpoint as a rewire, as the old net corrected by a difference, or as its new cone, whichever is smallest. The patch is re-mapped onto the spare types and proven equal to the new netlist. ``flow/scripts/eco_metal.tcl`` then places each patch cell and new register on the nearest free spare of its type, by where its nets pull it, rewires them, takes the wires off every net whose pins changed and routes those nets on M2 to M7. M8 and M9 carry the grid and stay untouched. The stage extracts the result and writes its database, DEF, GDS and views into ``build/eco``. A change is signed off with ``make eco-signoff``, which runs sign-off with a ``[frozen]`` section against the released final database.
 
-The stage adds, removes, moves and resizes no cell. Hold at a changed endpoint below 5 ps is fixed with up to three spare ``BUFx2`` in front of it, setup only by the choice of spares. It stops with a message when no free spare of a needed type lies within two pitches (34.56 um) of where the patch wants it, when hold cannot be met with spare buffers, for a new register on ``pclk``, and for an endpoint that becomes a constant. The router may move wires of neighbouring nets in the rows that it reopens.
+The stage adds, removes, moves and resizes no cell. Hold at a changed endpoint below 5 ps is fixed with up to three spare ``BUFx2`` in front of it, setup only by the choice of spares. It stops with a message when no free spare of a needed type lies within two pitches (34.56 um) of where the patch wants it, when hold cannot be met with spare buffers, and for an endpoint that becomes a constant. The router may move wires of neighbouring nets in the rows that it reopens.
 
 Sizes and margins
 -----------------

@@ -5,7 +5,6 @@ set ::env(ITP_SETUP) [expr {[info exists ::env(ITP_SETUP)] ? $::env(ITP_SETUP) :
 set ::env(ITP_FLOW) [expr {[info exists ::env(ITP_FLOW)] ? $::env(ITP_FLOW) : "$root/build/flow"}]
 set ::env(ITP_THREADS) [expr {[info exists ::env(ITP_THREADS)] ? $::env(ITP_THREADS) : 4}]
 source $root/flow/scripts/common.tcl
-source $root/flow/scripts/clock_gates.tcl
 
 set passed 0
 set failed 0
@@ -120,14 +119,11 @@ foreach prefix [dict keys $clusters] {
         if {$net ne "NULL"} { lappend driven [$inst getName]/$pin }
         continue
       }
-      if {$pin eq "CLK"} {
-        if {[string match ICG* $master]} {
-          set ok [expr {[clock_root_port $inst] eq "clk"}]
-        } else {
-          set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-          set ok [expr {$driver ne "NULL" && [string match ${prefix}_icg* [[$driver getInst] getName]]}]
+      if {$pin eq "CLK" && [string match SDF* $master]} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match ${prefix}_icg* [[$driver getInst] getName]]} {
+          lappend clocked [$inst getName]
         }
-        if {!$ok} { lappend clocked [$inst getName] }
         continue
       }
       set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
@@ -141,7 +137,7 @@ foreach prefix [dict keys $clusters] {
 judge {[llength $untied] == 0} "every spare input is tied low in its cluster ([llength $untied] not[expr {[llength $untied] ? ": [lrange $untied 0 4]" : ""}])"
 judge {[llength $driven] == 0} "spare gate outputs are open ([llength $driven] connected[expr {[llength $driven] ? ": [lrange $driven 0 4]" : ""}])"
 judge {[llength $loose] == 0} "spare gates and ties are dont_touch ([llength $loose] not[expr {[llength $loose] ? ": [lrange $loose 0 4]" : ""}])"
-judge {[llength $clocked] == 0} "spare flops hang on their cluster's gate, whose clock pin is on the tree ([llength $clocked] not[expr {[llength $clocked] ? ": [lrange $clocked 0 4]" : ""}])"
+judge {[llength $clocked] == 0} "spare flops hang on their cluster's gate, whose pins are tied low ([llength $clocked] not[expr {[llength $clocked] ? ": [lrange $clocked 0 4]" : ""}])"
 
 # Nearest cluster of a kind, along the routing
 proc nearest {x y sites} {

@@ -22,18 +22,6 @@ foreach inst [macro_insts] {
   $iterm disconnect
 }
 
-# Take the spare clock gates' clock pins off as well. As sinks of their
-# own they drew leaf buffers and branches out to the fabric's far points
-# (30 more tree cells, 0.27 mW more clock power on one layout); after the
-# tree each hangs on the nearest leaf net instead.
-set spare_gates {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-    [$inst findITerm CLK] disconnect
-    lappend spare_gates $inst
-  }
-}
-
 # Build the trees. Branch points may fall on the macros, and the few
 # buffers there are legalized at once: that balanced the tree far better
 # than routing its trunks around the macros. Only the clock ports' nets get
@@ -125,46 +113,6 @@ foreach net $branches {
   }
 }
 puts "cts: $moved registers moved to a leaf net"
-
-# Hang each spare clock gate on the nearest net of the clk tree that drives
-# sinks only. Its enable is tied low, so it adds one pin and a short wire.
-set tree_leaves {}
-set queue [list [[$block findBTerm clk] getNet]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] && [string match BUF* [[$inst getMaster] getName]]
-        && [set out [[$inst findITerm Y] getNet]] ne "NULL"} {
-      lappend queue $out
-      incr buffers
-    }
-  }
-  if {!$buffers && [$net getFirstOutput] ne "NULL"} {
-    lappend tree_leaves $net
-  }
-}
-if {![llength $tree_leaves]} {
-  error "cts: no leaf net on the clk tree for the spare gates"
-}
-set farthest 0.0
-foreach gate $spare_gates {
-  lassign [$gate getLocation] x y
-  set nearest ""
-  foreach leaf $tree_leaves {
-    set distance [driver_distance $leaf $x $y]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
-    }
-  }
-  [$gate findITerm CLK] connect $nearest
-  set farthest [expr {max($farthest, $best)}]
-}
-puts [format "cts: %d spare gates hung on leaf nets, farthest %.1f um from its buffer" [llength $spare_gates] $farthest]
 estimate_parasitics -placement
 
 # Balance the outlying gates at the fast corner, where hold binds

@@ -372,6 +372,45 @@ proc touch {net} {
     dict set ::touched [$net getName] $net
   }
 }
+# The clock's tree net that drives only sinks and whose driver lies nearest
+proc nearest_leaf {clock x y} {
+  global block
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "no clock port $clock"
+  }
+  set best ""
+  set nearest ""
+  set queue [list [$port getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && [string match BUF* [[$inst getMaster] getName]]
+          && [set out [[$inst findITerm Y] getNet]] ne "NULL"} {
+        lappend queue $out
+        incr buffers
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$buffers || $driver eq "NULL"} continue
+    lassign [centre_of [$driver getInst]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf net on the $clock tree"
+  }
+  say [format "%s leaf %s, its buffer %.1f um away" $clock [$nearest getName] $best]
+  return $nearest
+}
+
 proc tie_high_net {cluster} {
   global block
   set tie [$block findInst ${cluster}_tiehix1_0]
@@ -409,10 +448,7 @@ foreach item $items {
     touch [$clock_pin getNet]
     switch [dict get $clock kind] {
       port {
-        if {[dict get $clock name] ne "clk"} {
-          error "new register $name on [dict get $clock name]: the spare flops' gates hang on clk only"
-        }
-        set tap [[[$block findInst ${cluster}_icgx1_0] findITerm CLK] getNet]
+        set tap [nearest_leaf [dict get $clock name] $sx $sy]
       }
       gate {
         set gate [find_inst [dict get $clock instance]]
