@@ -120,9 +120,40 @@ proc save_stage {name} {
   puts "flow: wrote $itp_flow/$name.odb"
 }
 
-# Fail on unconstrained endpoints, unclocked registers, ports without delays
+# Fail on unconstrained endpoints, unclocked registers, ports without delays.
+# The spare flops are unclocked by design, their gate's clock pin tied low
+# until a change wires it: they alone may appear, as unclocked pins.
 proc require_constrained {} {
-  if {![check_setup -verbose]} {
-    error "check_setup found unconstrained or unclocked timing"
+  sta::redirect_string_begin
+  set clean [check_setup -verbose]
+  set text [sta::redirect_string_end]
+  if {$clean} return
+  set section ""
+  set count 0
+  set listed 0
+  set spares 0
+  foreach line [split $text \n] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (?:are|is) (\d+) (.+)\.$} $line -> count section]} {
+      if {$section ne "unclocked register/latch pins"} {
+        puts $text
+        error "check_setup found $count $section"
+      }
+      continue
+    }
+    if {$section eq "" || ![regexp {^\s+(\S+)$} $line -> pin]} {
+      puts $text
+      error "check_setup: unparsed line: $line"
+    }
+    incr listed
+    if {![regexp {^spare_f\d+_sdfhx\d+_\d+/CLK$} $pin]} {
+      puts $text
+      error "check_setup found unclocked registers other than spare flops: $pin"
+    }
+    incr spares
   }
+  if {$listed != $count} {
+    error "check_setup listed $listed of $count unclocked pins"
+  }
+  puts "flow: every endpoint constrained and every register clocked but $spares spare flops"
 }

@@ -324,10 +324,12 @@ note "global route estimate"
 route_estimate
 
 # Repair the few hold misses that the global route's estimate still finds,
-# so that the stage meets hold on the estimate that it reports
+# so that the stage meets hold on the estimate that it reports. The margin
+# is the global route stage's: in shift mode a scan-in path read at least 3.7 ps less
+# hold slack than here, and one at 2 ps failed the stage's shift check.
 note "hold touch-up"
 free_test_controls
-repair_timing -hold -hold_margin 2 -setup_margin $tech(setup_margin,cts)
+repair_timing -hold -hold_margin 5 -setup_margin $tech(setup_margin,cts)
 hold_test_controls
 detailed_placement
 route_estimate
