@@ -32,6 +32,10 @@ slvt_cap.tcl            ``tech(slvt_cap_pct)``                     build/setup/t
 clock_gates.tcl         ``tech(gate_registers)``, ``gate_cell``,   build/setup/tech.tcl
                         ``gate_cluster``, ``gate_balance``,
                         ``scan_order``
+spares.tcl              ``tech(spare_pitch)``, ``spare_full``,     build/setup/tech.tcl
+                        ``spare_logic``, ``spare_logic_clusters``,
+                        ``spare_control``, ``eco_reach_pitches``,
+                        ``eco_hold_margin``, ``eco_delay_cell``
 stage_margins.tcl       ``tech(setup_margin,STAGE)`` in ps         build/setup/tech.tcl
 rc.tcl                  ``set_layer_rc`` and ``set_wire_rc``       build/setup/rc.tcl
 rc_correlation.txt      Global-route against extracted capacitance build/flow/reports/rc_correlation.txt
@@ -94,6 +98,26 @@ Setting                     Value                   Use
 =========================== ======================= =========================================================================
 
 The tree builder gets the clock ports' nets only (``-clk_nets``), so it builds nothing below a gate. If your block's gates drive registers far apart, keep the split: without it, a gate's registers hang on a subtree that parts from the rest of the clock near the root, and in release 1.1 that and scan hops between banks took 9,569 hold buffers.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The fabric and the metal-only ECO stage take the settings below, the ones release 1.3 closed with. flow/scripts/spares.tcl places the fabric after global placement, scripts/check_spares.tcl judges it, and flow/eco.mk with flow/scripts/eco_metal.tcl and scripts/eco_patch.py is the stage. The specification's section Spare cells and metal-only changes gives the reasons.
+
+=============================== ====================== ========================================================================
+Setting                         Value                  Use
+=============================== ====================== ========================================================================
+``tech(spare_pitch)``           17.28                  Pitch in um of the grid whose centres take the full clusters (64 rows)
+``tech(spare_full)``            27 cells               Cell and count pairs of a full cluster: 2 ``SDFHx1``, their ``ICGx1``, 21 gates, 2 buffers, 1 ``TIEHIx1`` and 2 ``TIELOx1``
+``tech(spare_logic)``           12 cells               Cell and count pairs of a logic cluster: 10 gates, 1 ``BUFx2``, 1 ``TIELOx1``
+``tech(spare_logic_clusters)``  40                     Logic clusters placed at the half-pitch points with the most control registers; the floorplan reserves their area
+``tech(spare_control)``         6 patterns             Register names of the control logic, which place the logic clusters and give ``make spare-mix`` its cones
+``tech(eco_reach_pitches)``     2                      The ECO stage stops when no free spare of a needed type lies within this many pitches of where the patch wants it
+``tech(eco_hold_margin)``       5                      Hold slack in ps that the stage keeps at every changed endpoint
+``tech(eco_delay_cell)``        ``BUFx2_ASAP7_75t_L``  The spare that the stage puts in front of a changed endpoint short of hold
+=============================== ====================== ========================================================================
+
+Choose the mix for your block from its own control logic with ``make spare-mix``, and keep an ``AOI22`` in it: ABC stopped when it re-mapped a patch without one. The floorplan counts the fabric's area in the starting utilization, so a denser fabric grows the die.
 
 SLVT cap
 --------

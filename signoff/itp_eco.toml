@@ -5,6 +5,6 @@ name = "itp-eco"
 # The start is release 1.3's final database, rebuilt from the release commit
 [frozen]
 start = "build/flow/final.odb"
-keep = ["base_layers", "pins", "outline"]
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 reason = "a change in the metal layers alone, on spare cells; M8 and M9 carry the grid"
