@@ -1,17 +1,22 @@
 FEALE-ITP integration notes
 ===========================
 
-``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.2 (runs/013-release-1.2.rst) unless a section names another run.
+``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.3 (runs/015-release-1.3.rst) unless a section names another run.
 
 Connection
 ----------
 
-* The block is 213.678 x 143.910 um (views/itp.lef), with its origin at the lower left corner. Place it with its long side east-west. Release 1.2 sized the outline for its own netlist at 53% starting utilization, so it is 5.13 um narrower and 3.51 um lower than releases 1.0 to 1.1, and every pin moved along its edge. The fetch, probe and fill-out pins are on the north edge, the L2 page-table port and fill-in pins on the south edge, and APB, redirect, clocks, resets and scan on the west edge.
+* The block is 215.622 x 144.990 um (views/itp.lef), with its origin at the lower left corner. Place it with its long side east-west. Release 1.3 sizes the outline for its netlist and its spare cells at 53% starting utilization, so it is 1.944 um wider and 1.080 um taller than release 1.2, and every pin moved along its edge. The fetch, probe and fill-out pins are on the north edge, the L2 page-table port and fill-in pins on the south edge, and APB, redirect, clocks, resets and scan on the west edge.
 * The supplies are the block's M9 straps (``VDD`` and ``VSS``). Signals use M1 to M7, so you can route over the block on M8 and M9 only.
 * Drive every input from a flop or a buffer no weaker than ``BUFx4_ASAP7_75t_R``, and keep each output's load near 3 fF. Inside, every input that the logic reads, except the clocks, loads exactly one buffer, and every output is driven by one.
 * Reset the L2's page-table port together with ``rst_n``. An L2 that keeps responses across ``rst_n`` can answer a new read with an old entry.
 * ``l2_req_ready`` and ``l2_rsp_valid`` may arrive late in the cycle (0.65 ns); ``l2_rsp_ready`` comes from a flop.
 * Tie ``scan_en`` and ``test_mode`` low in functional use. ``scan_en`` also opens every clock gate, so with it high the block loses its clock-gating saving.
+
+Metal-only changes
+------------------
+
+The block carries spare cells in its base layers (*FEALE-ITP plan*, section Spare cells and metal-only changes), so a late change of its function can be made in M1 to M7 alone. Such a change keeps the outline, the pins, every cell and the M8 and M9 grid of the release it starts from, and its sign-off holds them to that release's final database. It comes with a new GDS, netlist and SPEF and new timing models and stand-alone SDCs, since the timing of the changed paths moves; the LEF abstract stays the same. Read the new views at the top as for any release. A register that the change adds is not on a scan chain, so the chains and their lengths stay as they are.
 
 Views
 -----
@@ -82,7 +87,7 @@ How the margins are made
 
 For each port and edge, flow/scripts/model_margins.py compares the slack of the flat block as sign-off times it (final.odb, final.spef and the block's own SDC, derates and all) with the slack of the nominal model read back with the stand-alone SDC, and adds the difference, plus 0.5 ps, to the input's setup or hold constraint or to the output's clock-to-output delay. On an output, the late model takes the setup shortfall and the early model the hold shortfall; the delay's slope over load is scaled by 1.05 in the late model and 0.95 in the early one, as the output's own driver would be.
 
-On an input both slacks are measured three times, with ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R`` on every data input, and each constraint becomes a table over the transition that each cell gives at the model's pin. At the block's own pin loads BUFx12f gives the sharpest edge of the kit's buffers and BUFx4 the slowest at most pins, so the edge of any of the kit's buffers falls within the range that the tables were measured over (7.7 to 18.1 ps at SS, 3.9 to 8.1 ps at FF). Drive strength does not order the edges at these loads: BUFx3 gives a sharper edge than BUFx4 at every input. Two points closer than 1 ps are written as one, with the larger margin, so that no table is steeper than its measurement allows. The margins at SS in ``func``, with BUFx4:
+On an input both slacks are measured three times, with ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R`` on every data input, and each constraint becomes a table over the transition that each cell gives at the model's pin. At the block's own pin loads BUFx12f gives the sharpest edge of the kit's buffers and BUFx4 the slowest at most pins, so the edge of any of the kit's buffers falls within the range that the tables were measured over (7.7 to 18.1 ps at SS, 3.9 to 8.1 ps at FF). Drive strength does not order the edges at these loads: BUFx3 gives a sharper edge than BUFx4 at every input. Two points closer than 1 ps are written as one, with the larger margin, so that no table is steeper than its measurement allows. The margins at SS in ``func``, with BUFx4, as release 1.2's views gave them (release 1.3's, built the same way, are in build/flow/handoff/margins_MODE_CORNER.txt, from +10.5 ps for input setup and +13.8 ps for input hold):
 
 ================================ ============================= ==================================
 Arc                              Margin at SS (TT, FF smaller) Largest at
@@ -101,9 +106,9 @@ Each margin is the nominal model's excess over the flat block under the stand-al
 What the check shows
 ~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` reads each pair of models exactly as above, with the stand-alone SDC of the same mode and corner, and compares every port's setup and hold slack with the flat block's. It takes no difference out. It fails where a model reads more than 2 ps better than the block or more than 10 ps worse, or where a port that passes flat fails against its model. On release 1.2 every compared slack of every model reads 0.1 to 1.1 ps below the flat block's (release 1.1's models: 0.5 ps). The extra pessimism is at inputs whose table points were written as one. Every port that passes flat therefore passes against its model: the worst input hold at FF, 7.8 ps flat, reads 7.3 ps. The check fails on release 1.1's nominal SS model, which has no margins, read the same way (all 2962 slacks optimistic, by up to 29 ps at output hold among those listed), on models with 20 ps more margin (pessimistic by 20.5 to 21.1 ps) and on a stand-alone SDC whose redirect budget is 20 ps late.
+``make check-views`` reads each pair of models exactly as above, with the stand-alone SDC of the same mode and corner, and compares every port's setup and hold slack with the flat block's. It takes no difference out. It fails where a model reads more than 2 ps better than the block or more than 10 ps worse, or where a port that passes flat fails against its model. On release 1.3 every compared slack of every model reads 0.5 to 1.1 ps below the flat block's (release 1.2: 0.1 to 1.1 ps). The extra pessimism is at inputs whose table points were written as one. Every port that passes flat therefore passes against its model: the worst input hold at FF, 8.2 ps flat, reads 7.5 ps. The check fails on release 1.1's nominal SS model, which has no margins, read the same way (all 2962 slacks optimistic, by up to 29 ps at output hold among those listed), on models with 20 ps more margin (pessimistic by 20.5 to 21.1 ps) and on a stand-alone SDC whose redirect budget is 20 ps late.
 
-The margins are exact at the stand-alone SDC's load and at the edges of the three drivers that the input tables were measured with, except where two of those points were written as one. ``make views-probe`` moves that point in both SDCs alike, in ``func`` at SS and FF. It changes only the data inputs, because the block's SDC also drives ``clk`` and ``pclk`` while the stand-alone SDC does not. Model slack less flat slack, over every port and check:
+The margins are exact at the stand-alone SDC's load and at the edges of the three drivers that the input tables were measured with, except where two of those points were written as one. ``make views-probe`` moves that point in both SDCs alike, in ``func`` at SS and FF. It changes only the data inputs, because the block's SDC also drives ``clk`` and ``pclk`` while the stand-alone SDC does not. Model slack less flat slack, over every port and check, on release 1.2 (the probe was not run on release 1.3):
 
 ============================= ================ ================
 Case                          SS               FF
@@ -118,7 +123,7 @@ BUFx12f is one of the tables' points and BUFx3 falls between them. With each of 
 Power and clock gating
 ----------------------
 
-On the testbench's workload the block draws 43.9 mW at TT: 33.9 mW in the seven SRAM macros (the specification's fixed power per macro included), 3.15 mW in the clock tree with its gates, 3.14 mW in registers, 3.03 mW in other logic and 0.69 mW in hold buffers. Release 1.1 drew 43.7 mW (9.73 mW outside the macros) and release 1.0.2 49.1 mW (15.2 mW).
+On the testbench's workload the block draws 44.2 mW at TT: 33.9 mW in the seven SRAM macros (the specification's fixed power per macro included), 3.25 mW in the clock tree with its gates, 3.15 mW in registers, 3.05 mW in other logic and 0.79 mW in hold buffers. The spare cells draw 0.002 mW of it, since they are tied off and off the clock. Release 1.2 drew 43.95 mW (10.02 mW outside the macros), release 1.1 43.7 mW (9.73 mW) and release 1.0.2 49.1 mW (15.2 mW).
 
 Every register bank of 12 bits or more with an enable is clocked through its own gate in the RTL, 105 gates in all. *FEALE-ITP plan*, section Clock gating, lists them with the fraction of cycles in which each is enabled on the workload, and names the banks left free-running. The layout splits each gate into copies of 16 registers or fewer, 510 ``ICGx5_ASAP7_75t_L`` in all, so the tree that runs in every cycle reaches every copy. A workload whose fetch stream crosses pages far more often, or that keeps the counters or the APB busy, opens the gates more often and draws more; the gates change no function.
 
@@ -128,34 +133,34 @@ Estimates
 ---------
 
 * The SRAM macros have a typical Liberty view only, which sign-off uses at every corner with twice the derate (10%). Every path into or out of a macro, and the power and IR drop of the macros, are estimates.
-* Power (43.9 mW) comes from the bench's workload without cell delays, so glitch power is left out. IR drop takes the specification's macro power (2 mW per 64x256, 3 mW per 256x128) and feeds each rail at its 20 M9 pin shapes.
+* Power (44.2 mW) comes from the bench's workload without cell delays, so glitch power is left out. IR drop takes the specification's macro power (2 mW per 64x256, 3 mW per 256x128) and feeds each rail at its 20 M9 pin shapes.
 
 Margins
 -------
 
-The narrowest figure is hold at FF. The ECO repairs every path that its estimate puts under 5 ps to 8 ps. In release 1.2 its second round read -0.2 ps before its repair, its third 8.0 ps, and sign-off then 7.8 ps, from the input ``apb_pwdata[25]`` into its APB hold register. At the ports the worst input hold at FF is 7.8 ps flat and 7.3 ps against the FF models. A stronger driver takes some of it: with BUFx12f on the data inputs the worst input hold at FF is 6.7 ps flat and 6.2 ps against the models. A change at a port that costs more than 6 ps of hold needs another ECO round, and a top whose parasitics or clock arrival take more than that from the ports must repair them there.
+The narrowest figure is hold at FF. The ECO repairs every path that its estimate puts under 5 ps to 8 ps. In release 1.3 its first round read -11.0 ps before its repair, its second and third 8.0 ps, and sign-off then 8.0 ps, on a scan hop between two capture flops of the nested TLB. At the ports the worst input hold at FF is 8.2 ps flat and 7.5 ps against the FF models. A stronger driver takes some of it: on release 1.2, with BUFx12f on the data inputs, the worst input hold at FF was 1.1 ps lower than with BUFx4 (this release was not probed). A change at a port that costs more than 6 ps of hold needs another ECO round, and a top whose parasitics or clock arrival take more than that from the ports must repair them there.
 
-Setup at SS has 55.2 ps, on a fill-queue pointer's path into the nested TLB's first translation macro, and the clock gates' own enable checks have 114.6 ps at a prefetch-TLB entry's gate.
+Setup at SS has 53.1 ps, on a walk context's state register's path into the nested TLB's tag macro, and the clock gates' own enable checks have 90.3 ps at a recent-page entry's gate.
 
 =========================================== ============== =========== =========================================
-Figure                                      Release 1.2    Limit       Note
+Figure                                      Release 1.3    Limit       Note
 =========================================== ============== =========== =========================================
-Hold at FF, worst                           +7.8 ps        0           the ECO repairs to 8 ps by its estimate
-Hold at FF, worst input port                +7.8 ps        0           at ``apb_pwdata[25]``
-Hold at FF against the FF models            +7.3 ps        0           0.4 to 1.1 ps of guard in the models
-Setup at SS, worst                          +55.2 ps       0
-Clock-gate enable setup at SS               +114.6 ps      0
-Post-route drift from the clock tree        +7.6 ps        30 ps       extracted +55.2 ps against +47.6 ps
-Port-register skew from the mean            25.4 ps        58.8 ps     ``clk`` ports at SS, 5% of the period
-Clock-pin slew at TT                        52.0 ps        60 ps
-IR drop                                     1.01%          2%          static, macros at the specification's
+Hold at FF, worst                           +8.0 ps        0           the ECO repairs to 8 ps by its estimate
+Hold at FF, worst input port                +8.2 ps        0           flat, in the timing-model check
+Hold at FF against the FF models            +7.5 ps        0           0.5 to 1.1 ps of guard in the models
+Setup at SS, worst                          +53.1 ps       0
+Clock-gate enable setup at SS               +90.3 ps       0
+Post-route drift from the clock tree        +1.5 ps        30 ps       extracted +53.1 ps against +51.6 ps
+Port-register skew from the mean            26.8 ps        58.8 ps     ``clk`` ports at SS, 5% of the period
+Clock-pin slew at TT                        48.7 ps        60 ps
+IR drop                                     1.22%          2%          static, macros at the specification's
                                                                        power
 =========================================== ============== =========== =========================================
 
 Open items
 ----------
 
-One target of the specification is not met. The global-route wire capacitance is within 10% of the extraction for 49.7% of nets over 20 um, against 90% (signoff/pending, row ``rc-correlation``). It does not change the block's timing or layout, which are judged on the extraction, but the per-layer RC in flow/defaults carries the same limit into the next block (*FEALE-ITP flow defaults*).
+One target of the specification is not met. The global-route wire capacitance is within 10% of the extraction for 48.9% of nets over 20 um, against 90% (signoff/pending, row ``rc-correlation``). It does not change the block's timing or layout, which are judged on the extraction, but the per-layer RC in flow/defaults carries the same limit into the next block (*FEALE-ITP flow defaults*).
 
 Bring-up
 --------

@@ -203,7 +203,7 @@ Two registers behind different gates now share their clock path down to the gate
 Floorplan
 ---------
 
-The outline is a rectangle of aspect 1.5, long side east-west, sized for a starting utilization of 53%, counted as OpenROAD's floorplan and the placement figure count it: standard cells and macros over the core. The floorplan stage sizes it from the synthesized netlist, so each release's netlist starts at 53%. Release 1.2's netlist (5,050 um2 of cells) gives a core of 209.358 x 139.590 um and a die of 213.678 x 143.910 um, 4.7% smaller than the 218.808 x 147.420 um die of releases 1.0 to 1.1, which kept the outline of RTL freeze.
+The outline is a rectangle of aspect 1.5, long side east-west, sized for a starting utilization of 53%, counted as OpenROAD's floorplan and the placement figure count it: standard cells and macros over the core. The floorplan stage sizes it from the synthesized netlist and the spare fabric's reserve, so each release's netlist starts at 53%. Release 1.3's netlist (5,050 um2 of cells) and a reserve of 266.7 um2 give a core of 211.302 x 140.670 um and a die of 215.622 x 144.990 um (31,263 um2, under the specification's ceiling of 31,500 um2), 1.7% more than release 1.2's 213.678 x 143.910 um without spares. The fabric that placement adds takes 229.7 um2, so the cells, the spares and the macros fill 52.88% of the core at the start.
 
 ==================================== =================================================================================
 Region                               Content
@@ -248,7 +248,23 @@ Cell        Full  Logic Share in the Use
 ``TIELOx1`` 2     1                  the cluster's ties (flops and gate, gates)
 =========== ===== ===== ============ =====================================================================
 
-Full clusters stand at the centres of a square grid of 17.28 um (64 rows or 320 sites) over the core, wherever a centre lies on the rows and at least 2 um from a macro. The grid puts a column into each channel of the macro field and rows into the north and south bands. Logic clusters stand at the half-pitch points between full clusters that hold the most control registers within half a pitch, which places all of them in the west region. ``scripts/check_spares.tcl`` measures the fabric on the placed database: every cluster holds its cells, every spare input is tied low in its cluster, and the farthest register from a spare flop and the farthest cell from a full cluster lie within 1.5 pitches (25.92 um) along the routing.
+Full clusters stand at the centres of a square grid of 17.28 um (64 rows or 320 sites) over the core, wherever a centre lies on the rows and at least 2 um from a macro. The grid puts a column into each channel of the macro field and rows into the north and south bands. Logic clusters stand at the half-pitch points between full clusters that hold the most control registers within half a pitch. In release 1.3 that gives the fabric below. In release 1.3's layout the spare clusters are black, the macros grey and the other cells coloured by unit:
+
+.. image:: ../runs/015-release-1.3.png
+
+
+======================================= ============= ============== ==========================================
+Region                                  Full clusters Logic clusters Control logic near it
+======================================= ============= ============== ==========================================
+West region                             18            30             walk contexts, read table, registers
+North band                              12            3              crossing detector, recent-page table
+South band                              12            7              L2 port
+Nested-TLB channel (x 97.2 um)          6             0
+Walk-cache channel (x 166.3 um)         6             0
+Total                                   54            40             1,938 cells, 229.7 um2
+======================================= ============= ============== ==========================================
+
+``scripts/check_spares.tcl`` measures the fabric on the placed database: every cluster holds its cells, every spare input is tied low in its cluster, and the farthest register from a spare flop and the farthest cell from a full cluster lie within 1.5 pitches (25.92 um) along the routing. In release 1.3 they are 24.2 um (a fill-queue tag register at the top of the south band, under the nested TLB) and 24.7 um.
 
 The spare flops of a full cluster hang on the cluster's spare clock gate, and every pin of that gate, its clock pin included, is tied low. An unused flop therefore sees no clock edge and draws no clock power, and the fabric adds no sink to the tree. As sinks of the tree, the 54 spare gates took 30 more tree cells and 0.27 mW more clock power on one layout, and hanging them on the nearest leaf nets after the tree took back only 0.13 mW of that at the tree stage, so both were dropped. A change joins a used flop to the nearest leaf net of its clock by metal for a free-running register, or to the nearest copy of its RTL clock gate for a gated one, and the spare gate serves a change that needs a gate of its own. A used flop's clock arrives with the leaf's other sinks, a few picoseconds later for the added pin and wire.
 
@@ -266,7 +282,8 @@ Sizes and margins
 ============================= ======================================================================================
 Item                          Derivation
 ============================= ======================================================================================
-Core                          With about 7,000 um2 of cells and 10,438 um2 of macros (4 x 33.25 x 46.8 plus 3 x 16.72 x 84.0) at 53%, the core is about 33,000 um2, 222 x 148 um at aspect 1.5. The exact outline is set from the synthesis, in whole rows and sites: release 1.2's 5,050 um2 of cells and the macros at 53% give a core of 209.358 x 139.590 um inside a die of 213.678 x 143.910 um (a margin of 2.16 um, a multiple of both the row height and the M4 pitch, on each side).
+Core                          With about 7,000 um2 of cells and 10,438 um2 of macros (4 x 33.25 x 46.8 plus 3 x 16.72 x 84.0) at 53%, the core is about 33,000 um2, 222 x 148 um at aspect 1.5. The exact outline is set from the synthesis and the spare reserve, in whole rows and sites: release 1.3's 5,050 um2 of cells, 266.7 um2 of reserve and the macros at 53% give a core of 211.302 x 140.670 um inside a die of 215.622 x 144.990 um (a margin of 2.16 um, a multiple of both the row height and the M4 pitch, on each side).
+Spare fabric                  A full cluster is 3.37 um2 and a logic cluster 1.19 um2. The floorplan predicts the full clusters as the core's cell-row area over the pitch squared (63) and reserves 266.7 um2; placement finds 54 grid centres on the rows and clear of the macros and adds 229.7 um2, 4.5% of the netlist's cell area.
 Macro field                   A walk-cache pair is 33.25 + 27 + 33.25 = 93.5 um wide, and two pairs stand 2 x 46.8 + 2.16 = 95.76 um tall. The 2.16 um gap between the pairs keeps the guest macros' lowest M4 pins out of spacing with the host macros below and keeps both pairs on the grid of rows and M4 tracks. The nested TLB is 3 x 16.72 + 27 = 77.2 um wide. Together 171 um, and the stack is centred between bands of 21.6 um to the south and 22.2 um to the north.
 Channels                      Row bits that no entry uses are written as zero and never captured, so the three caches have 840 capture and 840 write-data flops rather than the 1,408 of each that full rows would need. With the compare and the merge, a walk-cache channel holds well under the 1,100 um2 of cells that full rows would give. At 65% row use over 46.8 um of height that is about 27 um of width, above the 14 um that rows need for taps.
 Port paths                    An input has 1.176 - delay - 0.035 ns to its flop: 611 ps for ``fetch_`` and ``itlb_``, 551 ps for ``fill_``, 491 ps for ``l2_`` and ``redirect_``. Outputs leave their flops directly.

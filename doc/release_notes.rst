@@ -1,6 +1,43 @@
 FEALE-ITP release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 puts a fabric of spare cells into the base layers and adds a metal-only ECO stage that builds a late change of function from them. The function, the ports, the pin order on each edge and the constraints are release 1.2's, and the same locked testbench and reference model pass. The die, the netlist, the layout and every view are new. Figures come from *Release 1.3* and *The spare fabric and the metal-only ECO stage* (run records) and runs/signoff.csv.
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline: the LEF abstract is 215.622 x 144.990 um (31,263 um2), against 213.678 x 143.910 um, 1.7% larger, since the starting utilization of 53% now counts the spares. The specification's ceiling is 31,500 um2. The pins stay on the same edges and in the same order, spread over edges that grew by 1.944 and 1.080 um, so the pins moved along their edges. The supply straps are on M9 as before.
+* Spares: 54 full clusters on a 17.28 um grid and 40 logic clusters among the control registers, 1,938 cells and 229.7 um2 (the specification's section Spare cells and metal-only changes). They are tied off and draw no clock power. The spare flops sit out of the scan chains, so the chains are as long as before.
+* A metal-only change of this release keeps the outline, the pins, every cell and the M8 and M9 grid, and rewires M1 to M7 only. It comes with a new GDS, netlist, SPEF and timing models, and the LEF abstract does not change.
+* Hold buffers 3,440 (3,286), cells 40,618 (38,493) with the spares, cell area 6,459 um2 (6,215).
+* Power on the workload 44.17 mW (43.95 mW): logic and clock tree 10.25 mW (10.02 mW).
+* Setup at SS +53.1 ps (+55.2 ps), hold at FF +8.0 ps (+7.8 ps), hold at SS +18.3 ps (+19.9 ps). Mean ``clk`` latency at SS 292.2 ps (287.9 ps), skew 67.3 ps (60.8 ps).
+
+What was run
+~~~~~~~~~~~~
+
+The fabric and the stage were developed on development builds (*The spare fabric and the metal-only ECO stage*, a run record), which also ran ``signoff run`` with the spares in place. A clean clone of 4cecaea, with the specification's lock beside it, ran ``make -j4 final views defaults own-stages THREADS=8`` from an empty build folder. The views and flow defaults it made were committed as the release commit 5f8c14d, and ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` then ran in the same clone at that commit: it rebuilt no stage, ran the sign-off command in both modes at every corner with ``rebuilt`` comparing the committed views and defaults with the build's, and ran the project's own scripts. ``signoff run --release``, ``make check-signoff-cases``, ``make check-flow-cases``, ``make check-eco-patch``, ``make power-split`` and the spare check on the final database ran afterwards on the same build. A second clean clone of 5f8c14d built the layout again from an empty build folder (``make -j4 final THREADS=8``), and its final DEF has the same SHA-256 as the first (9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd6405a1b). The trial change ran through ``make eco-trial`` on a development clone of the release build, and ``make eco-signoff`` signed it off against the release's final database; the change too large ran through ``make check-eco-too-large``. CI ran on a clean clone of the final commit.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+As for release 1.2, and: no metal-only change was taped out or simulated with delays; the trial was signed off by the sign-off command only. The stage was tried on one change, in the walk contexts. ``make views-probe``, ``make hold-causes``, ``make check-bench-cases`` and ``make enable-activity`` were not run on this release.
+
+Release 1.2 stays buildable from its commit. In a clean clone with the specification's lock beside it, ``git checkout 3b19cff`` and run ``make -j4 signoff THREADS=8``: it builds release 1.2's layout, views and figures from an empty build folder in about an hour. A second clean build of 3b19cff in another folder gave a final DEF with the same SHA-256 (620503ed...) as release 1.2's own build. Its views are also in the history under views/ at that commit. Releases 1.1 (3b2e850) and 1.0.2 (551ec6b) build the same way.
+
+Open items
+~~~~~~~~~~
+
+* The global-route wire capacitance is within 10% of the extraction for 48.9% of nets over 20 um, against the specification's 90%. It stays in signoff/pending, and the block is therefore not signed off at every target, although the sign-off command passes.
+* Logic and clock-tree power is 10.25 mW, 0.03 mW above the target of 10.22 mW (release 1.2's 10.02 mW plus 2%): the hold buffers draw 0.10 mW more and the clock tree 0.10 mW more, in a die 1.7% larger. The spares draw 0.002 mW.
+* ``clk`` skew at SS is 67.3 ps, 6.5 ps above release 1.2's 60.8 ps against the 5 ps allowed: the latest registers are walk-context banks behind their gate copies in the west region, where the fabric is densest.
+* Port-register skew at SS is 26.8 ps at ``response_pte_q[26]`` (release 1.2: 25.4 ps at ``l2_rsp_ready``, limit 58.8 ps).
+* The metal-only ECO stage was tried on one change, and the router moved some wires of untouched nets in it. A spare flop put to use is not scanned.
+* Mutants stay at 90% and 95%, with the four survivors 7, 12, 29 and 95 and their reasons in the README.
+
 Release 1.2
 -----------
 

@@ -55,4 +55,14 @@ input-transition.rst            and probe on                                    
                                 a clean                                                                    buffers 3,286 (was 9,569); SIGNOFF
                                 build,                                                                     PASS
                                 recorded
+014-spare-fabric-and-   4cecaea GDS on        +71.8    0        +7.9 (FF) 0        0 + 0     6,465 cells + Spare gates tied off, off the tree;
+metal-eco.rst                   development                                        router    10,438 macros registers moved off branch nets; tree
+                                builds; ECO                                                                touch-up at 5 ps; trial ECO on 35
+                                trial on                                                                   spares passes sign-off with [frozen]
+                                015's layout
+015-release-1.3.rst     5f8c14d GDS, whole    +53.1    0        +8.0 (FF) 0        0 + 0     6,459 cells + Release 1.3: 54 full and 40 logic spare
+                                sign-off from                                      router    10,438 macros clusters, die 31,263 um2; SIGNOFF PASS;
+                                a clean                                                                    second build's DEF equal; power and
+                                build,                                                                     skew missed by 0.03 mW and 1.5 ps
+                                recorded
 ======================= ======= ============= ======== ======== ========= ======== ========= ============= =========================================

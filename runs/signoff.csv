@@ -1,16 +1,16 @@
 name,figure,value
 itp,bench_crossing_rate_permille,1000
 itp,bench_lookup_rate_permille,1000
-itp,cell_area_um2,6215.03
-itp,core_area_um2,29224.3
-itp,die_area_um2,30750.4
+itp,cell_area_um2,6459.17
+itp,core_area_um2,29723.9
+itp,die_area_um2,31263
 itp,excepted_endpoints,4116
 itp,exceptions,22
-itp,hold_slack_ns,0.007848
+itp,hold_slack_ns,0.008011
 itp,max_delays_ns,1.176
 itp,period_ns,1.176
-itp,power_mw,43.9493
-itp,setup_slack_ns,0.055214
+itp,power_mw,44.1744
+itp,setup_slack_ns,0.053118
 itp,synth_cells,33760
 itp,timed_endpoints,38458
-itp,wire_length_um,419208
+itp,wire_length_um,423979
