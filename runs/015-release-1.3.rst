@@ -106,10 +106,10 @@ The project's own scripts: ``check_scan_shift: all 8 chains shift``, ``check_res
 The second build
 ----------------
 
-The release build's final DEF and the second build's, each written by the ECO stage at ``build/flow/final.def``::
+``sha256sum build/flow/final.def`` in the release build's clone and in the second build's, each written by the ECO stage::
 
-  9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd6405a1b  /var/cache/itp-R5/main/build/flow/final.def
-  9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd6405a1b  /var/cache/itp-R6/main/build/flow/final.def
+  release build   9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd6405a1b  build/flow/final.def
+  second build    9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd6405a1b  build/flow/final.def
 
 The two are equal, so release 1.3's final database, the start of every metal-only change of this release, can be rebuilt from the release commit 5f8c14d and shown to be the released layout by this digest. The second build logged the same ECO rounds as the first (round 1 from the route at +53.5 ps and -11.0 ps, round 2 at +53.1 ps and 8.0 ps). The same was done for release 1.2: a second clean build of 3b19cff in another folder gave a final DEF of SHA-256 620503ed8c0ff0051ea04da49ff5ac29145cf4b664edbcc3e8b32d657f0c71f5, release 1.2's own. The synthesized netlists differ only in the source paths that Yosys writes into them, and the SPEF and GDS files in the dates written into them (the SPEF's header, the GDS's library and cell records).
 
