@@ -99,7 +99,9 @@ A redirect in cycle r drops every fetch slot presented up to and including cycle
 Walks and translations
 ----------------------
 
-A free walk context takes the oldest crossing in the queue when ``CTRL.WALK_EN`` is 1 and no clear is in progress. Clearing ``WALK_EN`` stops new walks, and walks already started finish.
+A free walk context takes the oldest crossing in the queue when ``CTRL.WALK_EN`` is 1 and no clear is in progress. Clearing ``WALK_EN`` stops new walks, and walks already started finish. At most one walk starts in a cycle.
+
+``CTRL.WALK_LIMIT`` bounds the number of busy contexts, and with it the block's share of page-table reads and walk-cache lookups. A context is busy from the cycle after it takes a crossing until the cycle after its walk ends, and a squashed walk's context stays busy until its last lookup has returned. ``STATUS.WALKING`` is 1 while any context is busy. With ``WALK_LIMIT`` at 0 there is no limit. With a value from 1 to 7, a crossing is taken in cycle t only if fewer than ``WALK_LIMIT`` contexts are busy in cycle t. A value of 6 or more, the number of contexts in ``STATUS``, limits nothing. The limit adds no delay of its own: a context that is busy in cycle t and free in cycle t+1 no longer counts in cycle t+1, and a crossing may start in that cycle, as it may in any free context. A new ``WALK_LIMIT`` applies from the same cycle as a ``WALK_EN`` written with it. Lowering the limit below the number of busy contexts ends no walk. Those walks finish, as they do when ``WALK_EN`` is cleared, and no walk starts until fewer contexts than the new limit are busy. So in every cycle, the busy contexts number at most the limit, or at most those busy in the cycle before, whichever is more.
 
 Each walk translates one guest virtual page through two dimensions of 4-level tables with 64-bit entries, rooted at ``GCR3`` (a guest physical address) and ``NCR3`` (a host physical address). A level-L table is indexed by virtual or guest physical address bits ``12+9(L-1)+8 : 12+9(L-1)``. Every guest table address, and the final guest page, is a guest physical address that is translated through the host tables.
 
@@ -151,7 +153,7 @@ The registers are 32 bits wide, in the ``clk`` domain, and reached over APB4 in 
 ======== ================== ====== ============ ===============================================
 Offset   Name               Access Reset        Fields
 ======== ================== ====== ============ ===============================================
-0x000    ``CTRL``           RW     0x00000000   0 ``WALK_EN``, 1 ``TAKEN_EN``, 2 ``SEQ_EN``; other bits read 0
+0x000    ``CTRL``           RW     0x00000000   0 ``WALK_EN``, 1 ``TAKEN_EN``, 2 ``SEQ_EN``, 6:4 ``WALK_LIMIT``; other bits read 0
 0x004    ``LOOKAHEAD``      RW     0x00000C00   11:0 ``THRESHOLD``, the page offset from which a slot gives a sequential crossing
 0x008    ``GCR3_LO``        RW     0x00000000   31:12 guest root bits 31:12; bits 11:0 read 0
 0x00C    ``GCR3_HI``        RW     0x00000000   19:0 guest root bits 51:32
@@ -205,4 +207,9 @@ A redirect during a clear                                   The clear goes on; t
 An APB transfer while the ``clk`` domain is in reset        Ends with ``apb_pslverr`` = 1 and no effect.
 Two walks completing in one cycle                           The prefetch TLB takes one fill a cycle; the order between contexts is free.
 Requests on the L2 port from several walks                  The order is free.
+``WALK_LIMIT`` lowered with more walks in flight            Every walk in flight finishes. No walk starts until fewer contexts than the new limit are busy.
+``WALK_LIMIT`` raised while crossings wait                  A crossing may start in the first cycle in which the new limit applies.
+A redirect with ``WALK_LIMIT`` contexts busy                Squashed walks count as busy until their contexts are freed. The queue is emptied, and later crossings start only below the limit.
+An invalidate with ``WALK_LIMIT`` contexts busy             As a redirect. No walk starts while the clear runs, and the limit applies again after it.
+A ``COUNT_CLEAR`` with a walk limit set                     Only the counters are cleared. The limit and the walks are unchanged.
 =========================================================== ======================================================================

@@ -97,6 +97,7 @@ module itp #(
     wire        walk_enable;
     wire        taken_enable;
     wire        seq_enable;
+    wire [2:0]  walk_limit;
     wire [11:0] threshold;
     wire [39:0] gcr3_frame;
     wire [39:0] ncr3_frame;
@@ -194,6 +195,7 @@ module itp #(
         .queue_vpn            (head_vpn),
         .queue_pop            (pop),
         .walk_enable          (walk_enable),
+        .walk_limit           (walk_limit),
         .gcr3_frame           (gcr3_frame),
         .ncr3_frame           (ncr3_frame),
         .squash               (squash),
@@ -276,6 +278,7 @@ module itp #(
         .rst                  (rst),
         .scan_en              (scan_en),
         .walk_enable          (walk_enable),
+        .walk_limit           (walk_limit),
         .taken_enable         (taken_enable),
         .seq_enable           (seq_enable),
         .threshold            (threshold),

@@ -22,6 +22,7 @@ module itp_registers #(
     output wire        walk_enable,
     output wire        taken_enable,
     output wire        seq_enable,
+    output wire [2:0]  walk_limit,
     output wire [11:0] threshold,
     output wire [39:0] gcr3_frame,
     output wire [39:0] ncr3_frame,
@@ -155,6 +156,7 @@ module itp_registers #(
     reg        invalidate_q;
 
     reg [2:0]  ctrl_q;
+    reg [2:0]  walk_limit_q;
     reg [11:0] threshold_q;
     reg [19:0] gcr3_low_q;
     reg [19:0] gcr3_high_q;
@@ -206,10 +208,13 @@ module itp_registers #(
 
     // Write the control registers through the byte strobes
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             ctrl_q <= 3'd0;
-        else if (write_ctrl)
+            walk_limit_q <= 3'd0;
+        end else if (write_ctrl) begin
             ctrl_q <= (ctrl_q & ~strobe_mask[2:0]) | write_bits[2:0];
+            walk_limit_q <= (walk_limit_q & ~strobe_mask[6:4]) | write_bits[6:4];
+        end
     end
 
     // Clock each wider register only in reset and in the cycle that writes it
@@ -312,7 +317,7 @@ module itp_registers #(
     always @(*) begin
         read_data = 32'd0;
         case (held_addr_q)
-            ADDR_CTRL:      read_data = {29'd0, ctrl_q};
+            ADDR_CTRL:      read_data = {25'd0, walk_limit_q, 1'b0, ctrl_q};
             ADDR_LOOKAHEAD: read_data = {20'd0, threshold_q};
             ADDR_GCR3_LO:   read_data = {gcr3_low_q, 12'd0};
             ADDR_GCR3_HI:   read_data = {12'd0, gcr3_high_q};
@@ -371,6 +376,7 @@ module itp_registers #(
     assign walk_enable = ctrl_q[0];
     assign taken_enable = ctrl_q[1];
     assign seq_enable = ctrl_q[2];
+    assign walk_limit = walk_limit_q;
     assign threshold = threshold_q;
     assign gcr3_frame = {gcr3_high_q, gcr3_low_q};
     assign ncr3_frame = {ncr3_high_q, ncr3_low_q};

@@ -13,6 +13,7 @@ module itp_walk_pipeline #(
 
     // control and status
     input walk_enable,
+    input [2:0] walk_limit,
     input [39:0] gcr3_frame,
     input [39:0] ncr3_frame,
     input squash,
@@ -142,7 +143,19 @@ module itp_walk_pipeline #(
     wire [N-1:0] free = ~busy;
     wire [N-1:0] free_lowest = free & (~free + 1'b1);
 
-    assign queue_pop = queue_valid & walk_enable & ~clearing & ~kill & (|free);
+    // count the busy contexts against the walk limit, 0 meaning none
+    reg [3:0] busy_count;
+    integer b;
+
+    always @(*) begin
+        busy_count = 4'd0;
+        for (b = 0; b < N; b = b + 1)
+            busy_count = busy_count + {3'd0, busy[b]};
+    end
+
+    wire below_limit = (walk_limit == 3'd0) || (busy_count < {1'b0, walk_limit});
+
+    assign queue_pop = queue_valid & walk_enable & ~clearing & ~kill & (|free) & below_limit;
     assign start = queue_pop ? free_lowest : {N{1'b0}};
 
     genvar c;
