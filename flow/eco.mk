@@ -1,9 +1,19 @@
 # Metal-only ECO on the spare fabric
+#
+# The release's layout is a change in the metal layers alone: the base is
+# release 1.3's final database, rebuilt in $(ITP_FLOW) from the RTL kept in
+# base/release-1.3, and the change is the RTL in rtl/, built in $(ITP_ECO).
 
 ITP_ECO      ?= $(ITP_ROOT)/build/eco
+ECO_RTL      ?= $(ITP_ROOT)/rtl
 ECO_START    ?= $(ITP_FLOW)/final.odb
 ECO_THREADS  ?= 8
-ECO_SIGNOFF  ?= $(ITP_ROOT)/build/signoff/eco
+ITP_ECO_HASH := $(ITP_ECO)/hash
+ITP_METAL    := ITP_FLOW=$(ITP_ECO) ITP_METAL_ONLY=1 ITP_RTL_DIR=$(abspath $(ECO_RTL))
+itp_make     := $(MAKE) -f $(firstword $(MAKEFILE_LIST))
+
+# Release 1.3's final DEF, the base layers of the change
+ITP_BASE_DEF_SHA256 := 9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd6405a1b
 
 # The spare gate types, from the full cluster's list
 ECO_SPARE_TYPES = $$(sed -n 's/^set tech(spare_full) {\(.*\)}$$/\1/p' $(ITP_SETUP)/tech.tcl | tr ' ' '\n' | \
@@ -12,7 +22,73 @@ itp_eco_late = cd $(ITP_ROOT) && ITP_SETUP=$(ITP_SETUP) ITP_FLOW=$(ITP_ECO) ITP_
   ITP_ECO_START=$(ECO_START) ITP_ECO_PATCH=$(ITP_ECO)/patch/patch.json $(1) \
   openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
-.PHONY: spare-mix eco-metal eco-signoff eco-trial check-eco-too-large check-eco-patch
+ifneq ($(ITP_METAL_ONLY),1)
+
+define itp_eco_stamp
+$(ITP_ECO_HASH)/$(1).sha256: itp-force $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "eco: $(1) inputs changed"; fi
+endef
+
+.PHONY: base eco-synth eco-final metal-final spare-mix eco-trial check-eco-too-large check-eco-patch masks
+
+# The base: release 1.3's layout, which must have that release's final DEF
+base: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds $(ITP_STAGE_SHIFT) $(ITP_FLOW)/reports/base_digest.txt
+$(ITP_FLOW)/reports/base_digest.txt: $(ITP_FLOW)/final.odb
+	@mkdir -p $(@D)
+	sha256sum $(ITP_FLOW)/final.def | sed 's| .*/| |' > $@.new
+	@if [ "$$(cut -d' ' -f1 $@.new)" != "$(ITP_BASE_DEF_SHA256)" ]; then \
+	  echo "base: FAIL final DEF $$(cut -d' ' -f1 $@.new) is not release 1.3's $(ITP_BASE_DEF_SHA256)"; \
+	  rm -f $@.new; exit 1; fi
+	mv $@.new $@
+	@echo "base: final DEF $$(cut -d' ' -f1 $@), release 1.3's"
+
+# The change, synthesized from its own RTL
+eco-synth: $(ITP_SETUP)/tech.tcl
+	$(itp_make) $(ITP_METAL) synth
+$(ITP_ECO)/synth.v: eco-synth ;
+
+# Its patch: the points where the change begins, re-mapped onto the spare
+# types and proven
+$(eval $(call itp_eco_stamp,patch,$(ITP_FLOW)/synth.v $(ITP_ECO)/synth.v $(ITP_ROOT)/scripts/eco_patch.py $(ITP_SETUP)/tech.tcl))
+$(ITP_ECO)/patch/patch.json: $(ITP_ECO_HASH)/patch.sha256
+	cd $(ITP_ROOT) && python3 scripts/eco_patch.py --old $(ITP_FLOW)/synth.v --new $(ITP_ECO)/synth.v \
+	  $$(sed -n 's/^set tech(libs,\(slow\|macro\)) {\(.*\)}$$/\2/p' $(ITP_SETUP)/tech.tcl | tr ' ' '\n' | sed 's/^/--liberty /') \
+	  --spare-types "$(ECO_SPARE_TYPES)" --mode points --out $(ITP_ECO)/patch
+
+# Built from spares on the base, which must be release 1.3's, and routed
+# on the changed nets alone
+$(eval $(call itp_eco_stamp,metal,$(ECO_START) $(ITP_ECO)/patch/patch.json $(ITP_SCRIPTS)/eco_metal.tcl \
+  $(ITP_SCRIPTS)/clock_gates.tcl $(ITP_LATE) $(ITP_SDC)))
+$(ITP_ECO)/final.odb: $(ITP_ECO_HASH)/metal.sha256 $(ITP_FLOW)/reports/base_digest.txt
+	@mkdir -p $(ITP_ECO)/reports
+	rm -f $(ITP_ECO)/reports/eco_metal_round.txt
+	$(call itp_eco_late) $(ITP_SCRIPTS)/eco_metal.tcl
+	while grep -q "route again" $(ITP_ECO)/reports/eco_metal_round.txt; do \
+	  $(call itp_eco_late,ITP_ECO_RESUME=1) $(ITP_SCRIPTS)/eco_metal.tcl || exit 1; \
+	done
+	grep -q done $(ITP_ECO)/reports/eco_metal_round.txt
+$(ITP_ECO)/final.spef $(ITP_ECO)/final.def: $(ITP_ECO)/final.odb ;
+
+# Its GDS and shift-mode report, made in the change's folder
+metal-final: $(ITP_ECO)/final.odb
+	$(itp_make) $(ITP_METAL) $(ITP_ECO)/final.gds $(ITP_ECO)/reports/final_shift.txt
+eco-final: base metal-final
+final: eco-final
+
+# The release's views come from the change's layout
+.PHONY: views check-views check-views-case views-commit views-probe
+views check-views check-views-case views-commit views-probe: metal-final
+	$(itp_make) $(ITP_METAL) layout-$@
+
+# The masks that the change makes anew: the layers whose shapes differ
+# between the base's GDS and the change's
+masks: base metal-final
+	cd $(ITP_ROOT) && $(PYTHON_EXE) scripts/mask_diff.py $(ITP_FLOW)/final.gds $(ITP_ECO)/final.gds \
+	  --allow M1-M7,V0-V7 --out $(ITP_ECO)/reports/masks.txt
+
+endif
 
 # The control logic's cones re-mapped onto the spare types, which the
 # fabric's mix follows
@@ -24,38 +100,13 @@ spare-mix: $(ITP_FLOW)/synth.v $(ITP_SETUP)/tech.tcl
 	  $$(sed -n 's/^set tech(spare_control) {\(.*\)}$$/\1/p' $(ITP_SETUP)/tech.tcl | tr ' ' '\n' | sed "s/^/--control /") \
 	  | tee $(ITP_FLOW)/reports/spare_mix.txt
 
-# Synthesize the changed RTL, find its patch, build it from spares, route
-# the changed nets, then stream and write the views of the result
-eco-metal: $(ITP_SETUP)/tech.tcl
-	@test -n "$(ECO_RTL)" || { echo "eco: set ECO_RTL to the changed RTL folder"; exit 1; }
-	@test -f $(ECO_START) || { echo "eco: no start database $(ECO_START)"; exit 1; }
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) ITP_FLOW=$(ITP_ECO) ITP_RTL_DIR=$(abspath $(ECO_RTL)) synth
-	cd $(ITP_ROOT) && python3 scripts/eco_patch.py --old $(ITP_FLOW)/synth.v --new $(ITP_ECO)/synth.v \
-	  $$(sed -n 's/^set tech(libs,\(slow\|macro\)) {\(.*\)}$$/\2/p' $(ITP_SETUP)/tech.tcl | tr ' ' '\n' | sed 's/^/--liberty /') \
-	  --spare-types "$(ECO_SPARE_TYPES)" --out $(ITP_ECO)/patch
-	@mkdir -p $(ITP_ECO)/reports
-	rm -f $(ITP_ECO)/reports/eco_metal_round.txt
-	$(call itp_eco_late) $(ITP_SCRIPTS)/eco_metal.tcl
-	while grep -q "route again" $(ITP_ECO)/reports/eco_metal_round.txt; do \
-	  $(call itp_eco_late,ITP_ECO_RESUME=1) $(ITP_SCRIPTS)/eco_metal.tcl || exit 1; \
-	done
-	grep -q done $(ITP_ECO)/reports/eco_metal_round.txt
-	cd $(ITP_ROOT) && $(PYTHON_EXE) scripts/stream_gds.py --def $(ITP_ECO)/final.def \
-	  --out $(ITP_ECO)/final.gds --picture $(ITP_ECO)/reports/final.png
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -o $(ITP_ECO)/final.odb -o $(ITP_ECO)/final.spef ITP_FLOW=$(ITP_ECO) views
-
-# Sign-off of the change against its start, with the frozen base layers
-eco-signoff:
-	cd $(ITP_ROOT) && signoff run signoff/itp_eco.toml -D flow=$(patsubst $(ITP_ROOT)/%,%,$(ITP_ECO)) \
-	  --out $(patsubst $(ITP_ROOT)/%,%,$(ECO_SIGNOFF)) -j 8 $(SIGNOFF_ARGS)
-
-# The trial change, applied in a scratch copy of the RTL
-ECO_TRIAL_RTL := $(ITP_ROOT)/build/eco-trial/rtl
+# The trial change of release 1.3, on the base's RTL, in a folder of its own
+ECO_TRIAL := $(ITP_ROOT)/build/eco-trial
 eco-trial:
-	rm -rf $(dir $(ECO_TRIAL_RTL)) && mkdir -p $(dir $(ECO_TRIAL_RTL))
-	cp -r $(ITP_RTL_DIR) $(ECO_TRIAL_RTL)
-	cd $(dir $(ECO_TRIAL_RTL)) && patch -p1 < $(ITP_ROOT)/tests/eco_trial/trial.patch
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-metal ECO_RTL=$(ECO_TRIAL_RTL)
+	rm -rf $(ECO_TRIAL)/rtl && mkdir -p $(ECO_TRIAL)
+	cp -r $(ITP_RTL_DIR) $(ECO_TRIAL)/rtl
+	cd $(ECO_TRIAL) && patch -p1 < $(ITP_ROOT)/tests/eco_trial/trial.patch
+	$(itp_make) ECO_RTL=$(ECO_TRIAL)/rtl ITP_ECO=$(ECO_TRIAL)/eco eco-final
 
 # A change larger than the fabric near it must stop the stage
 ECO_LARGE := $(ITP_ROOT)/build/eco-large
@@ -63,7 +114,7 @@ check-eco-too-large:
 	rm -rf $(ECO_LARGE) && mkdir -p $(ECO_LARGE)
 	cp -r $(ITP_RTL_DIR) $(ECO_LARGE)/rtl
 	cd $(ECO_LARGE) && patch -p1 < $(ITP_ROOT)/tests/eco_trial/too_large.patch
-	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-metal ECO_RTL=$(ECO_LARGE)/rtl ITP_ECO=$(ECO_LARGE)/eco \
+	! $(itp_make) ECO_RTL=$(ECO_LARGE)/rtl ITP_ECO=$(ECO_LARGE)/eco $(ECO_LARGE)/eco/final.odb \
 	  > $(ECO_LARGE)/eco.log 2>&1
 	grep "STOP: no free spare" $(ECO_LARGE)/eco/reports/eco_metal.txt
 	@echo "eco: the change too large stopped the stage"

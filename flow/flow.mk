@@ -4,7 +4,7 @@ ITP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ITP_SETUP   := $(ITP_ROOT)/build/setup
 ITP_FLOW    := $(ITP_ROOT)/build/flow
 ITP_HASH    := $(ITP_FLOW)/hash
-ITP_RTL_DIR ?= $(ITP_ROOT)/rtl
+ITP_RTL_DIR ?= $(ITP_ROOT)/base/release-1.3/rtl
 ITP_THREADS ?= 4
 ITP_ORFS    := $(ITP_FLOW)/orfs
 ITP_ORFS_RESULTS := $(ITP_ORFS)/results/asap7/itp/base
@@ -135,12 +135,7 @@ itp_late = cd $(ITP_ROOT) && $(ITP_ENV) ITP_THREADS=$(ITP_LATE_THREADS) $(1) \
   openroad -no_init -no_splash -threads $(ITP_LATE_THREADS) -exit
 ITP_LATE := $(ITP_SCRIPTS)/late.tcl $(ITP_COMMON)
 
-.PHONY: cts route final eco gds
-
-$(eval $(call itp_stamp,cts,$(ITP_FLOW)/place.odb $(ITP_SCRIPTS)/cts.tcl $(ITP_SCRIPTS)/clock_gates.tcl $(ITP_LATE) $(ITP_SDC)))
-$(ITP_FLOW)/cts.odb: $(ITP_HASH)/cts.sha256
-	$(call itp_late) $(ITP_SCRIPTS)/cts.tcl
-cts: $(ITP_FLOW)/cts.odb $(ITP_FLOW)/reports/cts_shift.txt
+.PHONY: cts route eco gds
 
 # Shift mode of each stage in a session of its own. A session holds one
 # mode's constraints, and the port budgets of a second SDC cannot replace
@@ -152,6 +147,14 @@ $(ITP_FLOW)/reports/$(1)_shift.txt: $(ITP_FLOW)/$(1).odb $(ITP_SCRIPTS)/stage_sh
 endef
 ITP_STAGE_SHIFT := $(foreach stage,cts grt route final,$(ITP_FLOW)/reports/$(stage)_shift.txt)
 $(foreach stage,cts grt route final,$(eval $(call itp_shift_rule,$(stage))))
+
+# A metal-only change keeps its base's stages and has no tree or route of
+# its own
+ifneq ($(ITP_METAL_ONLY),1)
+$(eval $(call itp_stamp,cts,$(ITP_FLOW)/place.odb $(ITP_SCRIPTS)/cts.tcl $(ITP_SCRIPTS)/clock_gates.tcl $(ITP_LATE) $(ITP_SDC)))
+$(ITP_FLOW)/cts.odb: $(ITP_HASH)/cts.sha256
+	$(call itp_late) $(ITP_SCRIPTS)/cts.tcl
+cts: $(ITP_FLOW)/cts.odb $(ITP_FLOW)/reports/cts_shift.txt
 
 $(eval $(call itp_stamp,grt,$(ITP_FLOW)/cts.odb $(ITP_SCRIPTS)/grt.tcl $(ITP_LATE) $(ITP_SDC)))
 $(ITP_FLOW)/grt.odb: $(ITP_HASH)/grt.sha256
@@ -177,6 +180,9 @@ $(ITP_FLOW)/final.odb: $(ITP_HASH)/eco.sha256
 # The last ECO round writes the final extraction with the database
 $(ITP_FLOW)/final.spef: $(ITP_FLOW)/final.odb ;
 eco: $(ITP_FLOW)/final.odb
+else
+$(ITP_FLOW)/final.odb $(ITP_FLOW)/final.spef $(ITP_FLOW)/final.def: ;
+endif
 
 # Stream the final DEF with the platform's layer map, cells kept as instances
 $(eval $(call itp_stamp,gds,$(ITP_FLOW)/final.odb $(ITP_ROOT)/scripts/stream_gds.py))
@@ -184,24 +190,23 @@ $(ITP_FLOW)/final.gds: $(ITP_HASH)/gds.sha256
 	cd $(ITP_ROOT) && $(PYTHON_EXE) scripts/stream_gds.py --def $(ITP_FLOW)/final.def \
 	  --out $@ --picture $(ITP_FLOW)/reports/final.png
 gds: $(ITP_FLOW)/final.gds
-final: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds $(ITP_STAGE_SHIFT)
 
-# Whole sign-off, then the project's own checks of the layout. Every own
-# check runs even when sign-off or another check fails.
+# Whole sign-off of the release's layout, the metal-only change in
+# $(ITP_ECO) on its base in $(ITP_FLOW), then the project's own checks.
+# Every own check runs even when sign-off or another check fails.
 .PHONY: signoff signoff-own check-signoff-cases own-scan-shift own-reset-outputs own-stages own-rc
-signoff: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds views defaults
+signoff: final views defaults
 	cd $(ITP_ROOT) && signoff run signoff/itp.toml --out build/signoff/full -j 8 $(SIGNOFF_ARGS); verdict=$$?; \
 	  $(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) signoff-own; own=$$?; \
 	  test $$verdict -eq 0 -a $$own -eq 0
 
 signoff-own: own-scan-shift own-reset-outputs own-stages own-rc check-views
-own-scan-shift: $(ITP_VIEWS)/itp.v
-	cd $(ITP_ROOT) && python3 scripts/check_scan_shift.py
-own-reset-outputs: $(ITP_VIEWS)/itp.v
-	cd $(ITP_ROOT) && python3 scripts/check_reset_outputs.py
-own-stages: $(ITP_FLOW)/final.odb $(ITP_FLOW)/reports/timing_func.txt $(ITP_FLOW)/reports/timing_shift.txt \
-  $(ITP_STAGE_SHIFT)
-	cd $(ITP_ROOT) && python3 scripts/check_stages.py
+own-scan-shift: views
+	cd $(ITP_ROOT) && python3 scripts/check_scan_shift.py --netlist $(ITP_ECO)/views/itp.v --work $(ITP_ECO)/sim/scan
+own-reset-outputs: views
+	cd $(ITP_ROOT) && python3 scripts/check_reset_outputs.py --netlist $(ITP_ECO)/views/itp.v --work $(ITP_ECO)/sim/reset
+own-stages: final $(ITP_FLOW)/reports/timing_func.txt $(ITP_FLOW)/reports/timing_shift.txt
+	cd $(ITP_ROOT) && python3 scripts/check_stages.py $(ITP_FLOW)/reports --final $(ITP_ECO)/reports
 own-rc: $(ITP_FLOW)/reports/rc_causes.txt
 	cd $(ITP_ROOT) && python3 scripts/check_rc.py
 

@@ -80,8 +80,8 @@ $(foreach mode,$(ITP_MODES),$(foreach corner,$(ITP_CORNERS),$(eval $(call itp_sd
 $(foreach mode,$(ITP_MODES),$(foreach corner,$(ITP_CORNERS),$(eval $(call itp_model_rule,$(mode),$(corner)))))
 $(ITP_VIEWS)/itp.lef $(ITP_VIEWS)/itp.v $(ITP_VIEWS)/itp.spef: $(ITP_HANDOFF)/nominal/itp_slow.lib
 
-.PHONY: views check-views check-views-case
-views: $(ITP_MODELS) $(ITP_VIEW_SDCS) $(ITP_VIEWS)/itp.lef $(ITP_VIEWS)/itp.v $(ITP_VIEWS)/itp.spef
+.PHONY: layout-views layout-check-views layout-check-views-case
+layout-views: $(ITP_MODELS) $(ITP_VIEW_SDCS) $(ITP_VIEWS)/itp.lef $(ITP_VIEWS)/itp.v $(ITP_VIEWS)/itp.spef
 
 # Port slacks of the flat block and of each mode and corner's models read
 # back as the integration notes say
@@ -101,7 +101,7 @@ $(foreach mode,$(ITP_MODES),$(foreach corner,$(ITP_CORNERS),$(eval $(call itp_ch
 ITP_CHECK_RESULTS := $(foreach mode,$(ITP_MODES),$(foreach corner,$(ITP_CORNERS),\
   $(ITP_CHECK_VIEWS)/flat_$(mode)_$(corner).txt $(ITP_CHECK_VIEWS)/model_$(mode)_$(corner).txt))
 
-check-views: $(ITP_CHECK_RESULTS) $(ITP_ROOT)/scripts/check_timing_model.py
+layout-check-views: $(ITP_CHECK_RESULTS) $(ITP_ROOT)/scripts/check_timing_model.py
 	cd $(ITP_ROOT) && python3 scripts/check_timing_model.py --dir $(ITP_CHECK_VIEWS) \
 	  > $(ITP_CHECK_VIEWS)/report.txt; status=$$?; cat $(ITP_CHECK_VIEWS)/report.txt; exit $$status
 
@@ -118,7 +118,7 @@ ITP_CASE_FLAT := $(ITP_CHECK_VIEWS)/flat_func_slow.txt
 itp_case_check = cd $(ITP_ROOT) && ! python3 scripts/check_timing_model.py --dir $(ITP_CHECK_VIEWS) \
   --model-dir $(ITP_CASE_DIR)/$(1) --modes func --corners slow > $(ITP_CASE_DIR)/$(1)/report.txt; \
   cat $(ITP_CASE_DIR)/$(1)/report.txt
-check-views-case: $(ITP_CASE_FLAT) $(call itp_model,func,slow,early) $(call itp_model,func,slow,late) \
+layout-check-views-case: $(ITP_CASE_FLAT) $(call itp_model,func,slow,early) $(call itp_model,func,slow,late) \
   $(call itp_sdc,func,slow) $(ITP_ROOT)/scripts/check_timing_model.py $(ITP_ROOT)/scripts/check_timing_model.tcl
 	@rm -rf $(ITP_CASE_DIR); mkdir -p $(ITP_CASE_DIR)/no_margins $(ITP_CASE_DIR)/surplus $(ITP_CASE_DIR)/budget
 	sh $(ITP_CASES)/check_timing_model_no_margins/make_case.sh $(ITP_CASES)/check_timing_model_no_margins/itp_slow.lib.gz \
@@ -144,8 +144,8 @@ check-views-case: $(ITP_CASE_FLAT) $(call itp_model,func,slow,early) $(call itp_
 # Replace the committed abstract, timing models and SDCs with the ones just
 # built
 ITP_VIEWS_COMMITTED := $(ITP_ROOT)/views
-.PHONY: views-commit
-views-commit: views
+.PHONY: layout-views-commit
+layout-views-commit: layout-views
 	mkdir -p $(ITP_VIEWS_COMMITTED)
 	rm -f $(ITP_VIEWS_COMMITTED)/*
 	cp $(ITP_VIEWS)/itp.lef $(ITP_MODELS) $(ITP_VIEW_SDCS) $(ITP_VIEWS_COMMITTED)/
@@ -161,8 +161,8 @@ views-commit: views
 # check's report is read, not judged.
 ITP_PROBE := $(ITP_CHECK_VIEWS)/probe
 ITP_PROBE_WEAK ?= BUFx3_ASAP7_75t_R
-.PHONY: views-probe
-views-probe: $(ITP_FINAL) $(foreach corner,slow fast,$(call itp_model,func,$(corner),early) \
+.PHONY: layout-views-probe
+layout-views-probe: $(ITP_FINAL) $(foreach corner,slow fast,$(call itp_model,func,$(corner),early) \
   $(call itp_model,func,$(corner),late) $(call itp_sdc,func,$(corner))) $(ITP_ROOT)/scripts/check_timing_model.tcl \
   $(ITP_ROOT)/scripts/check_timing_model.py
 	@rm -rf $(ITP_PROBE)

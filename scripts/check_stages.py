@@ -23,6 +23,9 @@ def judge(ok, text):
         failures.append(text)
 
 
+FINAL_REPORTS = None
+
+
 def read(path):
     try:
         with open(path) as handle:
@@ -32,8 +35,14 @@ def read(path):
         return None
 
 
+def folder(reports, stage):
+    """A metal-only change's final reports lie apart from its base's stages."""
+    return FINAL_REPORTS if stage == "final" and FINAL_REPORTS else reports
+
+
 def stage_wns(reports, stage):
     """Setup WNS of a stage report at each corner, in ps."""
+    reports = folder(reports, stage)
     if stage == "place":
         text = read(os.path.join(reports, "timing_func.txt"))
         if text is None:
@@ -48,6 +57,7 @@ def stage_wns(reports, stage):
 
 
 def mode_report(reports, stage, mode):
+    reports = folder(reports, stage)
     if stage == "place":
         return os.path.join(reports, "timing_%s.txt" % mode)
     if mode == "func":
@@ -91,8 +101,11 @@ def judge_gating(reports):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="?", default="build/flow/reports")
+    parser.add_argument("--final", help="final-stage reports of a metal-only change on the base in REPORTS")
     args = parser.parse_args()
-    print("check_stages: reading %s" % args.reports)
+    global FINAL_REPORTS
+    FINAL_REPORTS = args.final
+    print("check_stages: reading %s%s" % (args.reports, ", final stage from %s" % args.final if args.final else ""))
 
     # Each stage meets its own margin at every corner it reports
     wns = {}
@@ -113,7 +126,7 @@ def main():
         judge(False, "no slow-corner WNS for the tree and the extracted layout")
 
     # SLVT share of the final layout
-    text = read(os.path.join(args.reports, "final.txt"))
+    text = read(os.path.join(folder(args.reports, "final"), "final.txt"))
     found = re.search(r"^cells: (\d+) instances, (\d+) SLVT, ([0-9.]+)%", text or "", re.M)
     if found:
         judge(float(found.group(3)) <= SLVT_CAP_PCT, "SLVT %s of %s instances, %s%% <= %d%%" % (

@@ -974,14 +974,18 @@ def check_patched(work, old_graph, new_graph, old_points, new_points, plan):
 
 # Main flow
 
-def plan_patch(old, new, old_graph, new_graph, old_points, new_points, distrusted, counts, mask, inverter):
+def plan_patch(old, new, old_graph, new_graph, old_points, new_points, distrusted, counts, mask, inverter,
+               excluded=frozenset(), old_values=None, extra=()):
     old_by_signature = {}
     old_by_value = {}
     for net, signature in old_graph.signature.items():
+        if net in excluded:
+            continue
         old_by_signature.setdefault(signature, net)
         value = old_graph.value[net]
         if value not in (0, mask):
             old_by_value.setdefault((value, old_graph.support[net]), net)
+    endpoint_values = old_values or old_graph.value
 
     def match(net):
         """Old net equal to a new net, and how it was found."""
@@ -1010,6 +1014,12 @@ def plan_patch(old, new, old_graph, new_graph, old_points, new_points, distruste
             changed.append((key, net))
             continue
         old_net = old_graph.netlist.canon(old_points[key])
+        if old_values is not None:
+            if new_graph.value[net] == endpoint_values[old_net]:
+                unchanged["functional"] += 1
+            else:
+                changed.append((key, net))
+            continue
         if new_graph.signature[net] == old_graph.signature[old_net]:
             unchanged["structural"] += 1
         elif (new_graph.value[net] == old_graph.value[old_net] and key not in distrusted
@@ -1017,6 +1027,8 @@ def plan_patch(old, new, old_graph, new_graph, old_points, new_points, distruste
             unchanged["functional"] += 1
         else:
             changed.append((key, net))
+
+    changed = list(extra) + changed
 
     # Walk back from each changed endpoint to matched nets
     cone = {}
@@ -1074,8 +1086,9 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="Liberty file, repeated")
     parser.add_argument("--spare-types", required=True, help="cell types the patch may use")
     parser.add_argument("--out", required=True, help="output folder")
-    parser.add_argument("--mode", choices=("rectify", "cone"), default="rectify",
-                        help="patch each endpoint against its old net (rectify) or rebuild its new cone (cone)")
+    parser.add_argument("--mode", choices=("rectify", "cone", "points"), default="rectify",
+                        help="patch each endpoint against its old net (rectify), rebuild its new cone (cone), "
+                             "or replace the old nets where the change begins (points)")
     args = parser.parse_args()
     start = time.time()
     try:
@@ -1168,6 +1181,11 @@ def run(args):
         cell = library[new.instances[name][0]]
         if sorted(cell.inputs) != sorted([cell.clock, "D"]) or cell.next_state not in ("D", "!D"):
             raise PatchError(f"new register {name} is a {cell.name}, only plain D flops are supported")
+
+    if args.mode == "points":
+        return patch_points(args, start, library, locations, spare_types, old, new, old_graph, new_graph,
+                            old_points, new_points, new_clocks, new_register_points, added, removed, renamed,
+                            stimulus)
 
     # Plan, re-map and prove; a refuted plan adds the counterexample to the vectors
     inverter = None
@@ -1793,6 +1811,309 @@ def rectify_patch(work, library, locations, changed, cone, leaves, patch_inputs,
             "endpoint_leaves": endpoint_leaves}
 
 
+# Patch at the points where the change begins
+
+def held_output(cell, pin, mask):
+    """A flop's output while it holds 0, the reset state of a new register."""
+    state = {"D": 0, "!D": 1}.get((cell.next_state or "").replace(" ", ""))
+    function = cell.functions.get(pin, "").replace(" ", "")
+    if state is None or not function:
+        raise PatchError(f"cannot tell the output {pin} of {cell.name} while it holds 0")
+    negated = function.startswith("!") or function.endswith("'")
+    return mask if state ^ negated else 0
+
+
+class HeldStimulus:
+    """The stimulus with some leaves held constant."""
+
+    def __init__(self, stimulus, held):
+        self.stimulus = stimulus
+        self.held = held
+        self.mask = stimulus.mask
+
+    def value(self, key):
+        if key in self.held:
+            return self.mask if self.held[key] else 0
+        return self.stimulus.value(key)
+
+
+def spare_of(library, spare_types, truth):
+    """The first spare type of two inputs or one with the given truth table."""
+    for cell_type in spare_types:
+        cell = library[cell_type]
+        if len(cell.outputs) == 1 and cell.truth.get(cell.outputs[0]) == truth and \
+                len(cell.inputs) == (1 if truth < 4 else 2):
+            return cell
+    raise PatchError(f"no spare type has the truth table {truth:b}")
+
+
+def identity_cell(library):
+    for cell in library.values():
+        if cell.kind == "comb" and len(cell.inputs) == 1 and len(cell.outputs) == 1 \
+                and cell.truth.get(cell.outputs[0]) == 0b10:
+            return cell
+    raise PatchError("the Liberty files hold no buffer for the check")
+
+
+def find_points(old_graph, new_graph, endpoint_values, held_values, mask):
+    """Old nets whose new function, put in their place, makes the endpoints agree.
+
+    The versions of an old net are the new nets that equal it while the new
+    registers hold their reset state. The old netlist is simulated in order.
+    A net that matches none of its versions, or misses its endpoint's new
+    value, is mended at an input that reads a point, by one of that point's
+    versions or its old value, or else becomes a point itself."""
+    versions_by_value = {}
+    for net, value_held in held_values.items():
+        if new_graph.source[net][0] is not None or value_held in (0, mask):
+            continue
+        value_free = new_graph.value[net]
+        versions = versions_by_value.setdefault(value_held, {})
+        if value_free not in versions or value_free == value_held:
+            versions[value_free] = net
+
+    value = {}
+    old_value = {}
+    points = {}
+    pins = {}
+    for net in old_graph.order:
+        leaf, cell, pin, inputs = old_graph.source[net]
+        if leaf is not None:
+            value[net] = old_graph.value[net]
+            continue
+        current = cell.evaluate[pin]([value[source] for source in inputs], mask)
+        original = old_graph.value[net]
+        versions = versions_by_value.get(original, {})
+        changed_versions = {free: new_net for free, new_net in versions.items() if free != original}
+        if net in endpoint_values:
+            wanted = {endpoint_values[net]: None}
+        elif changed_versions:
+            wanted = changed_versions
+        else:
+            wanted = versions
+        if not wanted or current in wanted:
+            value[net] = current
+            continue
+
+        # Mend the cell at an input that reads a point
+        mended = None
+        for number, source in enumerate(inputs):
+            if source not in points:
+                continue
+            choices = [("old", old_value[source])]
+            choices += [(new_net, free) for free, new_net in versions_by_value.get(old_graph.value[source], {}).items()
+                        if new_net is not None]
+            for choice, choice_value in choices:
+                trial = cell.evaluate[pin]([choice_value if other == number else value[other_source]
+                                            for other, other_source in enumerate(inputs)], mask)
+                if trial in wanted:
+                    mended = (number, choice, trial)
+                    break
+            if mended:
+                break
+        if mended:
+            pins[net] = mended[:2]
+            value[net] = mended[2]
+            continue
+
+        # Else the net becomes a point
+        if net in endpoint_values:
+            points[net] = ("endpoint", net)
+            target = endpoint_values[net]
+        else:
+            changed = [(free, new_net) for free, new_net in versions.items() if free != original]
+            target, new_net = changed[0] if changed else next(iter(versions.items()))
+            points[net] = new_net
+        old_value[net] = current
+        value[net] = target
+    return points, pins, old_value, value
+
+
+def fanout_of(graph):
+    fanout = {}
+    for net in graph.order:
+        leaf, _, _, inputs = graph.source[net]
+        if leaf is None:
+            for source in inputs:
+                fanout.setdefault(source, []).append(net)
+    return fanout
+
+
+def cone_after(graph, fanout, roots):
+    seen = set()
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        stack.extend(fanout.get(net, ()))
+    return seen
+
+
+def patch_points(args, start, library, locations, spare_types, old, new, old_graph, new_graph, old_points,
+                 new_points, new_clocks, new_register_points, added, removed, renamed, stimulus):
+    work = os.path.join(args.out, "work")
+    held = {}
+    for name in added:
+        cell = library[new.instances[name][0]]
+        for pin in cell.outputs:
+            held[("register", ("new", name), pin)] = 1 if held_output(cell, pin, 1) else 0
+    fanout = fanout_of(old_graph)
+    position = {net: number for number, net in enumerate(old_graph.order)}
+    old_endpoints = {}
+    for key, net in old_points.items():
+        if key in new_points:
+            old_endpoints.setdefault(old.canon(net), []).append(key)
+    buffer = identity_cell(library)
+
+    for round_number in range(1, CEC_ROUNDS + 1):
+        # Values with the new registers held at reset, then the points
+        free_values = new_graph.value
+        new_graph.simulate(HeldStimulus(stimulus, held))
+        held_values = new_graph.value
+        new_graph.value = free_values
+        endpoint_values = {}
+        conflicts = 0
+        for old_net, keys in old_endpoints.items():
+            values = {new_graph.value[new.canon(new_points[key])] for key in keys}
+            if len(values) == 1:
+                endpoint_values[old_net] = values.pop()
+            else:
+                conflicts += 1
+        points, pins, old_value, substituted = find_points(old_graph, new_graph, endpoint_values, held_values,
+                                                           stimulus.mask)
+        # A point at an endpoint net takes the new endpoint's net
+        for point, new_net in list(points.items()):
+            if isinstance(new_net, tuple):
+                points[point] = new.canon(new_points[old_endpoints[point][0]])
+        # A point that is its old value gated by a net of the new logic alone takes one gate
+        pure = [net for net, value_held in held_values.items() if new_graph.source[net][0] is None
+                and value_held in (0, stimulus.mask) and new_graph.value[net] != value_held]
+        gated = {}
+        for point, new_net in points.items():
+            old_point = old_value[point]
+            wanted = new_graph.value[new_net]
+            for net in pure:
+                gate_input = new_graph.value[net]
+                for inverted in (False, True):
+                    other = gate_input ^ stimulus.mask if inverted else gate_input
+                    for kind in ("and", "or"):
+                        if (old_point & other if kind == "and" else old_point | other) == wanted:
+                            gated.setdefault(point, (kind, net, inverted))
+        kept = sum(1 for _, choice in pins.values() if choice == "old")
+        progress(f"round {round_number}: {len(points)} points where the change begins, {len(pins)} cell inputs "
+                 f"mended ({kept} keep a point's old value), {len(gated)} points gated by the new logic, "
+                 f"{conflicts} endpoint nets with two new functions")
+
+        # Leaves may not lie after a point, but a first point may feed its own patch
+        after = cone_after(old_graph, fanout, points)
+        first = {point for point in points
+                 if not any(point in cone_after(old_graph, fanout, [other]) for other in points if other != point)}
+        excluded = after - first
+        counts = {}
+        extra = [(("point", point), new_net) for point, new_net in sorted(points.items()) if point not in gated]
+        extra += [(("pure", net), net) for net in sorted({net for _, net, _ in gated.values()})]
+        pin_keys = {}
+        for net, (number, choice) in sorted(pins.items()):
+            name, _ = old.driver[net]
+            cell = library[old.instances[name][0]]
+            key = ("pin", name, cell.inputs[number])
+            pin_keys[net] = key
+            if choice != "old":
+                extra.append((key, choice))
+        changed, unchanged, cone, leaves, patch_inputs = plan_patch(
+            old, new, old_graph, new_graph, old_points, new_points, set(), counts, stimulus.mask, None,
+            excluded=excluded, old_values=substituted, extra=extra)
+        changed = extra + [item for item in changed[len(extra):] if item[0] not in {key for key, _ in extra}]
+        progress(f"round {round_number}: {len(changed) - len(extra)} endpoints still changed, "
+                 f"{len(cone)} cone cells, {len(leaves)} leaves ({counts['leaves_functional']} matched "
+                 "functionally)")
+        result = build_patch(work, library, locations, changed, cone, leaves, patch_inputs, spare_types)
+        gate_types = {"and": spare_of(library, spare_types, 0b1000), "or": spare_of(library, spare_types, 0b1110),
+                      "not": spare_of(library, spare_types, 0b01)}
+        eco = result["eco"]
+        inverted_nets = {}
+        gate_checks = {}
+        for number, (point, (kind, net, inverted)) in enumerate(sorted(gated.items())):
+            source = result["endpoint_nets"][("pure", net)]
+            source_check = result["targets"][("pure", net)]
+            if inverted:
+                if net not in inverted_nets:
+                    inverter = gate_types["not"]
+                    output = eco.fresh()
+                    result["patch_cells"].append((f"eco_not_{len(inverted_nets) + 1}", inverter.name,
+                                                  {inverter.inputs[0]: source, inverter.outputs[0]: output}))
+                    result["check_cells"][f"eco:{output}"] = ("cell", inverter, inverter.outputs[0], [source_check])
+                    inverted_nets[net] = (output, f"eco:{output}")
+                source, source_check = inverted_nets[net]
+            old_leaf = ("pold", point)
+            eco.names[old_leaf] = eco.fresh()
+            result["leaves"][old_leaf] = (point, "structural")
+            gate = gate_types[kind]
+            output = eco.fresh()
+            result["patch_cells"].append((f"eco_gate_{number + 1}", gate.name,
+                                          {gate.inputs[0]: eco.names[old_leaf], gate.inputs[1]: source,
+                                           gate.outputs[0]: output}))
+            result["endpoint_nets"][("point", point)] = output
+            gate_checks[point] = ("cell", gate, gate.outputs[0], [f"eco_pold:{point}", source_check])
+        changed = [item for item in changed if item[0][0] != "pure"] + [(("point", point), None) for point in gated]
+
+        # The check reads each point's old value under a name of its own
+        pold = {point: f"eco_pold:{point}" for point in points}
+        cells = {}
+        for net, entry in result["check_cells"].items():
+            if entry[0] == "cell":
+                entry = (entry[0], entry[1], entry[2], [pold.get(source, source) if source in first else source
+                                                        for source in entry[3]])
+            cells[net] = entry
+        for point in points:
+            if point in gated:
+                cells[point] = gate_checks[point]
+            else:
+                target = result["targets"][("point", point)]
+                cells[point] = ("cell", buffer, buffer.outputs[0], [pold[target] if target in first else target])
+            leaf, cell, pin, sources = old_graph.describe(point)
+            cells[pold[point]] = ("leaf", leaf) if leaf is not None else ("cell", cell, pin, sources)
+        for net, (number, choice) in pins.items():
+            leaf, cell, pin, sources = old_graph.describe(net)
+            source = sources[number]
+            if choice == "old":
+                replacement = pold[source]
+            else:
+                replacement = result["targets"][pin_keys[net]]
+                replacement = pold[replacement] if replacement in first else replacement
+            sources = [replacement if index == number else other for index, other in enumerate(sources)]
+            cells[pold[net] if net in points else net] = ("cell", cell, pin, sources)
+        targets = {key: net for key, net in result["targets"].items() if key[0] != "point" and key in new_points}
+        failed, pattern = check_patched(work, old_graph, new_graph, old_points, new_points,
+                                        {"targets": targets, "cells": cells})
+        if failed is None:
+            progress("full check: the patched old netlist equals the new one on every endpoint")
+            break
+        progress(f"full check refuted {len(failed)} endpoints, first {failed[0]}")
+        if not pattern:
+            raise PatchError(f"the patched netlist differs from the new one at {failed[0]} and ABC gave no pattern")
+        stimulus.add(pattern)
+        old_graph.simulate(stimulus)
+        new_graph.simulate(stimulus)
+        progress(f"counterexample on {len(pattern)} leaves added to the vectors")
+    else:
+        raise PatchError(f"the full check still fails after {CEC_ROUNDS} rounds")
+
+    # Inputs that keep a point's old value
+    result["kept"] = [{"instance": pin_keys[net][1], "pin": pin_keys[net][2],
+                       "old_net": old_graph.source[net][3][number]}
+                      for net, (number, choice) in sorted(pins.items()) if choice == "old"]
+    result["points"] = {point: old.driver[point] for point in points}
+    for point in points:
+        progress(f"point {point}: driven by {old.driver[point][0]}/{old.driver[point][1]}, takes the new "
+                 f"function of {points[point]}")
+    net_counts = count_matches(old_graph, new_graph, stimulus.mask)
+    return write_outputs(args, result, old, new, changed, unchanged, added, removed, renamed,
+                         net_counts, new_clocks, new_register_points, time.time() - start)
+
+
 def write_outputs(args, result, old, new, changed, unchanged, added, removed, renamed,
                   net_counts, new_clocks, new_register_points, elapsed):
     eco = result["eco"]
@@ -1839,11 +2160,18 @@ def write_outputs(args, result, old, new, changed, unchanged, added, removed, re
                           "qn": qn, "clock": clock_source(new, new_clocks[name])})
 
     endpoints = []
+    points = []
     rewired = 0
     for key, net in changed:
         if key in new_register_points:
             continue
         target = result["endpoint_nets"][key]
+        if key[0] == "pure":
+            continue
+        if key[0] == "point":
+            driver = result["points"][key[1]]
+            points.append({"instance": driver[0], "pin": driver[1], "old_net": key[1], "net": target})
+            continue
         if net in result["leaves"]:
             rewired += 1
         if key[0] == "pin":
@@ -1888,7 +2216,12 @@ def write_outputs(args, result, old, new, changed, unchanged, added, removed, re
             dict({"kind": "pin", "instance": entry["endpoint"][1], "pin": entry["endpoint"][2]}
                  if entry["endpoint"][0] == "pin" else {"kind": "port", "name": entry["endpoint"][1]},
                  form=entry["form"], cells=entry["cells"]) for entry in result["report"]]
-    patch = {"cells": cells, "leaves": leaves, "registers": registers, "endpoints": endpoints,
+    kept = result.get("kept", [])
+    if args.mode == "points":
+        summary["points"] = len(points)
+        summary["kept_pins"] = len(kept)
+    patch = {"cells": cells, "leaves": leaves, "registers": registers, "endpoints": endpoints, "points": points,
+             "kept": kept,
              "removed_registers": removed, "renamed_registers": [{"old": o, "new": n} for n, o in sorted(renamed.items())],
              "summary": summary}
     if rectification is not None:
@@ -1899,7 +2232,7 @@ def write_outputs(args, result, old, new, changed, unchanged, added, removed, re
 
     # Readable patch module
     inputs = [leaf["net"] for leaf in leaves] + [register["qn"] for register in registers]
-    outputs = sorted({endpoint["net"] for endpoint in endpoints} | {register["d"] for register in registers},
+    outputs = sorted({endpoint["net"] for endpoint in endpoints + points} | {register["d"] for register in registers},
                      key=lambda net: int(net[5:]))
     outputs = [net for net in outputs if net not in inputs]
     header = ["// ECO patch from scripts/eco_patch.py, generated; do not edit",
@@ -1912,6 +2245,9 @@ def write_outputs(args, result, old, new, changed, unchanged, added, removed, re
     with open(path, "w") as stream:
         stream.write("\n".join(header) + "\n" + body)
 
+    if points:
+        progress(f"points {len(points)}: " + ", ".join(f"{point['instance']}/{point['pin']}" for point in points[:8])
+                 + (" ..." if len(points) > 8 else ""))
     progress(f"endpoints changed {summary['endpoints_changed']} (rewired {rewired}, new registers "
              f"{len(registers)}), unchanged {unchanged['structural']} structurally and "
              f"{unchanged['functional']} functionally")

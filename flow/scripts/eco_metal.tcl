@@ -140,9 +140,26 @@ set cells [dict get $patch cells]
 set leaves [dict get $patch leaves]
 set registers [dict get $patch registers]
 set endpoints [dict get $patch endpoints]
-say "patch $patch_file: [llength $cells] cells, [llength $registers] new registers, [llength $endpoints] endpoints, [llength $leaves] leaves"
-if {![llength $endpoints]} {
+set points [expr {[dict exists $patch points] ? [dict get $patch points] : {}}]
+set kept [expr {[dict exists $patch kept] ? [dict get $patch kept] : {}}]
+say "patch $patch_file: [llength $cells] cells, [llength $registers] new registers, [llength $endpoints] endpoints,\
+  [llength $points] points, [llength $leaves] leaves"
+if {![llength $endpoints] && ![llength $points] && ![llength $registers]} {
   error "the patch changes no endpoint"
+}
+
+# A point's net takes the patch output, and its driver moves to a net of its
+# own that carries the old value to the patch and to the inputs that keep it
+set point_of [dict create]
+set point_drivers {}
+foreach point $points {
+  set inst [find_inst [dict get $point instance]]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm [dict get $point pin]]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "point: no net on [dict get $point instance]/[dict get $point pin] in the layout"
+  }
+  dict set point_of [dict get $point instance]/[dict get $point pin] [llength $point_drivers]
+  dict set point_of old:[dict get $point old_net] [llength $point_drivers]
+  lappend point_drivers $iterm
 }
 
 # Free spares by cell, with their cluster
@@ -158,6 +175,7 @@ foreach inst [$block getInsts] {
 
 # Layout nets of the leaves
 set net_of [dict create]
+set old_leaves [dict create]
 set fixed [dict create]
 set touched [dict create]
 foreach leaf $leaves {
@@ -175,6 +193,10 @@ foreach leaf $leaves {
       }
       dict set net_of $name $net
       dict lappend fixed $name [centre_of $inst]
+      set key [dict get $leaf instance]/[dict get $leaf pin]
+      if {[dict exists $point_of $key]} {
+        dict set old_leaves $name [dict get $point_of $key]
+      }
     }
     port {
       set bterm [$block findBTerm [dict get $leaf name]]
@@ -260,6 +282,23 @@ foreach endpoint $endpoints {
     lappend endpoint_pins [list $iterm $name]
     dict lappend fixed $name [centre_of [$iterm getInst]]
   }
+}
+
+# The points' nets and the inputs that keep their old values
+foreach point $points iterm $point_drivers {
+  dict set net_of [dict get $point net] [$iterm getNet]
+  dict lappend fixed [dict get $point net] [centre_of [$iterm getInst]]
+}
+set kept_pins {}
+foreach pin $kept {
+  set inst [find_inst [dict get $pin instance]]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm [dict get $pin pin]]] eq "NULL"} {
+    error "kept input: no pin [dict get $pin instance]/[dict get $pin pin] in the layout"
+  }
+  if {![dict exists $point_of old:[dict get $pin old_net]]} {
+    error "kept input [dict get $pin instance]/[dict get $pin pin]: no point on [dict get $pin old_net]"
+  }
+  lappend kept_pins [list $iterm [dict get $point_of old:[dict get $pin old_net]]]
 }
 
 # Patch items: cells and new registers, each with its pins' nets
@@ -409,6 +448,33 @@ proc nearest_leaf {clock x y} {
   }
   say [format "%s leaf %s, its buffer %.1f um away" $clock [$nearest getName] $best]
   return $nearest
+}
+
+# Move each point's driver to a net of its own
+set old_nets {}
+foreach iterm $point_drivers {
+  set net [$iterm getNet]
+  touch $net
+  set old [odb::dbNet_create $block eco_old_[llength $old_nets]]
+  if {$old eq "NULL"} {
+    error "could not create net eco_old_[llength $old_nets]"
+  }
+  $iterm disconnect
+  $iterm connect $old
+  touch $old
+  lappend old_nets $old
+}
+dict for {name index} $old_leaves {
+  dict set net_of $name [lindex $old_nets $index]
+}
+foreach pair $kept_pins {
+  lassign $pair iterm index
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [lindex $old_nets $index]
+}
+if {[llength $points]} {
+  say "[llength $points] points moved to nets of their own, [llength $kept_pins] inputs keep the old values"
 }
 
 proc tie_high_net {cluster} {
