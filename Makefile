@@ -34,4 +34,4 @@ early: place
 ci: bench place check-floorplan check-flow-cases check-eco-patch early
 
 clean:
-	rm -rf build/flow build/setup build/signoff
+	rm -rf build/flow build/eco build/setup build/signoff

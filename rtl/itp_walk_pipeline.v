@@ -153,7 +153,9 @@ module itp_walk_pipeline #(
             busy_count = busy_count + {3'd0, busy[b]};
     end
 
-    wire below_limit = (walk_limit == 3'd0) || (busy_count < {1'b0, walk_limit});
+    // Keep the limit as one net, so that a metal-only change can gate the
+    // start logic of release 1.3 with it
+    (* keep *) wire below_limit = (walk_limit == 3'd0) || (busy_count < {1'b0, walk_limit});
 
     assign queue_pop = queue_valid & walk_enable & ~clearing & ~kill & (|free) & below_limit;
     assign start = queue_pop ? free_lowest : {N{1'b0}};

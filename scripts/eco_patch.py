@@ -11,7 +11,7 @@ import subprocess
 import sys
 import time
 
-SIM_WORDS = 64
+SIM_WORDS = 128
 SIM_BITS = 64 * SIM_WORDS
 SIM_MASK = (1 << SIM_BITS) - 1
 CEC_ROUNDS = 20
@@ -800,6 +800,27 @@ def liberty_list(library, cell_types):
     return sorted({library[cell_type].library for cell_type in cell_types})
 
 
+SPARE_COUNTS = {}
+
+
+def write_genlib(path, library, spare_types):
+    """The spare types for ABC, each costing more the scarcer it is in a cluster."""
+    most = max(SPARE_COUNTS.values())
+    lines = ["GATE ZERO 0 Y=CONST0;", "GATE ONE 0 Y=CONST1;"]
+    for cell_type in spare_types:
+        cell = library[cell_type]
+        if cell.kind != "comb" or len(cell.outputs) != 1 or cell_type not in SPARE_COUNTS:
+            continue
+        output = cell.outputs[0]
+        area = (most / SPARE_COUNTS[cell_type]) ** 2
+        if len(cell.inputs) == 1 and cell.truth[output] == 0b10:
+            area += 100
+        lines.append(f"GATE {cell_type} {area:.3f} {output}={cell.functions[output]};")
+        lines.append("PIN * UNKNOWN 1 999 1 0 1 0")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
 def remap(work, library, locations, spare_types, cone_cells, inputs, outputs, blif=None):
     spare_libraries = liberty_list(library, spare_types)
     avoid = sorted(name for name, path in locations.items() if path in spare_libraries and name not in spare_types)
@@ -812,7 +833,12 @@ def remap(work, library, locations, spare_types, cone_cells, inputs, outputs, bl
     else:
         script = [f"read_blif {blif}"]
     script += ["hierarchy -top eco_cone", "flatten", "opt -purge", "techmap", "opt -purge"]
-    abc = ["abc"] + [f"-liberty {path}" for path in spare_libraries] + [f"-dont_use {name}" for name in avoid]
+    if SPARE_COUNTS:
+        genlib = os.path.join(work, "spares.genlib")
+        write_genlib(genlib, library, spare_types)
+        abc = ["abc", f"-genlib {genlib}"]
+    else:
+        abc = ["abc"] + [f"-liberty {path}" for path in spare_libraries] + [f"-dont_use {name}" for name in avoid]
     script += [" ".join(abc), "opt_clean -purge", "hierarchy -top eco_cone", "stat",
                f"write_verilog -noattr -noexpr {os.path.join(work, 'remap.v')}"]
     script_path = os.path.join(work, "remap.ys")
@@ -1089,7 +1115,15 @@ def main():
     parser.add_argument("--mode", choices=("rectify", "cone", "points"), default="rectify",
                         help="patch each endpoint against its old net (rectify), rebuild its new cone (cone), "
                              "or replace the old nets where the change begins (points)")
+    parser.add_argument("--spare-counts", default="",
+                        help="TYPE=COUNT,... in a cluster; re-mapping then prefers the types the fabric has most of")
     args = parser.parse_args()
+    for item in filter(None, args.spare_counts.split(",")):
+        name, _, count = item.partition("=")
+        if not count.isdigit() or int(count) <= 0:
+            print(f"eco_patch: FAIL cannot read spare count {item!r}", file=sys.stderr)
+            return 1
+        SPARE_COUNTS[name] = int(count)
     start = time.time()
     try:
         run(args)
@@ -1856,6 +1890,56 @@ def identity_cell(library):
 
 
 def find_points(old_graph, new_graph, endpoint_values, held_values, mask):
+    """Repeat the pass below, each time making a point of an input where
+    its changed version mends the cell that missed, until none does.
+
+    The first points are the old nets that equal, while the new registers
+    hold their reset state, a new net where the new logic first meets the
+    old: a cell with an input that is constant while the registers hold."""
+    forced = {}
+    gate = register_gate(old_graph, new_graph, endpoint_values, held_values, mask)
+    if gate is not None:
+        forced[gate[0]] = ("gate",) + gate[1:]
+        result = None
+        for _ in range(400):
+            result = find_points_once(old_graph, new_graph, endpoint_values, held_values, mask, forced,
+                                      endpoints_only=True)
+            if isinstance(result, tuple) and len(result) == 2 and result[0] == "force":
+                net, version = result[1]
+                forced[net] = version
+                continue
+            return result
+        raise PatchError("the points did not settle after 400 passes")
+
+    def difference(net):
+        return bin(new_graph.value[net] ^ held_values[net]).count("1")
+
+    old_by_value = {}
+    for net in old_graph.order:
+        if old_graph.source[net][0] is None and old_graph.value[net] not in (0, mask):
+            old_by_value.setdefault(old_graph.value[net], net)
+    held_constant = {net for net, value in held_values.items()
+                     if value in (0, mask) and new_graph.value[net] != value}
+    for net in new_graph.order:
+        leaf, _, _, inputs = new_graph.source[net]
+        if leaf is not None or net in held_constant or new_graph.value[net] == held_values[net]:
+            continue
+        if any(source in held_constant for source in inputs):
+            # Of two merges on one old net, take the one that differs from it more often
+            old_net = old_by_value.get(held_values[net])
+            if old_net is not None and (old_net not in forced or difference(net) > difference(forced[old_net])):
+                forced[old_net] = net
+    for _ in range(400):
+        result = find_points_once(old_graph, new_graph, endpoint_values, held_values, mask, forced)
+        if isinstance(result, tuple) and len(result) == 2 and result[0] == "force":
+            net, version = result[1]
+            forced[net] = version
+            continue
+        return result
+    raise PatchError("the points did not settle after 400 passes")
+
+
+def find_points_once(old_graph, new_graph, endpoint_values, held_values, mask, forced, endpoints_only=False):
     """Old nets whose new function, put in their place, makes the endpoints agree.
 
     The versions of an old net are the new nets that equal it while the new
@@ -1878,15 +1962,32 @@ def find_points(old_graph, new_graph, endpoint_values, held_values, mask):
     pins = {}
     for net in old_graph.order:
         leaf, cell, pin, inputs = old_graph.source[net]
+        if net in forced and forced[net][0] == "gate":
+            _, kind, gate_net, inverted = forced[net]
+            other = new_graph.value[gate_net] ^ (mask if inverted else 0)
+            original = old_graph.value[net] if leaf is not None else \
+                cell.evaluate[pin]([value[source] for source in inputs], mask)
+            points[net] = forced[net]
+            old_value[net] = original
+            value[net] = original & other if kind == "and" else original | other
+            continue
         if leaf is not None:
             value[net] = old_graph.value[net]
             continue
         current = cell.evaluate[pin]([value[source] for source in inputs], mask)
         original = old_graph.value[net]
         versions = versions_by_value.get(original, {})
+        if net in forced:
+            new_net = forced[net]
+            points[net] = new_net
+            old_value[net] = current
+            value[net] = new_graph.value[new_net]
+            continue
         changed_versions = {free: new_net for free, new_net in versions.items() if free != original}
         if net in endpoint_values:
             wanted = {endpoint_values[net]: None}
+        elif endpoints_only:
+            wanted = {}
         elif changed_versions:
             wanted = changed_versions
         else:
@@ -1916,17 +2017,108 @@ def find_points(old_graph, new_graph, endpoint_values, held_values, mask):
             value[net] = mended[2]
             continue
 
+        # Or make a point of an input, nearer where the change begins
+        for number, source in enumerate(inputs):
+            if source in points or source in forced or old_graph.source[source][0] is not None:
+                continue
+            source_original = old_graph.value[source]
+            for free, new_net in versions_by_value.get(source_original, {}).items():
+                if free == source_original:
+                    continue
+                trial = cell.evaluate[pin]([free if other == number else value[other_source]
+                                            for other, other_source in enumerate(inputs)], mask)
+                if trial in wanted:
+                    return ("force", (source, new_net))
+
         # Else the net becomes a point
         if net in endpoint_values:
             points[net] = ("endpoint", net)
             target = endpoint_values[net]
         else:
-            changed = [(free, new_net) for free, new_net in versions.items() if free != original]
-            target, new_net = changed[0] if changed else next(iter(versions.items()))
+            changed = sorted(((bin(free ^ original).count("1"), free, new_net) for free, new_net in versions.items()
+                              if free != original), reverse=True)
+            target, new_net = changed[0][1:] if changed else next(iter(versions.items()))
             points[net] = new_net
         old_value[net] = current
         value[net] = target
     return points, pins, old_value, value
+
+
+def register_gate(old_graph, new_graph, endpoint_values, held_values, mask):
+    """A register output that, gated by one net of the new logic, makes the
+    most endpoints agree: the point of a change that gates an old enable.
+
+    Only registers within a few cells of where the new logic meets the old
+    are tried, and a gate is taken only if it leaves fewer endpoints wrong
+    than no gate does, with every remaining miss on a cell that reads the
+    register itself, which keeps the register's old value."""
+    held_constant = [net for net, value in held_values.items()
+                     if new_graph.source[net][0] is None and value in (0, mask) and new_graph.value[net] != value]
+    if not held_constant:
+        return None
+    old_by_value = {}
+    for net in old_graph.order:
+        if old_graph.source[net][0] is None:
+            old_by_value.setdefault(old_graph.value[net], net)
+    merges = set()
+    constant = set(held_constant)
+    for net in new_graph.order:
+        leaf, _, _, inputs = new_graph.source[net]
+        if leaf is None and net not in constant and any(source in constant for source in inputs):
+            old_net = old_by_value.get(held_values[net])
+            if old_net is not None:
+                merges.add(old_net)
+    registers = set()
+    frontier = set(merges)
+    for _ in range(4):
+        following = set()
+        for net in frontier:
+            leaf, _, _, inputs = old_graph.source[net]
+            if leaf is not None:
+                if leaf[0] == "register":
+                    registers.add(net)
+                continue
+            following.update(inputs)
+        frontier = following
+    fanout = fanout_of(old_graph)
+    position = {net: number for number, net in enumerate(old_graph.order)}
+    endpoint_nets = set(endpoint_values)
+
+    def misses(net, forced_value):
+        cone = sorted(cone_after(old_graph, fanout, [net]), key=position.get)
+        value = {net: forced_value}
+        wrong = 0
+        for other in cone:
+            if other == net:
+                continue
+            _, cell, pin, inputs = old_graph.source[other]
+            value[other] = cell.evaluate[pin]([value.get(source, old_graph.value[source]) for source in inputs], mask)
+        for other in cone:
+            if other in endpoint_nets and value[other] != endpoint_values[other]:
+                wrong += 1
+        before = sum(1 for other in cone if other in endpoint_nets
+                     and old_graph.value[other] != endpoint_values[other])
+        return wrong, before
+
+    best = None
+    for register in sorted(registers):
+        original = old_graph.value[register]
+        for gate_net in held_constant:
+            for inverted in (False, True):
+                other = new_graph.value[gate_net] ^ (mask if inverted else 0)
+                for kind in ("and", "or"):
+                    gated = original & other if kind == "and" else original | other
+                    if gated == original:
+                        continue
+                    wrong, before = misses(register, gated)
+                    if wrong < before and (best is None or wrong < best[0]):
+                        best = (wrong, before, register, kind, gate_net, inverted)
+    if best is None:
+        return None
+    wrong, before, register, kind, gate_net, inverted = best
+    progress(f"register {register} gated ({kind}{', inverted' if inverted else ''}) by {gate_net}: "
+             f"{wrong} endpoints after it miss, {before} without it")
+    return register, kind, gate_net, inverted
 
 
 def fanout_of(graph):
@@ -1984,14 +2176,20 @@ def patch_points(args, start, library, locations, spare_types, old, new, old_gra
         points, pins, old_value, substituted = find_points(old_graph, new_graph, endpoint_values, held_values,
                                                            stimulus.mask)
         # A point at an endpoint net takes the new endpoint's net
+        register_gates = {}
         for point, new_net in list(points.items()):
-            if isinstance(new_net, tuple):
+            if isinstance(new_net, tuple) and new_net[0] == "gate":
+                register_gates[point] = new_net[1:]
+                points[point] = new_net[2]
+            elif isinstance(new_net, tuple):
                 points[point] = new.canon(new_points[old_endpoints[point][0]])
         # A point that is its old value gated by a net of the new logic alone takes one gate
         pure = [net for net, value_held in held_values.items() if new_graph.source[net][0] is None
                 and value_held in (0, stimulus.mask) and new_graph.value[net] != value_held]
-        gated = {}
+        gated = dict(register_gates)
         for point, new_net in points.items():
+            if point in gated:
+                continue
             old_point = old_value[point]
             wanted = new_graph.value[new_net]
             for net in pure:
@@ -2022,10 +2220,9 @@ def patch_points(args, start, library, locations, spare_types, old, new, old_gra
             pin_keys[net] = key
             if choice != "old":
                 extra.append((key, choice))
-        changed, unchanged, cone, leaves, patch_inputs = plan_patch(
-            old, new, old_graph, new_graph, old_points, new_points, set(), counts, stimulus.mask, None,
-            excluded=excluded, old_values=substituted, extra=extra)
-        changed = extra + [item for item in changed[len(extra):] if item[0] not in {key for key, _ in extra}]
+        changed, unchanged, cone, leaves, patch_inputs = plan_points(
+            old_graph, new_graph, old_points, new_points, extra, points, {key: net for net, key in pin_keys.items()},
+            old_value, substituted, fanout, position, counts, stimulus.mask)
         progress(f"round {round_number}: {len(changed) - len(extra)} endpoints still changed, "
                  f"{len(cone)} cone cells, {len(leaves)} leaves ({counts['leaves_functional']} matched "
                  "functionally)")
@@ -2049,7 +2246,7 @@ def patch_points(args, start, library, locations, spare_types, old, new, old_gra
                 source, source_check = inverted_nets[net]
             old_leaf = ("pold", point)
             eco.names[old_leaf] = eco.fresh()
-            result["leaves"][old_leaf] = (point, "structural")
+            result["leaves"][old_leaf] = (f"eco_pold:{point}", "structural")
             gate = gate_types[kind]
             output = eco.fresh()
             result["patch_cells"].append((f"eco_gate_{number + 1}", gate.name,
@@ -2063,16 +2260,13 @@ def patch_points(args, start, library, locations, spare_types, old, new, old_gra
         pold = {point: f"eco_pold:{point}" for point in points}
         cells = {}
         for net, entry in result["check_cells"].items():
-            if entry[0] == "cell":
-                entry = (entry[0], entry[1], entry[2], [pold.get(source, source) if source in first else source
-                                                        for source in entry[3]])
             cells[net] = entry
         for point in points:
             if point in gated:
                 cells[point] = gate_checks[point]
             else:
                 target = result["targets"][("point", point)]
-                cells[point] = ("cell", buffer, buffer.outputs[0], [pold[target] if target in first else target])
+                cells[point] = ("cell", buffer, buffer.outputs[0], [target])
             leaf, cell, pin, sources = old_graph.describe(point)
             cells[pold[point]] = ("leaf", leaf) if leaf is not None else ("cell", cell, pin, sources)
         for net, (number, choice) in pins.items():
@@ -2082,7 +2276,6 @@ def patch_points(args, start, library, locations, spare_types, old, new, old_gra
                 replacement = pold[source]
             else:
                 replacement = result["targets"][pin_keys[net]]
-                replacement = pold[replacement] if replacement in first else replacement
             sources = [replacement if index == number else other for index, other in enumerate(sources)]
             cells[pold[net] if net in points else net] = ("cell", cell, pin, sources)
         targets = {key: net for key, net in result["targets"].items() if key[0] != "point" and key in new_points}
@@ -2114,6 +2307,117 @@ def patch_points(args, start, library, locations, spare_types, old, new, old_gra
                          net_counts, new_clocks, new_register_points, time.time() - start)
 
 
+def plan_points(old_graph, new_graph, old_points, new_points, extra, points, pin_nets, old_value, substituted,
+                fanout, position, counts, mask):
+    """Cones of the points, the mended inputs and the changed endpoints.
+
+    Each is walked back in the new netlist to old nets that carry its value
+    once the earlier points are in place. Points are taken in the old
+    netlist's order, and a cone may read no net after its own point or a
+    later one, so that no loop forms."""
+    new = new_graph.netlist
+    pin_places = {key: position[net] for key, net in pin_nets.items()}
+    changed = list(extra)
+    unchanged = {"structural": 0, "functional": 0}
+    for key in sorted(new_points, key=repr):
+        net = new.canon(new_points[key])
+        if key not in old_points:
+            changed.append((key, net))
+            continue
+        old_net = old_graph.netlist.canon(old_points[key])
+        if new_graph.value[net] == substituted[old_net]:
+            unchanged["functional"] += 1
+        else:
+            changed.append((key, net))
+
+    # The place of each item in the old netlist's order
+    where = {}
+    for key, _ in changed:
+        if key[0] == "point":
+            where[key] = position[key[1]]
+        elif key[0] == "pin" and key in pin_places:
+            where[key] = pin_places[key]
+        else:
+            where[key] = len(position)
+    items = sorted(changed, key=lambda item: (where[item[0]], repr(item[0])))
+    places = sorted({where[key] for key, _ in items})
+    starts = {}
+    for key, _ in items:
+        if key[0] == "point":
+            starts.setdefault(where[key], []).append(key[1])
+        elif where[key] < len(position):
+            starts.setdefault(where[key], []).append(pin_nets[key])
+
+    cone, leaves, patch_inputs = {}, {}, {}
+    new_bits = 0
+    for leaf_key, bit in new_graph.leaf_bits.items():
+        if leaf_key[0] == "register" and leaf_key[1][0] == "new":
+            new_bits |= 1 << bit
+    moved = cone_after(old_graph, fanout, points)
+    blocked_after = {}
+    blocked = set()
+    for place in reversed(places):
+        for net in starts.get(place, ()):
+            blocked |= cone_after(old_graph, fanout, [net])
+        blocked_after[place] = set(blocked)
+    counts["leaves_structural"] = 0
+    counts["leaves_functional"] = 0
+    for key, root in items:
+        if root is None:
+            continue
+        block = blocked_after.get(where[key], set())
+        by_value = {}
+        if key[0] == "point":
+            by_value[old_value[key[1]]] = [f"eco_pold:{key[1]}"]
+        # A register's old value comes from its flop, so any cone may read it
+        for point in points:
+            if old_graph.source[point][0] is not None and (key[0] != "point" or key[1] != point):
+                by_value.setdefault(old_value[point], []).insert(0, f"eco_pold:{point}")
+        for net in old_graph.order:
+            if net not in block:
+                value = substituted[net]
+                if value not in (0, mask):
+                    by_value.setdefault(value, []).append(net)
+
+        def match(net):
+            """An old net with the new net's value, and its support where the old net kept its function."""
+            candidates = by_value.get(new_graph.value[net], ())
+            support = new_graph.support[net] & ~new_bits
+            for old_net in candidates:
+                if old_net.startswith("eco_pold:"):
+                    if old_graph.support[old_net[len("eco_pold:"):]] == support:
+                        return old_net
+                elif old_net not in moved and old_graph.support[old_net] == support:
+                    return old_net
+            ones = bin(new_graph.value[net]).count("1")
+            if not 32 <= ones <= mask.bit_length() - 32:
+                return None
+            return candidates[0] if candidates else None
+        stack = [root]
+        while stack:
+            net = stack.pop()
+            if net in cone or net in leaves or net in patch_inputs:
+                continue
+            leaf = new_graph.source[net][0]
+            if leaf is not None and leaf[0] == "register" and leaf[1][0] == "new":
+                patch_inputs[net] = leaf
+                continue
+            if leaf is not None and leaf[0] == "const":
+                leaves[net] = (f"1'b{leaf[1]}", "structural")
+                continue
+            found = match(net) if net != root or leaf is not None else None
+            if found is not None:
+                leaves[net] = (found, "functional")
+                counts["leaves_functional"] += 1
+                continue
+            if leaf is not None:
+                raise PatchError(f"{new.path}: {net} ({leaf[0]}) has no counterpart in the old netlist")
+            _, cell, pin, sources = new_graph.source[net]
+            cone[net] = (cell, pin, sources)
+            stack.extend(sources)
+    return changed, unchanged, cone, leaves, patch_inputs
+
+
 def write_outputs(args, result, old, new, changed, unchanged, added, removed, renamed,
                   net_counts, new_clocks, new_register_points, elapsed):
     eco = result["eco"]
@@ -2125,7 +2429,13 @@ def write_outputs(args, result, old, new, changed, unchanged, added, removed, re
             continue
         written.add(eco_names[net])
         entry = {"net": eco_names[net]}
-        entry.update(leaf_entry(old, old_net))
+        if old_net.startswith("eco_pold:"):
+            name, pin = old.driver[old_net[len("eco_pold:"):]]
+            entry.update({"kind": "cell", "instance": name, "pin": pin})
+        elif old_net in result.get("points", {}):
+            entry.update({"kind": "point", "old_net": old_net})
+        else:
+            entry.update(leaf_entry(old, old_net))
         entry["match"] = how
         leaves.append(entry)
     for name, old_net in result.get("extra_leaves", {}).items():

@@ -3,12 +3,21 @@ design = "design.json"
 
 [vars]
 database = "final"
-flow = "build/flow"
+flow = "build/eco"
+base = "build/flow"
 
 [files]
 synth = "$flow/synth.v"
 odb = "$flow/$database.odb"
 gds = "$flow/final.gds"
+
+# Release 1.3.1 changes the metal layers alone, on spare cells placed in the
+# base layers of release 1.3, whose final database is rebuilt in $base
+[frozen]
+start = "$base/final.odb"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "a change in the metal layers alone, on spare cells of release 1.3's base layers; M8 and M9 carry the grid"
 
 [[mode]]
 name = "func"

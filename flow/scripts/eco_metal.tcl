@@ -238,6 +238,15 @@ foreach leaf $leaves {
         dict lappend fixed $name [centre_of [$source getInst]]
       }
     }
+    point {
+      # A point's net, which carries the new value once the patch drives it
+      if {![dict exists $point_of old:[dict get $leaf old_net]]} {
+        error "leaf $name: no point on [dict get $leaf old_net]"
+      }
+      set driver [lindex $point_drivers [dict get $point_of old:[dict get $leaf old_net]]]
+      dict set net_of $name [$driver getNet]
+      dict lappend fixed $name [centre_of [$driver getInst]]
+    }
     const {
       dict set net_of $name [list const [dict get $leaf value]]
     }
@@ -353,16 +362,21 @@ for {set pass 0} {$pass < 30} {incr pass} {
   }
 }
 
-# Take the nearest free spare of each item's cell, registers first
-set assigned [dict create]
-set ordered [concat [lsearch -all -inline -index 0 $items register] [lsearch -all -inline -index 0 $items cell]]
-set worst_distance 0.0
-foreach item $ordered {
-  lassign $item kind name type pins
-  if {![dict exists $position $name]} {
-    error "patch $kind $name is connected to nothing in the layout"
-  }
-  lassign [dict get $position $name] x y
+# Where the fabric near an item has no spare of its type, a gate of another
+# type does its work with inputs joined: pin of the spare, then pin of the
+# patch cell
+set substitutes {
+  NOR2x1_ASAP7_75t_L {AOI21x1_ASAP7_75t_L {A1 A A2 A B B Y Y}}
+  NAND2x1_ASAP7_75t_L {OAI21x1_ASAP7_75t_L {A1 A A2 A B B Y Y}}
+  AND2x2_ASAP7_75t_L {AO22x1_ASAP7_75t_L {A1 A A2 B B1 A B2 B Y Y}}
+  OR2x2_ASAP7_75t_L {AO22x1_ASAP7_75t_L {A1 A A2 A B1 B B2 B Y Y}}
+  AOI21x1_ASAP7_75t_L {AOI22x1_ASAP7_75t_L {A1 A1 A2 A2 B1 B B2 B Y Y}}
+  OAI21x1_ASAP7_75t_L {OAI22x1_ASAP7_75t_L {A1 A1 A2 A2 B1 B B2 B Y Y}}
+  INVx1_ASAP7_75t_L {NAND2x1_ASAP7_75t_L {A A B A Y Y} NOR2x1_ASAP7_75t_L {A A B A Y Y}}
+}
+set substituted [dict create]
+proc nearest_free {type x y} {
+  global free
   set best ""
   set best_distance ""
   set index 0
@@ -374,6 +388,36 @@ foreach item $ordered {
       set best_distance $distance
     }
     incr index
+  }
+  return [list $best $best_distance]
+}
+
+# Take the nearest free spare of each item's cell, registers first
+set assigned [dict create]
+set ordered [concat [lsearch -all -inline -index 0 $items register] [lsearch -all -inline -index 0 $items cell]]
+set worst_distance 0.0
+foreach item $ordered {
+  lassign $item kind name type pins
+  if {![dict exists $position $name]} {
+    error "patch $kind $name is connected to nothing in the layout"
+  }
+  lassign [dict get $position $name] x y
+  lassign [nearest_free $type $x $y] best best_distance
+  if {($best eq "" || $best_distance > $reach) && [dict exists $substitutes $type]} {
+    foreach {other mapping} [dict get $substitutes $type] {
+      lassign [nearest_free $other $x $y] other_best other_distance
+      if {$other_best ne "" && $other_distance <= $reach && ($best eq "" || $other_distance < $best_distance
+                                                          || $best_distance > $reach)} {
+        set best $other_best
+        set best_distance $other_distance
+        dict set substituted $name [list $other $mapping]
+      }
+    }
+    if {[dict exists $substituted $name]} {
+      set original $type
+      lassign [dict get $substituted $name] type mapping
+      say [format "%s %s: no %s within %.1f um, a %s with inputs joined stands in" $kind $name $original $reach $type]
+    }
   }
   if {$best eq "" || $best_distance > $reach} {
     set nearest [expr {$best eq "" ? "none left" : [format "the nearest is %.1f um away" $best_distance]}]
@@ -390,7 +434,8 @@ foreach item $ordered {
   say [format "%s %s (%s) on %s, %.1f um from its target (%.1f, %.1f)" $kind $name $type [[lindex $candidate 0] getName] \
     $best_distance $x $y]
 }
-say [format "%d spares used, farthest %.1f um from its target (reach %.1f um)" [dict size $assigned] $worst_distance $reach]
+say [format "%d spares used, farthest %.1f um from its target (reach %.1f um), %d standing in for another type" \
+  [dict size $assigned] $worst_distance $reach [dict size $substituted]]
 
 # Rewire the spares
 global_route -start_incremental
@@ -493,6 +538,13 @@ proc tie_high_net {cluster} {
 foreach item $items {
   lassign $item kind name type pins clock
   lassign [dict get $assigned $name] inst sx sy cluster
+  if {[dict exists $substituted $name]} {
+    set joined [dict create]
+    foreach {spare_pin patch_pin} [lindex [dict get $substituted $name] 1] {
+      dict set joined $spare_pin [dict get $pins $patch_pin]
+    }
+    set pins $joined
+  }
   $inst setDoNotTouch 0
   dict for {pin net_name} $pins {
     set iterm [$inst findITerm $pin]
