@@ -174,7 +174,7 @@ package itp_model;
   // Bits that hold a written value; zero for read-only and command registers
   function automatic bit [31:0] register_storage_mask(bit [11:0] address);
     case ({address[11:2], 2'b00})
-      CTRL:                       return 32'h0000_0007;
+      CTRL:                       return 32'h0000_0077;
       LOOKAHEAD:                  return 32'h0000_0FFF;
       GCR3_LO, NCR3_LO:           return 32'hFFFF_F000;
       GCR3_HI, NCR3_HI:           return 32'h000F_FFFF;
@@ -254,6 +254,25 @@ package itp_model;
 
   function automatic bit [11:0] threshold();
     return registers[LOOKAHEAD][11:0];
+  endfunction
+
+  function automatic bit [2:0] walk_limit();
+    return registers[CTRL][6:4];
+  endfunction
+
+  // Whether a crossing may start with the given number of busy contexts; a limit of 0 is none
+  function automatic bit walk_may_start(int busy, bit [2:0] limit);
+    if (busy >= WALK_CONTEXTS) return 0;
+    return limit == 0 || busy < int'(limit);
+  endfunction
+
+  // Contexts busy once the waiting crossings have started as far as the limit lets them
+  function automatic int walks_after_starts(int busy, int waiting, bit [2:0] limit);
+    while (waiting > 0 && walk_may_start(busy, limit)) begin
+      busy++;
+      waiting--;
+    end
+    return busy;
   endfunction
 
   // Translation of a page under the current roots and memory
