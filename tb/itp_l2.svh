@@ -18,6 +18,16 @@ int l2_stall_length     = 100;
 bit l2_hold             = 0;
 bit l2_in_order         = 0;
 
+// Responses let through one at a time while l2_hold is set
+int l2_release          = 0;
+
+// Most reads outstanding at once; 0 leaves it unchecked
+int l2_read_limit       = 0;
+
+// Cycles of the last response taken and of the last request taken
+longint l2_response_cycle = -1;
+longint l2_request_cycle  = -1;
+
 // Cycle in which a marked read is first requested
 bit        l2_mark_on      = 0;
 bit [51:0] l2_mark_address = 0;
@@ -71,7 +81,7 @@ function automatic void l2_step();
   end
 
   // present a due response and hold it until taken
-  if (!l2_presenting && !l2_hold && chance(l2_response_percent)) begin
+  if (!l2_presenting && (!l2_hold || l2_release > 0) && chance(l2_response_percent)) begin
     foreach (l2_reads[i])
       if (l2_reads[i].busy && l2_reads[i].due <= cycle) ready_ids.push_back(i);
     if (ready_ids.size() != 0) begin
@@ -83,6 +93,7 @@ function automatic void l2_step();
               (l2_reads[ready_ids[i]].due == l2_reads[id].due && ready_ids[i] < id))
             id = ready_ids[i];
       l2_presenting = 1;
+      if (l2_hold) l2_release--;
       l2_rsp_id     = 3'(id);
       l2_rsp_pte    = read_entry(l2_reads[id].address);
     end
@@ -96,6 +107,7 @@ function automatic void l2_step();
     l2_reads[l2_rsp_id].busy = 0;
     l2_presenting = 0;
     l2_responses_taken++;
+    l2_response_cycle = cycle;
   end
 
   // ready by chance, or low through a long stall
@@ -117,6 +129,10 @@ function automatic void l2_step();
     l2_reads[l2_req_id] = '{1, l2_req_addr, cycle + random_range(l2_latency_min, l2_latency_max)};
     l2_requests_taken++;
     count_l2_reads++;
+    l2_request_cycle = cycle;
+    if (l2_read_limit > 0 && l2_outstanding() > l2_read_limit)
+      fail($sformatf("%0d L2 reads outstanding, over the walk limit of %0d", l2_outstanding(),
+                     l2_read_limit));
   end
 
   l2_previous_valid   = l2_req_valid === 1'b1;

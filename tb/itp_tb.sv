@@ -24,6 +24,7 @@ module itp_tb;
   real         clk_period = 1.176;
   longint      cycle      = 0;
   string       test_name  = "workload";
+  string       tests [$];
   int unsigned seed       = 1;
   int          error_count = 0;
   bit          finished    = 0;
@@ -237,7 +238,14 @@ module itp_tb;
     registers_before_reset = registers;
     tlb_empty();
     note($sformatf("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period));
-    case (test_name)
+
+    // Run the tests of a comma-separated list one after another
+    for (int first = 0, last = 0; last <= test_name.len(); last++) begin
+      if (last < test_name.len() && test_name[last] != ",") continue;
+      tests.push_back(test_name.substr(first, last - 1));
+      first = last + 1;
+    end
+    foreach (tests[i]) case (tests[i])
       "workload":   bench::test_workload();
       "walks":      bench::test_walks();
       "aliases":    bench::test_aliases();
@@ -249,7 +257,8 @@ module itp_tb;
       "reset_both": bench::test_reset_both();
       "registers":  bench::test_registers();
       "apb_back_to_back": bench::test_apb_back_to_back();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "limit":      bench::test_limit();
+      default:      fail($sformatf("unknown test %s", tests[i]));
     endcase
     finish_run();
   end
