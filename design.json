@@ -33,7 +33,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=walks", "+test=aliases", "+test=redirect", "+test=invalidate", "+test=l2", "+test=reset_clk", "+test=reset_pclk", "+test=reset_both", "+test=apb_back_to_back", "+test=walks +seed=2", "+test=reset_both +seed=4"]
+    "plusargs": ["+test=workload", "+test=walks", "+test=aliases", "+test=redirect", "+test=invalidate", "+test=l2,limit", "+test=reset_clk", "+test=reset_pclk", "+test=reset_both", "+test=apb_back_to_back", "+test=walks +seed=2", "+test=reset_both +seed=4"]
   },
   "spec": "doc/plan.rst",
   "model": "model/itp_model.sv",

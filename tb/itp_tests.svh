@@ -16,6 +16,13 @@ int expected_started = 0;
 int expected_filled  = 0;
 int expected_faulted = 0;
 
+// Walk limit: values tried, cycles for held walks to reach the L2, and the cycles from the
+// last read of an ended walk to the first read of the walk that starts in its place
+localparam int LIMIT_VALUES [6] = '{0, 1, 2, 5, 6, 7};
+localparam int LIMIT_SETTLE     = 150;
+int            limit_delay      = -1;
+int            idle_reads       = 1;
+
 // Pages taken out of the prefetch TLB by newer fills, in order
 bit [35:0] evicted_pages [$];
 
@@ -76,14 +83,18 @@ class bench;
     reg_write(INVALIDATE, 32'h1);
   endtask
 
-  // Poll STATUS until no walk runs and no clear is in progress
+  // Poll STATUS until no walk runs and no clear is in progress. Under a walk limit a waiting
+  // crossing starts in the cycle after a walk ends, and STATUS reads idle for that cycle,
+  // so the limit test asks for two idle reads in a row.
   static task wait_idle(int polls = 300);
     bit [31:0] status;
     bit        ok;
+    int        seen = 0;
     clk_ticks(12);
     for (int i = 0; i < polls; i++) begin
       reg_read(STATUS, status, ok);
-      if (ok && status[1:0] == 2'b00) return;
+      if (!ok || status[1:0] != 2'b00) seen = 0;
+      else if (++seen >= idle_reads) return;
     end
     fail("walks or the clear did not finish");
   endtask
@@ -1265,6 +1276,334 @@ class bench;
       if (round == 4) invalidate();
     end
     audit_counters("l2");
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Walk limit
+
+  static function bit [31:0] control_with(bit [2:0] limit, bit [2:0] enables = 3'b011);
+    return {25'd0, limit, 1'b0, enables};
+  endfunction
+
+  // Pages under the given roots that no walk has seen yet
+  static function void fresh_pages(roots_t roots, int count, ref bit [35:0] pages [$]);
+    pages.delete();
+    repeat (count) begin
+      bit [35:0] page = new_virtual_region() + 36'($urandom % 512);
+      page_owner[page] = roots;
+      pages.push_back(page);
+    end
+  endfunction
+
+  static task expect_in_flight(int expected, string label);
+    clk_ticks(LIMIT_SETTLE);
+    if (l2_outstanding() != expected)
+      fail($sformatf("%s: %0d walks in flight, expected %0d", label, l2_outstanding(), expected));
+  endtask
+
+  static task expect_walking(bit expected, string label);
+    bit [31:0] status;
+    bit        ok;
+    reg_read(STATUS, status, ok);
+    if (!ok || status[1] != expected)
+      fail($sformatf("%s: STATUS %h, WALKING expected %b", label, status, expected));
+  endtask
+
+  static task expect_counter(bit [11:0] offset, bit [31:0] since, int expected, string name,
+                             string label);
+    bit [31:0] value;
+    read_counter(offset, value);
+    if (value - since != 32'(expected))
+      fail($sformatf("%s: %s rose by %0d, expected %0d", label, name, value - since, expected));
+  endtask
+
+  // Let the held walks end one at a time. After each, the model gives the walks in flight,
+  // and a walk that starts must make its first read as soon after the last read of the walk
+  // that made room as it does with no limit.
+  static task release_walks(bit [2:0] limit, int in_flight, int waiting, string label);
+    while (in_flight > 0) begin
+      int now;
+      l2_release = 1;
+      now = walks_after_starts(in_flight - 1, waiting, limit);
+      waiting -= now - (in_flight - 1);
+      expect_in_flight(now, label);
+      if (now == in_flight && l2_outstanding() == now) begin
+        int delay = int'(l2_request_cycle - l2_response_cycle);
+        if (delay <= 0) fail($sformatf("%s: no walk started after a walk ended", label));
+        else if (limit_delay < 0) limit_delay = delay;
+        else if (delay != limit_delay)
+          fail($sformatf("%s: a waiting walk read the L2 %0d cycles after the walk before it ended, %0d cycles without a limit",
+                         label, delay, limit_delay));
+      end
+      in_flight = now;
+    end
+  endtask
+
+  // Hold walks of pages that fault at their first read, then let them end one at a time
+  static task limit_case(roots_t stuck, bit [2:0] limit);
+    bit [35:0] pages [$];
+    bit [31:0] started;
+    int        in_flight;
+    string     label = $sformatf("limit %0d", limit);
+
+    fresh_pages(stuck, walks_after_starts(0, WALK_CONTEXTS, limit) + 2, pages);
+    reg_write(CTRL, control_with(limit));
+    read_counter(WALKS_STARTED, started);
+    l2_hold = 1;
+    foreach (pages[i]) offer_page(pages[i]);
+    in_flight = walks_after_starts(0, pages.size(), limit);
+    expect_in_flight(in_flight, label);
+    expect_counter(WALKS_STARTED, started, in_flight, "WALKS_STARTED", label);
+    expect_walking(1, label);
+    release_walks(limit, in_flight, pages.size() - in_flight, label);
+    l2_hold = 0;
+    wait_idle();
+    expect_counter(WALKS_STARTED, started, pages.size(), "WALKS_STARTED", label);
+    foreach (pages[i]) probe(pages[i], MISS);
+    wait_probes();
+    note($sformatf("limit: WALK_LIMIT %0d, %0d walks at most, first read %0d cycles after a walk ended",
+                   limit, walks_after_starts(0, WALK_CONTEXTS, limit), limit_delay));
+  endtask
+
+  static task test_limit();
+    roots_t    roots;
+    roots_t    stuck;
+    bit [35:0] pool [$];
+    bit [35:0] pages [$];
+    bit [35:0] later [$];
+    bit [31:0] started;
+    bit [31:0] squashed;
+    int        next = 0;
+    longint    reads;
+
+    watchdog_ns = $realtime + 300000.0;
+    idle_reads = 2;
+    l2_behaviour(2, 2, 100, 100);
+    start_up();
+    roots = new_roots();
+    build_pages(roots, 2, 32, pool);
+    shuffle_pages(pool);
+    foreach (pool[i]) page_owner[pool[i]] = roots;
+
+    // Roots on the same host key whose guest root has no host entry, so that every walk
+    // under them faults at its first read and a held L2 holds each walk on one read
+    stuck = new_roots(roots.ncr3);
+    set_roots(stuck.gcr3, stuck.ncr3);
+    limit_delay = -1;
+
+    // every value of the field, with no limit first for the reference delay
+    note("limit: values 0 to 7");
+    foreach (LIMIT_VALUES[i]) limit_case(stuck, 3'(LIMIT_VALUES[i]));
+
+    // lowered below the walks in flight: no walk ends early, none starts above the new limit
+    note("limit: lowered with walks in flight");
+    begin
+      bit [31:0] faulted;
+      fresh_pages(stuck, WALK_CONTEXTS + 2, pages);
+      reg_write(CTRL, control_with(0));
+      read_counter(WALKS_STARTED, started);
+      read_counter(WALKS_FAULTED, faulted);
+      l2_hold = 1;
+      foreach (pages[i]) offer_page(pages[i]);
+      expect_in_flight(WALK_CONTEXTS, "lowered");
+      reg_write(CTRL, control_with(2));
+      expect_in_flight(WALK_CONTEXTS, "lowered to 2");
+      expect_counter(WALKS_STARTED, started, WALK_CONTEXTS, "WALKS_STARTED", "lowered to 2");
+      expect_counter(WALKS_FAULTED, faulted, 0, "WALKS_FAULTED", "lowered to 2");
+      release_walks(2, WALK_CONTEXTS, 2, "lowered to 2");
+      l2_hold = 0;
+      wait_idle();
+    end
+
+    // raised while crossings wait: they start at once, up to the new limit
+    note("limit: raised while crossings wait");
+    fresh_pages(stuck, 4, pages);
+    reg_write(CTRL, control_with(1));
+    l2_hold = 1;
+    foreach (pages[i]) offer_page(pages[i]);
+    expect_in_flight(1, "raised from 1");
+    reg_write(CTRL, control_with(3));
+    expect_in_flight(3, "raised to 3");
+    reg_write(CTRL, control_with(0));
+    expect_in_flight(4, "raised to 0");
+    l2_hold = 0;
+    wait_idle();
+
+    // a redirect empties the queue; crossings after it start only below the limit
+    note("limit: redirect with the limit reached");
+    fresh_pages(stuck, 4, pages);
+    fresh_pages(stuck, 3, later);
+    reg_write(CTRL, control_with(2));
+    read_counter(WALKS_STARTED, started);
+    read_counter(WALKS_SQUASHED, squashed);
+    l2_hold = 1;
+    foreach (pages[i]) offer_page(pages[i]);
+    expect_in_flight(2, "redirect");
+    reads = l2_requests_taken;
+    redirect_requests++;
+    fetch_idle(1);
+    foreach (later[i]) offer_page(later[i]);
+    expect_in_flight(4, "after the redirect");
+    if (l2_requests_taken - reads != 2)
+      fail($sformatf("after the redirect: %0d walks started, expected 2", l2_requests_taken - reads));
+    l2_hold = 0;
+    wait_idle();
+    expect_counter(WALKS_STARTED, started, 5, "WALKS_STARTED", "redirect");
+    expect_counter(WALKS_SQUASHED, squashed, 2, "WALKS_SQUASHED", "redirect");
+
+    // A redirect in each cycle of one walk at limit 1, with a crossing in the cycle after it.
+    // When the redirect meets a lookup, the squashed context is freed in the cycle in which
+    // that crossing reaches the queue head, and the crossing must start in that cycle.
+    note("limit: redirects across one walk at limit 1");
+    reg_write(CTRL, control_with(1));
+    l2_behaviour(4, 4, 100, 100);
+    for (int offset = 1; offset <= 40; offset++) begin
+      longint start;
+      fresh_pages(stuck, 1, pages);
+      fresh_pages(stuck, 1, later);
+      clk_tick();
+      start = cycle;
+      offer_page(pages[0]);
+      while (cycle < start + offset) clk_tick();
+      redirect_requests++;
+      fetch_idle(1);
+      offer_page(later[0]);
+      wait_fetches();
+      wait_idle();
+      probe(pages[0], MISS);
+      probe(later[0], MISS);
+      wait_probes();
+    end
+    l2_behaviour(2, 2, 100, 100);
+
+    // an invalidate: no walk starts while the clear runs, and the limit holds after it
+    note("limit: invalidate with the limit reached");
+    fresh_pages(stuck, 4, pages);
+    fresh_pages(stuck, 3, later);
+    reg_write(CTRL, control_with(2));
+    read_counter(WALKS_STARTED, started);
+    read_counter(WALKS_SQUASHED, squashed);
+    l2_hold = 1;
+    foreach (pages[i]) offer_page(pages[i]);
+    expect_in_flight(2, "invalidate");
+    reads = l2_requests_taken;
+    fork
+      invalidate();
+      begin
+        clk_ticks(150);
+        foreach (later[i]) offer_page(later[i]);
+      end
+    join
+    expect_in_flight(4, "after the invalidate");
+    if (l2_requests_taken - reads != 2)
+      fail($sformatf("after the invalidate: %0d walks started, expected 2", l2_requests_taken - reads));
+    l2_hold = 0;
+    wait_idle();
+    expect_counter(WALKS_STARTED, started, 5, "WALKS_STARTED", "invalidate");
+    expect_counter(WALKS_SQUASHED, squashed, 2, "WALKS_SQUASHED", "invalidate");
+
+    // COUNT_CLEAR leaves the limit and the walks as they are
+    note("limit: COUNT_CLEAR");
+    fresh_pages(stuck, 3, pages);
+    l2_hold = 1;
+    foreach (pages[i]) offer_page(pages[i]);
+    expect_in_flight(2, "COUNT_CLEAR");
+    reg_write(COUNT_CLEAR, 32'h1);
+    reg_check(CTRL);
+    expect_in_flight(2, "after COUNT_CLEAR");
+    expect_walking(1, "after COUNT_CLEAR");
+    l2_hold = 0;
+    wait_idle();
+    expect_counter(WALKS_STARTED, 0, 1, "WALKS_STARTED", "COUNT_CLEAR");
+    expect_counter(WALKS_FAULTED, 0, 3, "WALKS_FAULTED", "COUNT_CLEAR");
+    expect_counter(WALKS_SQUASHED, 0, 0, "WALKS_SQUASHED", "COUNT_CLEAR");
+    expect_counter(L2_READS, 0, 1, "L2_READS", "COUNT_CLEAR");
+
+    // clear again, because the walks counted as ended were started before the first clear
+    reg_write(COUNT_CLEAR, 32'h1);
+
+    // bits 6:4 are written through strobe 0 alone, and the other bits read 0
+    note("limit: CTRL byte strobes");
+    reg_write(CTRL, control_with(1));
+    reg_write(CTRL, 32'hFFFF_FF73, 4'b1110);
+    reg_check(CTRL);
+    fresh_pages(stuck, 3, pages);
+    l2_hold = 1;
+    foreach (pages[i]) offer_page(pages[i]);
+    expect_in_flight(1, "limit 1 kept through strobes 3:1");
+    l2_hold = 0;
+    wait_idle();
+    reg_write(CTRL, 32'hFFFF_FFFF, 4'b0001);
+    reg_check(CTRL);
+    reg_write(CTRL, 32'h0000_0F8B);
+    reg_check(CTRL);
+    for (int i = 0; i < 24; i++) begin
+      reg_write(CTRL | 12'($urandom % 4), $urandom, 4'($urandom));
+      reg_check(CTRL | 12'($urandom % 4));
+    end
+
+    // walks that translate, with the reads on the port never more than the limit
+    set_roots(roots.gcr3, roots.ncr3);
+    for (int limit = 1; limit <= 2; limit++) begin
+      bit [35:0] batch [$];
+      note($sformatf("limit: translating walks at WALK_LIMIT %0d", limit));
+      l2_behaviour(1, 30, 80, 80);
+      reg_write(CTRL, control_with(3'(limit)));
+      read_counter(WALKS_STARTED, started);
+      l2_read_limit = limit;
+      for (int i = 0; i < 8; i++) batch.push_back(pool[next++]);
+      demand_batch(batch);
+      l2_read_limit = 0;
+      expect_counter(WALKS_STARTED, started, 8, "WALKS_STARTED", $sformatf("translating at %0d", limit));
+    end
+
+    // walks in flight when the limit is lowered still fill the prefetch TLB
+    note("limit: lowered with translating walks in flight");
+    begin
+      bit [35:0] batch [$];
+      reg_write(CTRL, control_with(0));
+      read_counter(WALKS_SQUASHED, squashed);
+      for (int i = 0; i < WALK_CONTEXTS + 2; i++) batch.push_back(pool[next++]);
+      l2_hold = 1;
+      foreach (batch[i]) offer_page(batch[i]);
+      clk_ticks(LIMIT_SETTLE);
+      reg_write(CTRL, control_with(1));
+      l2_hold = 0;
+      demand_batch(batch, 0);
+      expect_counter(WALKS_SQUASHED, squashed, 0, "WALKS_SQUASHED", "lowered, translating");
+    end
+
+    // redirects swept across the walks, with crossings right behind them
+    note("limit: redirects across translating walks");
+    invalidate();
+    for (int offset = 0; offset < 40; offset++) begin
+      bit [35:0] batch [$];
+      bit [35:0] behind [$];
+      longint    start;
+      if (next + 7 > pool.size()) begin
+        invalidate();
+        shuffle_pages(pool);
+        next = 0;
+      end
+      for (int i = 0; i < 4; i++) batch.push_back(pool[next++]);
+      for (int i = 0; i < 3; i++) behind.push_back(pool[next++]);
+      if (offset % 2 == 0) l2_behaviour(4, 4, 100, 100);
+      else l2_behaviour(1, 12, 80, 80);
+      reg_write(CTRL, control_with(3'(1 + offset % 3)));
+      clk_tick();
+      start = cycle;
+      foreach (batch[i]) offer_page(batch[i]);
+      while (cycle < start + offset) clk_tick();
+      redirect_requests++;
+      fetch_idle(1);
+      foreach (behind[i]) offer_page(behind[i]);
+      foreach (batch[i]) behind.push_back(batch[i]);
+      demand_batch(behind);
+    end
+
+    reg_write(CTRL, control_with(0));
+    audit_counters("limit");
+    idle_reads = 1;
   endtask
 
   //----------------------------------------------------------------------------
