@@ -5,7 +5,7 @@ THREADS ?= 4
 ITP_THREADS = $(THREADS)
 export THREADS
 
-.PHONY: all ci lock bench check-bench-cases early signoff clean
+.PHONY: all ci lock bench check-bench-cases limit-figures early signoff clean
 
 all: place
 
@@ -27,6 +27,10 @@ bench:
 check-bench-cases:
 	sh tests/cases/bench_faults/run.sh
 	sh tests/cases/bench_squash_early/run.sh
+
+# Walks started and L2 reads of the workload at several walk limits
+limit-figures:
+	sh scripts/limit_figures.sh
 
 early: place
 	signoff run signoff/itp.toml --early build/flow/place.odb --out build/signoff/early -j $(THREADS)

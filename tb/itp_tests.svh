@@ -44,6 +44,7 @@ bit        workload_run = 0;
 longint    workload_fetches = 0;
 longint    workload_redirects = 0;
 longint    workload_switches = 0;
+int        workload_limit = 0;
 
 // Procedures are static methods of a class, so that each is compiled once
 class bench;
@@ -2519,7 +2520,7 @@ class bench;
       end
       case ($urandom % 10)
         0: reg_write(LOOKAHEAD, 32'h200 + $urandom % 32'h700);
-        1: reg_write(CTRL, chance(80) ? 32'h7 : (chance(50) ? 32'h3 : 32'h5));
+        1: reg_write(CTRL, (chance(80) ? 32'h7 : (chance(50) ? 32'h3 : 32'h5)) | (32'(workload_limit) << 4));
         2: reg_check(LOOKAHEAD);
         3: reg_read(12'h0F0 | 12'($urandom % 4), value, ok);
         4, 5: reg_check(STATUS);
@@ -2533,10 +2534,14 @@ class bench;
 
   static task test_workload();
     int        run_cycles = 60000;
+    longint    window_start;
+    longint    window;
     bit [31:0] counters [COUNTERS];
     roots_t    shared;
 
     void'($value$plusargs("cycles=%d", run_cycles));
+    void'($value$plusargs("walk_limit=%d", workload_limit));
+    if (workload_limit < 0 || workload_limit > 7) fail($sformatf("walk_limit %0d is not a WALK_LIMIT value", workload_limit));
     watchdog_ns = 200000.0 + run_cycles * clk_period * 3.0;
     l2_behaviour(20, 70, 90, 85);
     fill_percent = 60;
@@ -2578,8 +2583,10 @@ class bench;
     active_program  = 0;
     program_counter = program_target(1);
     configure(programs[0].roots, 3'b111);
+    if (workload_limit != 0) reg_write(CTRL, 32'h7 | (32'(workload_limit) << 4));
     reg_write(LOOKAHEAD, 32'h400);
     reg_write(COUNT_CLEAR, 32'h1);
+    window_start = cycle;
     note("workload: running");
 
     workload_run = 1;
@@ -2595,6 +2602,7 @@ class bench;
     wait_idle();
     wait_probes();
 
+    window = cycle - window_start;
     for (int i = 0; i < COUNTERS; i++) read_counter(counter_offset(i), counters[i]);
     $display("crossings offered %0d taken %0d dropped %0d", counters[0], counters[1], counters[2]);
     $display("lookups waiting %0d issued %0d", counters[3], counters[4]);
@@ -2603,6 +2611,8 @@ class bench;
     $display("l2 reads %0d, probes %0d, hits %0d", counters[9], counters[10], counters[11]);
     $display("fetch cycles %0d, redirects %0d, context switches %0d, fill payloads %0d",
              workload_fetches, workload_redirects, workload_switches, fill_payloads_checked);
+    $display("WALK_LIMIT %0d over %0d cycles: walks started %0.1f and L2 reads %0.1f per 10,000 cycles",
+             workload_limit, window, 10000.0 * counters[5] / window, 10000.0 * counters[9] / window);
 
     if (counters[0] == 0) fail("workload offered no crossing");
     else $display("FIGURE crossing_rate_permille %0d", longint'(counters[1]) * 1000 / longint'(counters[0]));
