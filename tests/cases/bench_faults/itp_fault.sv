@@ -59,6 +59,7 @@ module itp (
   reg  [5:0]   response_count = 0;
   wire [63:0]  core_l2_rsp_pte;
   wire         core_apb_psel;
+  wire [31:0]  core_apb_pwdata;
 
   itp_core u_core (
     .clk, .pclk, .rst_n, .presetn,
@@ -79,7 +80,9 @@ module itp (
     .l2_rsp_pte     (core_l2_rsp_pte),
     .redirect_valid,
     .apb_psel       (core_apb_psel),
-    .apb_penable, .apb_pwrite, .apb_paddr, .apb_pwdata, .apb_pstrb, .apb_pprot,
+    .apb_penable, .apb_pwrite, .apb_paddr,
+    .apb_pwdata     (core_apb_pwdata),
+    .apb_pstrb, .apb_pprot,
     .apb_prdata     (core_apb_prdata),
     .apb_pready     (core_apb_pready),
     .apb_pslverr    (core_apb_pslverr),
@@ -148,9 +151,20 @@ module itp (
   assign core_l2_rsp_pte = l2_rsp_pte;
 `endif
 
-`ifdef FAULT_PRDATA_IDLE
+`ifdef FAULT_LIMIT_HIGH
+  // WALK_LIMIT values 1 to 6 stored one higher, and read back as written
+  wire       ctrl_access   = apb_psel && apb_paddr[11:2] == 10'd0;
+  wire [2:0] written_limit = apb_pwdata[6:4];
+  wire [2:0] stored_limit  = core_apb_prdata[6:4];
+  assign core_apb_pwdata = (ctrl_access && apb_pwrite && written_limit != 3'd0 && written_limit != 3'd7)
+                         ? {apb_pwdata[31:7], written_limit + 3'd1, apb_pwdata[3:0]} : apb_pwdata;
+  assign apb_prdata      = (ctrl_access && !apb_pwrite && stored_limit > 3'd1)
+                         ? {core_apb_prdata[31:7], stored_limit - 3'd1, core_apb_prdata[3:0]} : core_apb_prdata;
+`elsif FAULT_PRDATA_IDLE
+  assign core_apb_pwdata = apb_pwdata;
   assign apb_prdata  = core_apb_prdata | {31'd0, !core_apb_pready};
 `else
+  assign core_apb_pwdata = apb_pwdata;
   assign apb_prdata  = core_apb_prdata;
 `endif
 

@@ -54,5 +54,6 @@ PTE_FRAME      walks      ERROR
 PRDATA_IDLE    registers  outside the completion of a read
 NO_SLVERR      registers  without pslverr
 PSEL_IDLE      apb_back_to_back  got no apb_pready
+LIMIT_HIGH     limit      walks in flight, expected
 CASES
 exit $status
