@@ -27,6 +27,7 @@ bench:
 check-bench-cases:
 	sh tests/cases/bench_faults/run.sh
 	sh tests/cases/bench_squash_early/run.sh
+	sh tests/cases/bench_limit_faults/run.sh
 
 # Walks started and L2 reads of the workload at several walk limits
 limit-figures:
