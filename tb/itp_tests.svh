@@ -16,9 +16,10 @@ int expected_started = 0;
 int expected_filled  = 0;
 int expected_faulted = 0;
 
-// Walk limit: values tried, cycles for held walks to reach the L2, and the cycles from the
-// last read of an ended walk to the first read of the walk that starts in its place
+// Walk limit: values tried, values lowered to, cycles for held walks to reach the L2, and the
+// cycles from the last read of an ended walk to the first read of the walk that starts in its place
 localparam int LIMIT_VALUES [6] = '{0, 1, 2, 5, 6, 7};
+localparam int LIMIT_LOWERED [2] = '{2, 5};
 localparam int LIMIT_SETTLE     = 150;
 int            limit_delay      = -1;
 int            idle_reads       = 1;
@@ -1318,10 +1319,12 @@ class bench;
       fail($sformatf("%s: %s rose by %0d, expected %0d", label, name, value - since, expected));
   endtask
 
-  // Let the held walks end one at a time. After each, the model gives the walks in flight,
-  // and a walk that starts must make its first read as soon after the last read of the walk
-  // that made room as it does with no limit.
+  // Let the held walks end one at a time, oldest read first, so that the context that started
+  // last ends last. After each, the model gives the walks in flight, and a walk that starts
+  // must make its first read as soon after the last read of the walk that made room as it
+  // does with no limit.
   static task release_walks(bit [2:0] limit, int in_flight, int waiting, string label);
+    l2_in_order = 1;
     while (in_flight > 0) begin
       int now;
       l2_release = 1;
@@ -1338,6 +1341,7 @@ class bench;
       end
       in_flight = now;
     end
+    l2_in_order = 0;
   endtask
 
   // Hold walks of pages that fault at their first read, then let them end one at a time
@@ -1398,20 +1402,21 @@ class bench;
 
     // lowered below the walks in flight: no walk ends early, none starts above the new limit
     note("limit: lowered with walks in flight");
-    begin
+    foreach (LIMIT_LOWERED[i]) begin
       bit [31:0] faulted;
+      string     label = $sformatf("lowered to %0d", LIMIT_LOWERED[i]);
       fresh_pages(stuck, WALK_CONTEXTS + 2, pages);
       reg_write(CTRL, control_with(0));
       read_counter(WALKS_STARTED, started);
       read_counter(WALKS_FAULTED, faulted);
       l2_hold = 1;
       foreach (pages[i]) offer_page(pages[i]);
-      expect_in_flight(WALK_CONTEXTS, "lowered");
-      reg_write(CTRL, control_with(2));
-      expect_in_flight(WALK_CONTEXTS, "lowered to 2");
-      expect_counter(WALKS_STARTED, started, WALK_CONTEXTS, "WALKS_STARTED", "lowered to 2");
-      expect_counter(WALKS_FAULTED, faulted, 0, "WALKS_FAULTED", "lowered to 2");
-      release_walks(2, WALK_CONTEXTS, 2, "lowered to 2");
+      expect_in_flight(WALK_CONTEXTS, "before lowering");
+      reg_write(CTRL, control_with(3'(LIMIT_LOWERED[i])));
+      expect_in_flight(WALK_CONTEXTS, label);
+      expect_counter(WALKS_STARTED, started, WALK_CONTEXTS, "WALKS_STARTED", label);
+      expect_counter(WALKS_FAULTED, faulted, 0, "WALKS_FAULTED", label);
+      release_walks(3'(LIMIT_LOWERED[i]), WALK_CONTEXTS, 2, label);
       l2_hold = 0;
       wait_idle();
     end
@@ -1602,9 +1607,52 @@ class bench;
       demand_batch(behind);
     end
 
-    reg_write(CTRL, control_with(0));
     audit_counters("limit");
+
+    // a reset of the clk domain clears the limit, and no walk starts in the clear after it
+    note("limit: reset");
+    reg_write(CTRL, control_with(3));
+    start_up_during_clear();
+    reg_check(CTRL);
+    reg_write(CTRL, control_with(1));
+    fresh_pages(roots, 1, pages);
+    offer_page(pages[0]);
+    clk_ticks(20);
+    begin
+      bit [31:0] status;
+      bit        ok;
+      int        checked = 0;
+      reg_read(STATUS, status, ok);
+      while (ok && status[0]) begin
+        if (status[1]) fail($sformatf("STATUS %h: a walk runs during the clear after reset", status));
+        read_counter(WALKS_STARTED, started);
+        reg_read(STATUS, status, ok);
+        if (ok && status[0] && started != 0)
+          fail($sformatf("WALKS_STARTED %0d during the clear after reset", started));
+        checked++;
+      end
+      if (checked == 0) fail("bench: the clear after reset ended before the crossing was checked");
+      else note($sformatf("limit: %0d STATUS reads in the clear after reset with a crossing waiting", checked));
+    end
+    wait_clear();
+    wait_idle();
+    expect_counter(WALKS_STARTED, 0, 1, "WALKS_STARTED", "after the reset");
     idle_reads = 1;
+  endtask
+
+  // Reset both domains and return as soon as a register read completes, with the clear running
+  static task start_up_during_clear();
+    bit [31:0] status;
+    bit        ok = 0;
+    rst_n   = 0;
+    presetn = 0;
+    safe_delay(70.0);
+    presetn = 1;
+    safe_delay(23.0);
+    rst_n = 1;
+    front_reset();
+    for (int i = 0; i < 20 && !ok; i++) reg_read(STATUS, status, ok);
+    if (!ok || !status[0]) fail($sformatf("STATUS %h after reset, CLEARING expected", status));
   endtask
 
   //----------------------------------------------------------------------------
