@@ -60,6 +60,7 @@ The tools are the machine's: OpenROAD-flow-scripts with the ASAP7 platform (`$FL
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets, and measures the spare fabric (scripts/check_spares.tcl) |
 | `make bench` | The testbench runs, coverage and mutants through the sign-off command |
 | `make check-bench-cases` | Builds the bench on faulty copies of the design (tests/cases/bench_*) and expects it to fail |
+| `make limit-figures` | Builds the bench and runs the workload at walk limits 0, 1, 2 and 4 (`LIMITS` sets others), with the walks started and L2 reads per 10,000 cycles in build/tb/limit_figures/table.txt |
 | `make final` | Clock tree, global and detailed routing, ECO rounds until one finds nothing to repair, and GDS (build/flow/final.odb, final.gds), with a shift-mode report of each stage |
 | `make views` | Hand-off views: LEF abstract, early and late Liberty per mode and corner with the block's on-chip variation in their arcs, stand-alone SDC per mode and corner, netlist, SPEF; `make views-commit` copies the committed ones to views/ |
 | `make defaults` | Flow defaults for later blocks into build/defaults; `make defaults-commit` copies them to flow/defaults/ |
