@@ -18,6 +18,9 @@ ITP_BASE_DEF_SHA256 := 9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd
 # The spare gate types, from the full cluster's list
 ECO_SPARE_TYPES = $$(sed -n 's/^set tech(spare_full) {\(.*\)}$$/\1/p' $(ITP_SETUP)/tech.tcl | tr ' ' '\n' | \
   grep -v -e '^[0-9]' -e '^SDF' -e '^ICG' -e '^TIE' | sort -u | tr '\n' ' ')
+# How many of each type one full and one logic cluster hold together
+ECO_SPARE_COUNTS = $$(sed -n 's/^set tech(spare_\(full\|logic\)) {\(.*\)}$$/\2/p' $(ITP_SETUP)/tech.tcl | tr ' ' '\n' | \
+  paste - - | awk '{count[$$1] += $$2} END {for (name in count) printf "%s=%d,", name, count[name]}')
 itp_eco_late = cd $(ITP_ROOT) && ITP_SETUP=$(ITP_SETUP) ITP_FLOW=$(ITP_ECO) ITP_THREADS=$(ECO_THREADS) \
   ITP_ECO_START=$(ECO_START) ITP_ECO_PATCH=$(ITP_ECO)/patch/patch.json $(1) \
   openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
@@ -55,7 +58,7 @@ $(eval $(call itp_eco_stamp,patch,$(ITP_FLOW)/synth.v $(ITP_ECO)/synth.v $(ITP_R
 $(ITP_ECO)/patch/patch.json: $(ITP_ECO_HASH)/patch.sha256
 	cd $(ITP_ROOT) && python3 scripts/eco_patch.py --old $(ITP_FLOW)/synth.v --new $(ITP_ECO)/synth.v \
 	  $$(sed -n 's/^set tech(libs,\(slow\|macro\)) {\(.*\)}$$/\2/p' $(ITP_SETUP)/tech.tcl | tr ' ' '\n' | sed 's/^/--liberty /') \
-	  --spare-types "$(ECO_SPARE_TYPES)" --mode points --out $(ITP_ECO)/patch
+	  --spare-types "$(ECO_SPARE_TYPES)" --spare-counts "$(ECO_SPARE_COUNTS)" --mode points --out $(ITP_ECO)/patch
 
 # Built from spares on the base, which must be release 1.3's, and routed
 # on the changed nets alone
