@@ -34,7 +34,7 @@ $(ITP_ECO_HASH)/$(1).sha256: itp-force $(2)
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "eco: $(1) inputs changed"; fi
 endef
 
-.PHONY: base eco-synth eco-final metal-final spare-mix eco-trial check-eco-too-large check-eco-patch masks
+.PHONY: base eco-synth eco-final metal-final spare-mix eco-trial check-eco-too-large check-eco-patch masks check-masks
 
 # The base: release 1.3's layout, which must have that release's final DEF
 base: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds $(ITP_STAGE_SHIFT) $(ITP_FLOW)/reports/base_digest.txt
@@ -87,9 +87,14 @@ views check-views check-views-case views-commit views-probe: metal-final
 
 # The masks that the change makes anew: the layers whose shapes differ
 # between the base's GDS and the change's
+ECO_MASKS ?= M1-M7,V1-V6
 masks: base metal-final
 	cd $(ITP_ROOT) && $(PYTHON_EXE) scripts/mask_diff.py $(ITP_FLOW)/final.gds $(ITP_ECO)/final.gds \
-	  --allow M1-M7,V0-V7 --out $(ITP_ECO)/reports/masks.txt
+	  --allow $(ECO_MASKS) --out $(ITP_ECO)/reports/masks.txt
+
+# The compare must fail on the base's GDS with one cell moved
+check-masks: base
+	cd $(ITP_ROOT) && sh tests/cases/mask_diff_moved_cell/run.sh $(ITP_FLOW)/final.gds
 
 endif
 
