@@ -101,7 +101,7 @@ Walks and translations
 
 A free walk context takes the oldest crossing in the queue when ``CTRL.WALK_EN`` is 1 and no clear is in progress. Clearing ``WALK_EN`` stops new walks, and walks already started finish. At most one walk starts in a cycle.
 
-``CTRL.WALK_LIMIT`` bounds the number of busy contexts, and with it the block's share of page-table reads and walk-cache lookups. A context is busy from the cycle after it takes a crossing until the cycle after its walk ends, and a squashed walk's context stays busy until its last lookup has returned. ``STATUS.WALKING`` is 1 while any context is busy. With ``WALK_LIMIT`` at 0 there is no limit. With a value from 1 to 7, a crossing is taken in cycle t only if fewer than ``WALK_LIMIT`` contexts are busy in cycle t. A value of 6 or more, the number of contexts in ``STATUS``, limits nothing. The limit adds no delay of its own: a context that is busy in cycle t and free in cycle t+1 no longer counts in cycle t+1, and a crossing may start in that cycle, as it may in any free context. A new ``WALK_LIMIT`` applies from the same cycle as a ``WALK_EN`` written with it. Lowering the limit below the number of busy contexts ends no walk. Those walks finish, as they do when ``WALK_EN`` is cleared, and no walk starts until fewer contexts than the new limit are busy. So in every cycle, the busy contexts number at most the limit, or at most those busy in the cycle before, whichever is more.
+``CTRL.WALK_LIMIT`` bounds the number of busy contexts, and with it the block's share of page-table reads and walk-cache lookups. A context is busy from the cycle after it takes a crossing until the cycle after its walk ends, and a squashed walk's context stays busy until its last lookup has returned. ``STATUS.WALKING`` is 1 while any context is busy. With ``WALK_LIMIT`` at 0 there is no limit, and a value of 6 or more, the number of contexts in ``STATUS``, limits nothing. With a value from 1 to 5, a crossing is taken in cycle t only if the contexts busy in cycle t-1, plus one if a walk started in cycle t-1, number fewer than ``WALK_LIMIT``. That sum is never below the number of contexts busy in cycle t, so in every cycle the busy contexts number at most the limit, or at most those busy in the cycle before, whichever is more. The count is taken a cycle early to keep it off the start's own timing path, and a freed context therefore counts one cycle longer: a context that is busy in cycle t and free in cycle t+1 is counted for the last time in cycle t+1, and a crossing that waits only for the limit starts in cycle t+2. A new ``WALK_LIMIT`` applies from the same cycle as a ``WALK_EN`` written with it. Lowering the limit below the number of busy contexts ends no walk. Those walks finish, as they do when ``WALK_EN`` is cleared, and no walk starts until the count falls below the new limit.
 
 Each walk translates one guest virtual page through two dimensions of 4-level tables with 64-bit entries, rooted at ``GCR3`` (a guest physical address) and ``NCR3`` (a host physical address). A level-L table is indexed by virtual or guest physical address bits ``12+9(L-1)+8 : 12+9(L-1)``. Every guest table address, and the final guest page, is a guest physical address that is translated through the host tables.
 

@@ -143,7 +143,7 @@ module itp_walk_pipeline #(
     wire [N-1:0] free = ~busy;
     wire [N-1:0] free_lowest = free & (~free + 1'b1);
 
-    // count the busy contexts against the walk limit, 0 meaning none
+    // count the busy contexts for the walk limit
     reg [3:0] busy_count;
     integer b;
 
@@ -153,9 +153,22 @@ module itp_walk_pipeline #(
             busy_count = busy_count + {3'd0, busy[b]};
     end
 
-    // Keep the limit as one net, so that a metal-only change can gate the
-    // start logic of release 1.3 with it
-    (* keep *) wire below_limit = (walk_limit == 3'd0) || (busy_count < {1'b0, walk_limit});
+    // The limit compares the contexts busy in the cycle before, plus the walk
+    // started then, which bound those busy now. The registered count keeps the
+    // adder off the start's own path. Keep the limit as one net, so that a
+    // metal-only change can gate the start logic with it.
+    reg [3:0] busy_count_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            busy_count_q <= 4'd0;
+        else
+            busy_count_q <= busy_count;
+    end
+
+    wire [3:0] busy_bound = busy_count_q + {3'd0, event_walk_started};
+    (* keep *) wire below_limit = (walk_limit == 3'd0) || ({1'b0, walk_limit} >= N) ||
+                                  (busy_bound < {1'b0, walk_limit});
 
     assign queue_pop = queue_valid & walk_enable & ~clearing & ~kill & (|free) & below_limit;
     assign start = queue_pop ? free_lowest : {N{1'b0}};
