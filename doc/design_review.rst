@@ -111,4 +111,23 @@ F8   low      With BUFx12f drivers on the data inputs, release 1.1's       The m
               in the flat block, which the stand-alone SDC leaves                                                                       a run record) and on release
               undriven; with the clocks kept, the models read up to 1.9 ps                                                              1.2's.
               optimistic.
+F9   medium   A walk limit counted from the live contexts would let a      The limit counts what STATUS.WALKING counts, squashed        The bound check's busy_over_limit
+              redirect start new walks while the squashed ones still wait  contexts included until they are freed (Walks and            and walk_over_limit assertions in
+              for their lookups, so more contexts than the limit would be  translations in the specification).                          every run; the limit test's
+              busy.                                                                                                                     redirect sweep in l2,limit.
+F10  medium   Lowering WALK_LIMIT below the number of walks in flight      Lowering the limit ends no walk, and no walk starts until    The limit test lowers the limit to
+              could end or squash walks, or let a start through in the     the count falls below the new limit; the new value applies   2 and to 5 with walks held at the
+              cycle of the write.                                          from the cycle of the write, as WALK_EN does.                L2 and counts the reads
+                                                                                                                                        outstanding against the model.
+F11  medium   Counting the busy contexts in the start's own cycle puts an  The count is registered, and the limit compares it with the  The bound check's walk_held_back
+              adder of six inputs on the start path, which a metal-only    walk started in the cycle before, which bounds the busy      assertion (a start held back one
+              change of release 1.3 could not time: a development build    contexts now. A freed context counts one cycle longer, and 6 cycle too many fails); the limit
+              missed setup by 473 ps on it.                                or more limits nothing.                                      test's timing of the first read of
+                                                                                                                                        a waiting walk at each limit; the
+                                                                                                                                        stage reports of the 1.3.1 layout.
+F12  low      A start held back by an off-by-one in the count would cut    None beyond the rule; the start cycle is fixed by the        walk_held_back, and the planted
+              throughput without any wrong result.                         specification.                                               faults of the bench-fault cases (a
+                                                                                                                                        limit stored one too high, a count
+                                                                                                                                        that leaves out the walk started
+                                                                                                                                        in the cycle before).
 ==== ======== ============================================================ ============================================================ ==================================

@@ -140,11 +140,11 @@ set cells [dict get $patch cells]
 set leaves [dict get $patch leaves]
 set registers [dict get $patch registers]
 set endpoints [dict get $patch endpoints]
-set points [expr {[dict exists $patch points] ? [dict get $patch points] : {}}]
+set patch_points [expr {[dict exists $patch points] ? [dict get $patch points] : {}}]
 set kept [expr {[dict exists $patch kept] ? [dict get $patch kept] : {}}]
 say "patch $patch_file: [llength $cells] cells, [llength $registers] new registers, [llength $endpoints] endpoints,\
-  [llength $points] points, [llength $leaves] leaves"
-if {![llength $endpoints] && ![llength $points] && ![llength $registers]} {
+  [llength $patch_points] points, [llength $leaves] leaves"
+if {![llength $endpoints] && ![llength $patch_points] && ![llength $registers]} {
   error "the patch changes no endpoint"
 }
 
@@ -152,7 +152,7 @@ if {![llength $endpoints] && ![llength $points] && ![llength $registers]} {
 # own that carries the old value to the patch and to the inputs that keep it
 set point_of [dict create]
 set point_drivers {}
-foreach point $points {
+foreach point $patch_points {
   set inst [find_inst [dict get $point instance]]
   if {$inst eq "NULL" || [set iterm [$inst findITerm [dict get $point pin]]] eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "point: no net on [dict get $point instance]/[dict get $point pin] in the layout"
@@ -294,7 +294,7 @@ foreach endpoint $endpoints {
 }
 
 # The points' nets and the inputs that keep their old values
-foreach point $points iterm $point_drivers {
+foreach point $patch_points iterm $point_drivers {
   dict set net_of [dict get $point net] [$iterm getNet]
   dict lappend fixed [dict get $point net] [centre_of [$iterm getInst]]
 }
@@ -518,8 +518,8 @@ foreach pair $kept_pins {
   $iterm disconnect
   $iterm connect [lindex $old_nets $index]
 }
-if {[llength $points]} {
-  say "[llength $points] points moved to nets of their own, [llength $kept_pins] inputs keep the old values"
+if {[llength $patch_points]} {
+  say "[llength $point_drivers] points moved to nets of their own, [llength $kept_pins] inputs keep the old values"
 }
 
 proc tie_high_net {cluster} {
