@@ -130,6 +130,7 @@ check-eco-too-large:
 # The patch cases, each of which must behave
 check-eco-patch: $(ITP_SETUP)/tech.tcl
 	cd $(ITP_ROOT) && sh tests/cases/eco_patch_small/run.sh
+	cd $(ITP_ROOT) && sh tests/cases/eco_patch_points/run.sh
 	cd $(ITP_ROOT) && sh tests/cases/eco_patch_rectify/run.sh
 	cd $(ITP_ROOT) && sh tests/cases/eco_patch_identical/run.sh
 	cd $(ITP_ROOT) && sh tests/cases/eco_patch_bad_input/run.sh

@@ -2058,7 +2058,8 @@ def register_gate(old_graph, new_graph, endpoint_values, held_values, mask):
         return None
     old_by_value = {}
     for net in old_graph.order:
-        if old_graph.source[net][0] is None:
+        leaf = old_graph.source[net][0]
+        if leaf is None or leaf[0] == "register":
             old_by_value.setdefault(old_graph.value[net], net)
     merges = set()
     constant = set(held_constant)
