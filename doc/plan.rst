@@ -119,7 +119,7 @@ An invalidate is accepted when the register write reaches the ``clk`` domain. In
 
 The same clear runs whenever the ``clk`` domain leaves reset, because the caches' valid bits are in the macros, which no reset clears. ``STATUS.CLEARING`` covers the drain and the clear. An invalidate that arrives during a drain or a clear starts both again, and is acknowledged at the end. No walk starts in a cycle with a squash or an invalidate.
 
-The L2 port's staging register is refilled only when it or the port register is empty, so ``l2_req_ready`` drives only the port register, the staging valid and an event flop. Requests leave at up to two in three cycles. Lookups, staged reads and completions are chosen round-robin among contexts, new walks take the lowest free context, and reads the lowest free ID. A fill read waits only for a fill of the same set of its own cache that is in R or C. Replacement takes a way with the same key, then the lowest invalid way, then the way that the cache's LFSR (x^8 + x^6 + x^5 + x^4 + 1, stepped on each merge) gives.
+The L2 port's staging register is refilled only when it or the port register is empty, so ``l2_req_ready`` drives only the port register, the staging valid and an event flop. Requests leave at up to two in three cycles. Lookups, staged reads and completions are chosen round-robin among contexts, new walks take the lowest free context, and reads the lowest free ID. The walk limit compares a registered count of the busy contexts, plus the walk started in the cycle before, with ``CTRL.WALK_LIMIT``, so that no adder lies on the start's own path; the comparison is one net (kept through synthesis) that gates the start. A fill read waits only for a fill of the same set of its own cache that is in R or C. Replacement takes a way with the same key, then the lowest invalid way, then the way that the cache's LFSR (x^8 + x^6 + x^5 + x^4 + 1, stepped on each merge) gives.
 
 Registers and the clock crossing
 --------------------------------
@@ -272,9 +272,9 @@ Spare flops sit out of the scan chains, with SI and SE tied low, so that a metal
 
 The floorplan counts the spares in the starting utilization. It reserves the fabric's area, with the full clusters predicted from the core's cell-row area, and sizes the core at 53% of the netlist's cells, the reserve and the macros. The floorplan check judges the utilization with the spares that placement added.
 
-The metal-only ECO stage (``make eco-metal ECO_RTL=<folder>``, ``flow/eco.mk``) takes a changed RTL and the final database. It synthesizes the RTL with the flow's own settings, and ``scripts/eco_patch.py`` finds the changed logic: it matches the nets of both netlists by structure and by random simulation, proves the candidates that did not change and drops them, and builds each changed endpoint as a rewire, as the old net corrected by a difference, or as its new cone, whichever is smallest. The patch is re-mapped onto the spare types and proven equal to the new netlist. ``flow/scripts/eco_metal.tcl`` then places each patch cell and new register on the nearest free spare of its type, by where its nets pull it, rewires them, takes the wires off every net whose pins changed and routes those nets on M2 to M7. M8 and M9 carry the grid and stay untouched. The stage extracts the result and writes its database, DEF, GDS and views into ``build/eco``. A change is signed off with ``make eco-signoff``, which runs sign-off with a ``[frozen]`` section against the released final database.
+The metal-only ECO stage (``flow/eco.mk``) takes a changed RTL (``ECO_RTL``, rtl/ by default) and the base's final database. It synthesizes the RTL with the flow's own settings, and ``scripts/eco_patch.py`` finds the changed logic. It matches the nets of both netlists by structure and by random simulation. In its points mode, which the stage uses, it then looks for the old nets where the change begins rather than patching every changed register. Each new register is held at its reset state, under which the new netlist must behave as the old one, and the nets of the new logic that are then constant mark where it meets the old. An old net that equals a new net under that hold becomes a point: its driver moves to a net of its own, and the patch drives the old net with the new function, so that every load of it, gate copies and buffer trees included, sees the change. A register output that the new logic only gates becomes a point with one gate, and a cell that must still read the old value, such as a register's read-back, is rewired to the moved driver. The old netlist is simulated with the points in place, and an endpoint that still differs gets a point of its own or is patched alone. Each point's function is built back from the old nets that carry its value once the earlier points are in place, re-mapped onto the spare types with each type costing more the scarcer it is in a cluster, and the old netlist with the whole patch is proven equal to the new one by ABC. ``flow/scripts/eco_metal.tcl`` then places each patch cell and new register on the nearest free spare of its type, by where its nets pull it; where the fabric near it has none, a gate of another type with inputs joined stands in (an ``AOI21`` for a ``NOR2``, an ``AO22`` for an ``AND2``). It rewires them, takes the wires off every net whose pins changed and routes those nets on M2 to M7. M8 and M9 carry the grid and stay untouched. The stage extracts the result and writes its database, DEF and GDS into ``build/eco``, and the release's views come from it. ``make masks`` compares the base's GDS with the change's layer by layer and lists the masks to make again (``scripts/mask_diff.py``); it fails if a layer outside M1 to M7 and V1 to V6 changed or a placed cell differs.
 
-The stage adds, removes, moves and resizes no cell. Hold at a changed endpoint below 5 ps is fixed with up to three spare ``BUFx2`` in front of it, setup only by the choice of spares. It stops with a message when no free spare of a needed type lies within two pitches (34.56 um) of where the patch wants it, when hold cannot be met with spare buffers, and for an endpoint that becomes a constant. The router may move wires of neighbouring nets in the rows that it reopens.
+The stage adds, removes, moves and resizes no cell. Hold at a changed endpoint below 5 ps is fixed with up to three spare ``BUFx2`` in front of it, setup only by the choice of spares. It stops with a message when no free spare of a needed type, or of a type that can stand in for it, lies within two pitches (34.56 um) of where the patch wants it, when hold cannot be met with spare buffers, and for an endpoint that becomes a constant. The router may move wires of neighbouring nets in the rows that it reopens.
 
 Sizes and margins
 -----------------
