@@ -18,10 +18,12 @@ Metal-only changes
 
 The block carries spare cells in its base layers (*FEALE-ITP plan*, section Spare cells and metal-only changes), so a late change of its function can be made in M1 to M7 alone. Such a change keeps the outline, the pins, every cell and the M8 and M9 grid of the release it starts from, and its sign-off holds them to that release's final database. It comes with a new GDS, netlist and SPEF and new timing models and stand-alone SDCs, since the timing of the changed paths moves; the LEF abstract stays the same. Read the new views at the top as for any release. A register that the change adds is not on a scan chain, so the chains and their lengths stay as they are.
 
+Release 1.3.1 is such a change on release 1.3's base layers. It adds ``CTRL.WALK_LIMIT`` (bits 6:4), which bounds the number of walk contexts that are busy at once (*FEALE-ITP interface*, sections Registers and Walks and translations). There is no port, pin or timing arc that release 1.3 did not have, and no change to the LEF abstract, the pin order or the constraints; only the timing models' values and the netlist change. The field resets to 0, which limits nothing, so software written for release 1.3 sees release 1.3's behaviour. Bits 6:4 of ``CTRL`` read back as written, where release 1.3 read them as 0. To use the limit, write it together with ``WALK_EN`` (a write of ``CTRL`` with bits 6:4 at 0 clears it again). A limit of 6 or more, the number of contexts, limits nothing.
+
 Views
 -----
 
-``make views`` builds every view from the final database into build/flow/views. The abstract, the timing models and the stand-alone SDCs are also committed under views/, and every sign-off run rebuilds them and compares the two. The netlist, SPEF and GDS are built only.
+``make views`` builds every view from the release's final database, the metal-only change in build/eco, into build/eco/views. The abstract, the timing models and the stand-alone SDCs are also committed under views/, and every sign-off run rebuilds them and compares the two. The netlist, SPEF and GDS are built only.
 
 ================================ ====================================== =========================================
 File                             Content                                Corners and modes
@@ -37,10 +39,10 @@ itp_fast_late.lib
 views/itp_shift_CORNER_early.lib the same                               SS, TT and FF, ``shift``
 and _late.lib
 views/itp_MODE_CORNER.sdc        Stand-alone SDC                        each mode at each corner
-build/flow/views/itp.v           Gate netlist, fill and taps removed    --
-build/flow/views/itp.spef        OpenRCX extraction of the final        one RC set for every corner
+build/eco/views/itp.v            Gate netlist, fill and taps removed    --
+build/eco/views/itp.spef         OpenRCX extraction of the final        one RC set for every corner
                                  layout
-build/flow/final.gds             Layout, cells as instances             --
+build/eco/final.gds              Layout, cells as instances             --
 ================================ ====================================== =========================================
 
 OpenSTA's ``write_timing_model`` writes a nominal model for each mode and corner, in a session with only that corner's libraries loaded, from the stand-alone SDC of the same mode and corner, with no driving cell on the clock ports (flow/scripts/views.tcl). flow/scripts/model_margins.py then writes the early and the late model from it, with the block's own on-chip variation in the arcs (below), and names itself on each model's first line. The input setup and hold constraints are tables over the transition at the model's input pin, and the clock-to-output delays tables over the output's load. The ``shift`` models add what ``func`` holds off by case analysis: setup and hold arcs on ``scan_in`` and the scan paths to ``scan_out``, and a ``pclk`` arc on ``rst_n``.
@@ -87,7 +89,7 @@ How the margins are made
 
 For each port and edge, flow/scripts/model_margins.py compares the slack of the flat block as sign-off times it (final.odb, final.spef and the block's own SDC, derates and all) with the slack of the nominal model read back with the stand-alone SDC, and adds the difference, plus 0.5 ps, to the input's setup or hold constraint or to the output's clock-to-output delay. On an output, the late model takes the setup shortfall and the early model the hold shortfall; the delay's slope over load is scaled by 1.05 in the late model and 0.95 in the early one, as the output's own driver would be.
 
-On an input both slacks are measured three times, with ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R`` on every data input, and each constraint becomes a table over the transition that each cell gives at the model's pin. At the block's own pin loads BUFx12f gives the sharpest edge of the kit's buffers and BUFx4 the slowest at most pins, so the edge of any of the kit's buffers falls within the range that the tables were measured over (7.7 to 18.1 ps at SS, 3.9 to 8.1 ps at FF). Drive strength does not order the edges at these loads: BUFx3 gives a sharper edge than BUFx4 at every input. Two points closer than 1 ps are written as one, with the larger margin, so that no table is steeper than its measurement allows. The margins at SS in ``func``, with BUFx4, as release 1.2's views gave them (release 1.3's, built the same way, are in build/flow/handoff/margins_MODE_CORNER.txt, from +10.5 ps for input setup and +13.8 ps for input hold):
+On an input both slacks are measured three times, with ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R`` and ``BUFx12f_ASAP7_75t_R`` on every data input, and each constraint becomes a table over the transition that each cell gives at the model's pin. At the block's own pin loads BUFx12f gives the sharpest edge of the kit's buffers and BUFx4 the slowest at most pins, so the edge of any of the kit's buffers falls within the range that the tables were measured over (7.7 to 18.1 ps at SS, 3.9 to 8.1 ps at FF). Drive strength does not order the edges at these loads: BUFx3 gives a sharper edge than BUFx4 at every input. Two points closer than 1 ps are written as one, with the larger margin, so that no table is steeper than its measurement allows. The margins at SS in ``func``, with BUFx4, as release 1.2's views gave them (release 1.3.1's, built the same way, are in build/eco/handoff/margins_MODE_CORNER.txt, from +10.5 ps for input setup and +13.8 ps for input hold):
 
 ================================ ============================= ==================================
 Arc                              Margin at SS (TT, FF smaller) Largest at
@@ -101,7 +103,7 @@ Output delay, early model        -26.6 to -65.8 ps             ``scan_out[4]``
 
 Over the tables' transitions the input margins at SS move from their value with BUFx4 by -0.1 to +2.5 ps for hold and by -3.1 to +0.6 ps for setup, and at FF by 0 to +1.0 ps and by -1.2 to +0.1 ps. The sharper the edge, the more hold margin the model needs.
 
-Each margin is the nominal model's excess over the flat block under the stand-alone SDC, which is the derates that ``write_timing_model`` leaves out and, on outputs, a shift of up to 11 ps in its clock-to-output values whose cause was not found (runs/008-release-1.0.2.rst), plus up to 8.5 ps at SS from the difference between the two SDCs, whose clock ports are driven in the block's SDC and not in the stand-alone one. build/flow/handoff/margins_MODE_CORNER.txt lists every arc's margin, and its head the split. ``rst_n`` and ``presetn`` are bounded by ``set_max_delay -ignore_clock_latency``, which the stand-alone SDC keeps; their setup arcs hold the clock insertion that the bound leaves out, so under any other constraint they read that much pessimistic. In ``shift``, ``rst_n`` has setup arcs to both clocks, and both take the margin of its worse check. In ``func`` the clock-to-output arcs of ``scan_out`` keep their nominal late values, since their setup check is false in that mode.
+Each margin is the nominal model's excess over the flat block under the stand-alone SDC, which is the derates that ``write_timing_model`` leaves out and, on outputs, a shift of up to 11 ps in its clock-to-output values whose cause was not found (runs/008-release-1.0.2.rst), plus up to 8.5 ps at SS from the difference between the two SDCs, whose clock ports are driven in the block's SDC and not in the stand-alone one. build/eco/handoff/margins_MODE_CORNER.txt lists every arc's margin, and its head the split. ``rst_n`` and ``presetn`` are bounded by ``set_max_delay -ignore_clock_latency``, which the stand-alone SDC keeps; their setup arcs hold the clock insertion that the bound leaves out, so under any other constraint they read that much pessimistic. In ``shift``, ``rst_n`` has setup arcs to both clocks, and both take the margin of its worse check. In ``func`` the clock-to-output arcs of ``scan_out`` keep their nominal late values, since their setup check is false in that mode.
 
 What the check shows
 ~~~~~~~~~~~~~~~~~~~~
