@@ -34,7 +34,7 @@ $(ITP_ECO_HASH)/$(1).sha256: itp-force $(2)
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "eco: $(1) inputs changed"; fi
 endef
 
-.PHONY: base eco-synth eco-final metal-final spare-mix eco-trial check-eco-too-large check-eco-patch masks check-masks eco-unobserved
+.PHONY: base eco-synth eco-final metal-final spare-mix eco-trial check-eco-too-large check-eco-patch masks check-masks eco-unobserved eco-spares
 
 # The base: release 1.3's layout, which must have that release's final DEF
 base: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds $(ITP_STAGE_SHIFT) $(ITP_FLOW)/reports/base_digest.txt
@@ -91,6 +91,10 @@ ECO_MASKS ?= M1-M7,V1-V6
 masks: base metal-final
 	cd $(ITP_ROOT) && $(PYTHON_EXE) scripts/mask_diff.py $(ITP_FLOW)/final.gds $(ITP_ECO)/final.gds \
 	  --allow $(ECO_MASKS) --out $(ITP_ECO)/reports/masks.txt
+
+# The spares that the change took, by type and by cluster
+eco-spares:
+	cd $(ITP_ROOT) && python3 scripts/eco_spares_used.py $(ITP_ECO)/reports/eco_metal.txt | tee $(ITP_ECO)/reports/spares_used.txt
 
 # The patch cells that only the new registers, outside the scan chains, read
 eco-unobserved:
