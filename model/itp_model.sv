@@ -260,19 +260,35 @@ package itp_model;
     return registers[CTRL][6:4];
   endfunction
 
-  // Whether a crossing may start with the given number of busy contexts; a limit of 0 is none
-  function automatic bit walk_may_start(int busy, bit [2:0] limit);
-    if (busy >= WALK_CONTEXTS) return 0;
-    return limit == 0 || busy < int'(limit);
+  // Whether the limit lets a crossing start, from the contexts busy in the cycle before and
+  // whether a walk started then. A limit of 0, or of WALK_CONTEXTS or more, limits nothing.
+  function automatic bit walk_may_start(int busy_before, bit started_before, bit [2:0] limit);
+    if (limit == 0 || int'(limit) >= WALK_CONTEXTS) return 1;
+    return busy_before + int'(started_before) < int'(limit);
   endfunction
 
-  // Contexts busy once the waiting crossings have started as far as the limit lets them
+  // Contexts busy once the waiting crossings have started as far as the limit lets them,
+  // counted from a cycle in which no walk has just started and none ends
   function automatic int walks_after_starts(int busy, int waiting, bit [2:0] limit);
-    while (waiting > 0 && walk_may_start(busy, limit)) begin
-      busy++;
-      waiting--;
+    int busy_before = busy;
+    bit started = 0;
+    forever begin
+      int busy_now = busy_before + int'(started);
+      bit start = waiting > 0 && busy_now < WALK_CONTEXTS
+                  && walk_may_start(busy_before, started, limit);
+      if (!start && !started) return busy_now;
+      waiting -= int'(start);
+      busy_before = busy_now;
+      started = start;
     end
-    return busy;
+  endfunction
+
+  // Cycles from a context being freed to the start of a crossing that waits for it, with the
+  // given contexts busy before the end, or -1 if it stays waiting
+  function automatic int cycles_to_start(int busy, bit [2:0] limit);
+    if (walk_may_start(busy, 0, limit)) return 0;
+    if (walk_may_start(busy - 1, 0, limit)) return 1;
+    return -1;
   endfunction
 
   // Translation of a page under the current roots and memory

@@ -17,7 +17,8 @@ int expected_filled  = 0;
 int expected_faulted = 0;
 
 // Walk limit: values tried, values lowered to, cycles for held walks to reach the L2, and the
-// cycles from the last read of an ended walk to the first read of the walk that starts in its place
+// cycles from the last read of an ended walk to the first read of the walk that starts in its
+// place with no limit
 localparam int LIMIT_VALUES [6] = '{0, 1, 2, 5, 6, 7};
 localparam int LIMIT_LOWERED [2] = '{2, 5};
 localparam int LIMIT_SETTLE     = 150;
@@ -86,7 +87,7 @@ class bench;
   endtask
 
   // Poll STATUS until no walk runs and no clear is in progress. Under a walk limit a waiting
-  // crossing starts in the cycle after a walk ends, and STATUS reads idle for that cycle,
+  // crossing starts two cycles after a walk ends, and STATUS reads idle for those cycles,
   // so the limit test asks for two idle reads in a row.
   static task wait_idle(int polls = 300);
     bit [31:0] status;
@@ -1320,10 +1321,12 @@ class bench;
   endtask
 
   // Let the held walks end one at a time, oldest read first, so that the context that started
-  // last ends last. After each, the model gives the walks in flight, and a walk that starts
-  // must make its first read as soon after the last read of the walk that made room as it
-  // does with no limit.
-  static task release_walks(bit [2:0] limit, int in_flight, int waiting, string label);
+  // last ends last. After each, the model gives the walks in flight. A walk that starts must
+  // make its first read as long after the last read of the walk that made room as it does
+  // with no limit, plus the cycles that the model's start rule adds at this limit.
+  static task release_walks(bit [2:0] limit, int in_flight, int waiting, string label,
+                            output int first_read);
+    first_read = -1;
     l2_in_order = 1;
     while (in_flight > 0) begin
       int now;
@@ -1333,11 +1336,15 @@ class bench;
       expect_in_flight(now, label);
       if (now == in_flight && l2_outstanding() == now) begin
         int delay = int'(l2_request_cycle - l2_response_cycle);
+        int added = cycles_to_start(in_flight, limit);
         if (delay <= 0) fail($sformatf("%s: no walk started after a walk ended", label));
-        else if (limit_delay < 0) limit_delay = delay;
-        else if (delay != limit_delay)
-          fail($sformatf("%s: a waiting walk read the L2 %0d cycles after the walk before it ended, %0d cycles without a limit",
-                         label, delay, limit_delay));
+        else if (limit_delay < 0 && added == 0) limit_delay = delay;
+        else if (limit_delay < 0)
+          fail($sformatf("bench: %s ran before the delay with no limit was measured", label));
+        else if (delay != limit_delay + added)
+          fail($sformatf("%s: a waiting walk read the L2 %0d cycles after the walk before it ended, expected %0d (%0d without a limit)",
+                         label, delay, limit_delay + added, limit_delay));
+        first_read = delay;
       end
       in_flight = now;
     end
@@ -1349,6 +1356,7 @@ class bench;
     bit [35:0] pages [$];
     bit [31:0] started;
     int        in_flight;
+    int        first_read;
     string     label = $sformatf("limit %0d", limit);
 
     fresh_pages(stuck, walks_after_starts(0, WALK_CONTEXTS, limit) + 2, pages);
@@ -1360,14 +1368,15 @@ class bench;
     expect_in_flight(in_flight, label);
     expect_counter(WALKS_STARTED, started, in_flight, "WALKS_STARTED", label);
     expect_walking(1, label);
-    release_walks(limit, in_flight, pages.size() - in_flight, label);
+    release_walks(limit, in_flight, pages.size() - in_flight, label, first_read);
+    if (first_read < 0) fail($sformatf("%s: no waiting walk started in the place of an ended one", label));
     l2_hold = 0;
     wait_idle();
     expect_counter(WALKS_STARTED, started, pages.size(), "WALKS_STARTED", label);
     foreach (pages[i]) probe(pages[i], MISS);
     wait_probes();
     note($sformatf("limit: WALK_LIMIT %0d, %0d walks at most, first read %0d cycles after a walk ended",
-                   limit, walks_after_starts(0, WALK_CONTEXTS, limit), limit_delay));
+                   limit, walks_after_starts(0, WALK_CONTEXTS, limit), first_read));
   endtask
 
   static task test_limit();
@@ -1404,6 +1413,7 @@ class bench;
     note("limit: lowered with walks in flight");
     foreach (LIMIT_LOWERED[i]) begin
       bit [31:0] faulted;
+      int        first_read;
       string     label = $sformatf("lowered to %0d", LIMIT_LOWERED[i]);
       fresh_pages(stuck, WALK_CONTEXTS + 2, pages);
       reg_write(CTRL, control_with(0));
@@ -1416,7 +1426,8 @@ class bench;
       expect_in_flight(WALK_CONTEXTS, label);
       expect_counter(WALKS_STARTED, started, WALK_CONTEXTS, "WALKS_STARTED", label);
       expect_counter(WALKS_FAULTED, faulted, 0, "WALKS_FAULTED", label);
-      release_walks(3'(LIMIT_LOWERED[i]), WALK_CONTEXTS, 2, label);
+      release_walks(3'(LIMIT_LOWERED[i]), WALK_CONTEXTS, 2, label, first_read);
+      if (first_read < 0) fail($sformatf("%s: no waiting walk started in the place of an ended one", label));
       l2_hold = 0;
       wait_idle();
     end
@@ -1459,7 +1470,7 @@ class bench;
 
     // A redirect in each cycle of one walk at limit 1, with a crossing in the cycle after it.
     // When the redirect meets a lookup, the squashed context is freed in the cycle in which
-    // that crossing reaches the queue head, and the crossing must start in that cycle.
+    // that crossing reaches the queue head, and the crossing must start in the cycle after.
     note("limit: redirects across one walk at limit 1");
     reg_write(CTRL, control_with(1));
     l2_behaviour(4, 4, 100, 100);
