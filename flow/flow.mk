@@ -32,11 +32,15 @@ endef
 
 itp-force:
 
-# Technology set-up
+# Technology set-up, which a metal-only change takes from its base
+ifneq ($(ITP_METAL_ONLY),1)
 $(eval $(call itp_stamp,setup,$(ITP_ROOT)/flow/setup/setup.py $(ITP_ROOT)/flow/setup/check_setup.py $(ITP_ROOT)/flow/config.mk))
 $(ITP_SETUP)/tech.tcl: $(ITP_HASH)/setup.sha256
 	cd $(ITP_ROOT) && python3 flow/setup/setup.py --out $(ITP_SETUP)
 	cd $(ITP_ROOT) && python3 flow/setup/check_setup.py $(ITP_SETUP)
+else
+$(ITP_SETUP)/tech.tcl: ;
+endif
 $(ITP_SETUP)/rc.tcl $(ITP_SETUP)/tech.mk: $(ITP_SETUP)/tech.tcl
 setup: $(ITP_SETUP)/tech.tcl
 
