@@ -495,8 +495,11 @@ proc nearest_leaf {clock x y} {
   return $nearest
 }
 
-# Move each point's driver to a net of its own
+# Move each point's driver to a net of its own. A register's scan path is
+# not in the patch, which compares function only: the next flop's SI, and a
+# chain's output buffer, must keep the old value or the chain breaks.
 set old_nets {}
+set scan_kept 0
 foreach iterm $point_drivers {
   set net [$iterm getNet]
   touch $net
@@ -504,8 +507,28 @@ foreach iterm $point_drivers {
   if {$old eq "NULL"} {
     error "could not create net eco_old_[llength $old_nets]"
   }
+  set scan_loads {}
+  foreach load [$net getITerms] {
+    if {$load eq $iterm || ![$load isInputSignal]} continue
+    set load_inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SI"} {
+      lappend scan_loads $load
+    } elseif {[string match BUF* [[$load_inst getMaster] getName]]} {
+      set out [[$load_inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        foreach port [$out getBTerms] {
+          if {[string match scan_out* [$port getName]]} { lappend scan_loads $load }
+        }
+      }
+    }
+  }
   $iterm disconnect
   $iterm connect $old
+  foreach load $scan_loads {
+    $load disconnect
+    $load connect $old
+    incr scan_kept
+  }
   touch $old
   lappend old_nets $old
 }
@@ -519,7 +542,8 @@ foreach pair $kept_pins {
   $iterm connect [lindex $old_nets $index]
 }
 if {[llength $patch_points]} {
-  say "[llength $point_drivers] points moved to nets of their own, [llength $kept_pins] inputs keep the old values"
+  say "[llength $point_drivers] points moved to nets of their own, [llength $kept_pins] inputs keep the old values,\
+    $scan_kept scan inputs keep the old values"
 }
 
 proc tie_high_net {cluster} {
