@@ -40,6 +40,14 @@ foreach inst [$block getInsts] {
   } else {
     set unit [unit_of [$inst getName] $master]
   }
+
+  # Mark a spare that a metal-only change put to use, by its driven output
+  if {$unit eq "spares"} {
+    foreach pin {Y QN} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set unit spares_used }
+    }
+  }
   puts $out "cell,[$box xMin],[$box yMin],[$box xMax],[$box yMax],$unit"
 }
 close $out

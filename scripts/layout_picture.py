@@ -27,7 +27,11 @@ colours = {
     "physical": "#e8e8e8",
     "other": "#c49c94",
     "spares": "#000000",
+    "spares_used": "#00e5ff",
 }
+
+# A used spare is drawn larger than its cell, to be seen at the picture's scale
+MARK_DBU = 1200
 
 # Build one layer a unit
 layout = db.Layout()
@@ -44,6 +48,8 @@ with open(boxes_path) as handle:
         if kind == "die":
             top.shapes(layers["die"]).insert(db.Polygon(box).to_simple_polygon() if False else box)
             continue
+        if unit == "spares_used":
+            box = box.enlarged(MARK_DBU, MARK_DBU)
         top.shapes(layers.get(unit, layers["other"])).insert(box)
 
 # Draw the die as an outline and the units filled
