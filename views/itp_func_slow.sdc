@@ -43,31 +43,31 @@ set_timing_derate -late 1.0 -cell_check [get_lib_cells {itp_slow_early/itp itp_s
 # block's SDC picks its reference pin: its late arrival for -max and its
 # early arrival for -min, as OpenSTA times a reference pin, measured at this
 # corner (slow) on final.odb with final.spef and the clock ports undriven (ps):
-#   clk   late 288.1, early 247.4 (mean 267.8) at u_crossing_detector.last_vpn_q[2]$_DFFE_PP_/CLK
-#   pclk  late 93.5, early 78.8 (mean 87.2) at u_registers.held_wdata_q[24]$_DFF_P_/CLK
+#   clk   late 290.4, early 245.2 (mean 267.8) at u_fill_pipeline.stage2_data_q[79]$_DFF_P_/CLK
+#   pclk  late 93.5, early 78.8 (mean 87.1) at u_registers.held_wdata_q[24]$_DFF_P_/CLK
 # The arrival differs from corner to corner, so each corner has its own file.
 
 # North edge: fetch and probe ports
-set_input_delay 818.1 -clock clk -max [get_ports {fetch_* itlb_req_*}]
-set_input_delay 247.4 -clock clk -min [get_ports {fetch_* itlb_req_*}]
-set_output_delay 241.9 -clock clk -max [get_ports itlb_rsp_*]
-set_output_delay -247.4 -clock clk -min [get_ports itlb_rsp_*]
+set_input_delay 820.4 -clock clk -max [get_ports {fetch_* itlb_req_*}]
+set_input_delay 245.2 -clock clk -min [get_ports {fetch_* itlb_req_*}]
+set_output_delay 239.6 -clock clk -max [get_ports itlb_rsp_*]
+set_output_delay -245.2 -clock clk -min [get_ports itlb_rsp_*]
 
 # North and south edges: fill bus
-set_input_delay 878.1 -clock clk -max [get_ports fill_in_*]
-set_input_delay 247.4 -clock clk -min [get_ports fill_in_*]
-set_output_delay 301.9 -clock clk -max [get_ports fill_out_*]
-set_output_delay -247.4 -clock clk -min [get_ports fill_out_*]
+set_input_delay 880.4 -clock clk -max [get_ports fill_in_*]
+set_input_delay 245.2 -clock clk -min [get_ports fill_in_*]
+set_output_delay 299.6 -clock clk -max [get_ports fill_out_*]
+set_output_delay -245.2 -clock clk -min [get_ports fill_out_*]
 
 # South edge: L2 page-table port
-set_input_delay 938.1 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_input_delay 247.4 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_output_delay 361.9 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
-set_output_delay -247.4 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_input_delay 940.4 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_input_delay 245.2 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_output_delay 359.6 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_output_delay -245.2 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
 
 # West edge: redirect
-set_input_delay 938.1 -clock clk -max [get_ports redirect_*]
-set_input_delay 247.4 -clock clk -min [get_ports redirect_*]
+set_input_delay 940.4 -clock clk -max [get_ports redirect_*]
+set_input_delay 245.2 -clock clk -min [get_ports redirect_*]
 
 # West edge: APB on pclk
 set_input_delay 4093.5 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
@@ -76,14 +76,14 @@ set_output_delay 3906.5 -clock pclk -max [get_ports apb_p* -filter "direction ==
 set_output_delay -78.8 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
 
 # Scan: chains 0 to 6 on clk, chain 7 on pclk
-set_input_delay 2288.1 -clock clk -max [get_ports scan_en]
-set_input_delay 247.4 -clock clk -min [get_ports scan_en]
+set_input_delay 2290.4 -clock clk -max [get_ports scan_en]
+set_input_delay 245.2 -clock clk -min [get_ports scan_en]
 set_input_delay 2093.5 -clock pclk -max -add_delay [get_ports scan_en]
 set_input_delay 78.8 -clock pclk -min -add_delay [get_ports scan_en]
-set_input_delay 2288.1 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay 247.4 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay 1711.9 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -247.4 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay 2290.4 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay 245.2 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay 1709.6 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -245.2 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay 2093.5 -clock pclk -max [get_ports {scan_in[7]}]
 set_input_delay 78.8 -clock pclk -min [get_ports {scan_in[7]}]
 set_output_delay 1906.5 -clock pclk -max [get_ports {scan_out[7]}]

@@ -43,52 +43,52 @@ set_timing_derate -late 1.0 -cell_check [get_lib_cells {itp_shift_fast_early/itp
 # block's SDC picks its reference pin: its late arrival for -max and its
 # early arrival for -min, as OpenSTA times a reference pin, measured at this
 # corner (fast) on final.odb with final.spef and the clock ports undriven (ps):
-#   clk   late 187.0, early 159.2 (mean 173.1) at u_walk_pipeline.u_l2_port.gen_entry[1].entry_context_q[0]$_DFF_P_/CLK
-#   pclk  late 62.9, early 53.7 (mean 58.5) at u_registers.u_acknowledge_sync.stage1_q$_DFF_P_/CLK
+#   clk   late 185.2, early 161.1 (mean 173.1) at u_walk_pipeline.lookup_mask[3]$_SDFFE_PP1P_/CLK
+#   pclk  late 62.8, early 53.7 (mean 58.4) at u_registers.u_acknowledge_sync.stage1_q$_DFF_P_/CLK
 # The scan flops' SE pins were held at 1 in place of scan_en, so that the
 # registers behind the clock gates are clocked and count in the mean.
 # The arrival differs from corner to corner, so each corner has its own file.
 
 # North edge: fetch and probe ports
-set_input_delay 717.0 -clock clk -max [get_ports {fetch_* itlb_req_*}]
-set_input_delay 159.2 -clock clk -min [get_ports {fetch_* itlb_req_*}]
-set_output_delay 343.0 -clock clk -max [get_ports itlb_rsp_*]
-set_output_delay -159.2 -clock clk -min [get_ports itlb_rsp_*]
+set_input_delay 715.2 -clock clk -max [get_ports {fetch_* itlb_req_*}]
+set_input_delay 161.1 -clock clk -min [get_ports {fetch_* itlb_req_*}]
+set_output_delay 344.8 -clock clk -max [get_ports itlb_rsp_*]
+set_output_delay -161.1 -clock clk -min [get_ports itlb_rsp_*]
 
 # North and south edges: fill bus
-set_input_delay 777.0 -clock clk -max [get_ports fill_in_*]
-set_input_delay 159.2 -clock clk -min [get_ports fill_in_*]
-set_output_delay 403.0 -clock clk -max [get_ports fill_out_*]
-set_output_delay -159.2 -clock clk -min [get_ports fill_out_*]
+set_input_delay 775.2 -clock clk -max [get_ports fill_in_*]
+set_input_delay 161.1 -clock clk -min [get_ports fill_in_*]
+set_output_delay 404.8 -clock clk -max [get_ports fill_out_*]
+set_output_delay -161.1 -clock clk -min [get_ports fill_out_*]
 
 # South edge: L2 page-table port
-set_input_delay 837.0 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_input_delay 159.2 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_output_delay 463.0 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
-set_output_delay -159.2 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_input_delay 835.2 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_input_delay 161.1 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_output_delay 464.8 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_output_delay -161.1 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
 
 # West edge: redirect
-set_input_delay 837.0 -clock clk -max [get_ports redirect_*]
-set_input_delay 159.2 -clock clk -min [get_ports redirect_*]
+set_input_delay 835.2 -clock clk -max [get_ports redirect_*]
+set_input_delay 161.1 -clock clk -min [get_ports redirect_*]
 
 # West edge: APB on pclk
-set_input_delay 4062.9 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
+set_input_delay 4062.8 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
 set_input_delay 53.7 -clock pclk -min [get_ports apb_p* -filter "direction == input"]
-set_output_delay 3937.1 -clock pclk -max [get_ports apb_p* -filter "direction == output"]
+set_output_delay 3937.2 -clock pclk -max [get_ports apb_p* -filter "direction == output"]
 set_output_delay -53.7 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
 
 # Scan: chains 0 to 6 on clk, chain 7 on pclk
-set_input_delay 2187.0 -clock clk -max [get_ports scan_en]
-set_input_delay 159.2 -clock clk -min [get_ports scan_en]
-set_input_delay 2062.9 -clock pclk -max -add_delay [get_ports scan_en]
+set_input_delay 2185.2 -clock clk -max [get_ports scan_en]
+set_input_delay 161.1 -clock clk -min [get_ports scan_en]
+set_input_delay 2062.8 -clock pclk -max -add_delay [get_ports scan_en]
 set_input_delay 53.7 -clock pclk -min -add_delay [get_ports scan_en]
-set_input_delay 2187.0 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay 159.2 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay 1813.0 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -159.2 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay 2062.9 -clock pclk -max [get_ports {scan_in[7]}]
+set_input_delay 2185.2 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay 161.1 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay 1814.8 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -161.1 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay 2062.8 -clock pclk -max [get_ports {scan_in[7]}]
 set_input_delay 53.7 -clock pclk -min [get_ports {scan_in[7]}]
-set_output_delay 1937.1 -clock pclk -max [get_ports {scan_out[7]}]
+set_output_delay 1937.2 -clock pclk -max [get_ports {scan_out[7]}]
 set_output_delay -53.7 -clock pclk -min [get_ports {scan_out[7]}]
 
 # Resets: each enters its own two-flop synchronizer

@@ -43,33 +43,33 @@ set_timing_derate -late 1.0 -cell_check [get_lib_cells {itp_shift_typical_early/
 # block's SDC picks its reference pin: its late arrival for -max and its
 # early arrival for -min, as OpenSTA times a reference pin, measured at this
 # corner (typical) on final.odb with final.spef and the clock ports undriven (ps):
-#   clk   late 224.1, early 190.3 (mean 207.2) at u_registers.gen_counter[7].count_q[18]$_SDFF_PP0_/CLK
+#   clk   late 224.3, early 190.1 (mean 207.2) at u_prefetch_tlb.gen_entry[1].vpn_q[28]$_DFF_P_/CLK
 #   pclk  late 73.6, early 62.2 (mean 68.9) at u_registers.held_wdata_q[24]$_DFF_P_/CLK
 # The scan flops' SE pins were held at 1 in place of scan_en, so that the
 # registers behind the clock gates are clocked and count in the mean.
 # The arrival differs from corner to corner, so each corner has its own file.
 
 # North edge: fetch and probe ports
-set_input_delay 754.1 -clock clk -max [get_ports {fetch_* itlb_req_*}]
-set_input_delay 190.3 -clock clk -min [get_ports {fetch_* itlb_req_*}]
-set_output_delay 305.9 -clock clk -max [get_ports itlb_rsp_*]
-set_output_delay -190.3 -clock clk -min [get_ports itlb_rsp_*]
+set_input_delay 754.3 -clock clk -max [get_ports {fetch_* itlb_req_*}]
+set_input_delay 190.1 -clock clk -min [get_ports {fetch_* itlb_req_*}]
+set_output_delay 305.7 -clock clk -max [get_ports itlb_rsp_*]
+set_output_delay -190.1 -clock clk -min [get_ports itlb_rsp_*]
 
 # North and south edges: fill bus
-set_input_delay 814.1 -clock clk -max [get_ports fill_in_*]
-set_input_delay 190.3 -clock clk -min [get_ports fill_in_*]
-set_output_delay 365.9 -clock clk -max [get_ports fill_out_*]
-set_output_delay -190.3 -clock clk -min [get_ports fill_out_*]
+set_input_delay 814.3 -clock clk -max [get_ports fill_in_*]
+set_input_delay 190.1 -clock clk -min [get_ports fill_in_*]
+set_output_delay 365.7 -clock clk -max [get_ports fill_out_*]
+set_output_delay -190.1 -clock clk -min [get_ports fill_out_*]
 
 # South edge: L2 page-table port
-set_input_delay 874.1 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_input_delay 190.3 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_output_delay 425.9 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
-set_output_delay -190.3 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_input_delay 874.3 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_input_delay 190.1 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_output_delay 425.7 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_output_delay -190.1 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
 
 # West edge: redirect
-set_input_delay 874.1 -clock clk -max [get_ports redirect_*]
-set_input_delay 190.3 -clock clk -min [get_ports redirect_*]
+set_input_delay 874.3 -clock clk -max [get_ports redirect_*]
+set_input_delay 190.1 -clock clk -min [get_ports redirect_*]
 
 # West edge: APB on pclk
 set_input_delay 4073.6 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
@@ -78,14 +78,14 @@ set_output_delay 3926.4 -clock pclk -max [get_ports apb_p* -filter "direction ==
 set_output_delay -62.2 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
 
 # Scan: chains 0 to 6 on clk, chain 7 on pclk
-set_input_delay 2224.1 -clock clk -max [get_ports scan_en]
-set_input_delay 190.3 -clock clk -min [get_ports scan_en]
+set_input_delay 2224.3 -clock clk -max [get_ports scan_en]
+set_input_delay 190.1 -clock clk -min [get_ports scan_en]
 set_input_delay 2073.6 -clock pclk -max -add_delay [get_ports scan_en]
 set_input_delay 62.2 -clock pclk -min -add_delay [get_ports scan_en]
-set_input_delay 2224.1 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay 190.3 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay 1775.9 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -190.3 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay 2224.3 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay 190.1 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay 1775.7 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -190.1 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay 2073.6 -clock pclk -max [get_ports {scan_in[7]}]
 set_input_delay 62.2 -clock pclk -min [get_ports {scan_in[7]}]
 set_output_delay 1926.4 -clock pclk -max [get_ports {scan_out[7]}]
