@@ -102,7 +102,7 @@ The tree builder gets the clock ports' nets only (``-clk_nets``), so it builds n
 Spare cells and metal-only changes
 ----------------------------------
 
-The fabric and the metal-only ECO stage take the settings below, the ones release 1.3 closed with. flow/scripts/spares.tcl places the fabric after global placement, scripts/check_spares.tcl judges it, and flow/eco.mk with flow/scripts/eco_metal.tcl and scripts/eco_patch.py is the stage. The specification's section Spare cells and metal-only changes gives the reasons.
+The fabric and the metal-only ECO stage take the settings below, the ones release 1.3 closed with and release 1.3.1 was built with. flow/scripts/spares.tcl places the fabric after global placement, scripts/check_spares.tcl judges it, and flow/eco.mk with flow/scripts/eco_metal.tcl and scripts/eco_patch.py is the stage. The specification's section Spare cells and metal-only changes gives the reasons.
 
 =============================== ====================== ========================================================================
 Setting                         Value                  Use
@@ -117,7 +117,7 @@ Setting                         Value                  Use
 ``tech(eco_delay_cell)``        ``BUFx2_ASAP7_75t_L``  The spare that the stage puts in front of a changed endpoint short of hold
 =============================== ====================== ========================================================================
 
-Choose the mix for your block from its own control logic with ``make spare-mix``, and keep an ``AOI22`` in it: ABC stopped when it re-mapped a patch without one. The floorplan counts the fabric's area in the starting utilization, so a denser fabric grows the die.
+Choose the mix for your block from its own control logic with ``make spare-mix``, and keep an ``AOI22`` in it: ABC stopped when it re-mapped a patch without one. The patch tool re-maps with each type costing the square of how much scarcer it is in a full and a logic cluster together than the most common type (``AND2``), so a patch leans on the types that the fabric holds most of, and the metal stage lets an ``AOI21``, ``OAI21``, ``AO22``, ``AOI22``, ``OAI22``, ``NAND2`` or ``NOR2`` with inputs joined stand in for a scarcer type (flow/scripts/eco_metal.tcl, ``substitutes``). Release 1.3.1's walk limit used 137 spares with no stand-in. Write a late change so that its new logic meets the old at few nets: the patch tool finds such a net, down to a register output that the new logic gates, and then needs a few gates where patching every changed register needed thousands (runs/016-release-1.3.1.rst). The floorplan counts the fabric's area in the starting utilization, so a denser fabric grows the die.
 
 SLVT cap
 --------

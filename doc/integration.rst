@@ -1,7 +1,7 @@
 FEALE-ITP integration notes
 ===========================
 
-``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.3 (runs/015-release-1.3.rst) unless a section names another run.
+``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.3.1 (runs/016-release-1.3.1.rst) unless a section names another run.
 
 Connection
 ----------
@@ -125,7 +125,7 @@ BUFx12f is one of the tables' points and BUFx3 falls between them. With each of 
 Power and clock gating
 ----------------------
 
-On the testbench's workload the block draws 44.2 mW at TT: 33.9 mW in the seven SRAM macros (the specification's fixed power per macro included), 3.25 mW in the clock tree with its gates, 3.15 mW in registers, 3.05 mW in other logic and 0.79 mW in hold buffers. The spare cells draw 0.002 mW of it, since they are tied off and off the clock. Release 1.2 drew 43.95 mW (10.02 mW outside the macros), release 1.1 43.7 mW (9.73 mW) and release 1.0.2 49.1 mW (15.2 mW).
+On the testbench's workload, with ``WALK_LIMIT`` at 0, the block draws 44.2 mW at TT: 33.9 mW in the seven SRAM macros (the specification's fixed power per macro included), 3.26 mW in the clock tree with its gates, 3.15 mW in registers, 3.06 mW in other logic and 0.79 mW in hold buffers. The spare cells draw 0.010 mW of it: the unused ones are tied off and off the clock, and the 137 that the walk limit uses draw the rest. Release 1.3 drew 44.17 mW, release 1.2 drew 43.95 mW (10.02 mW outside the macros), release 1.1 43.7 mW (9.73 mW) and release 1.0.2 49.1 mW (15.2 mW).
 
 Every register bank of 12 bits or more with an enable is clocked through its own gate in the RTL, 105 gates in all. *FEALE-ITP plan*, section Clock gating, lists them with the fraction of cycles in which each is enabled on the workload, and names the banks left free-running. The layout splits each gate into copies of 16 registers or fewer, 510 ``ICGx5_ASAP7_75t_L`` in all, so the tree that runs in every cycle reaches every copy. A workload whose fetch stream crosses pages far more often, or that keeps the counters or the APB busy, opens the gates more often and draws more; the gates change no function.
 
@@ -140,21 +140,22 @@ Estimates
 Margins
 -------
 
-The narrowest figure is hold at FF. The ECO repairs every path that its estimate puts under 5 ps to 8 ps. In release 1.3 its first round read -11.0 ps before its repair, its second and third 8.0 ps, and sign-off then 8.0 ps, on a scan hop between two capture flops of the nested TLB. At the ports the worst input hold at FF is 8.2 ps flat and 7.5 ps against the FF models. A stronger driver takes some of it: on release 1.2, with BUFx12f on the data inputs, the worst input hold at FF was 1.1 ps lower than with BUFx4 (this release was not probed). A change at a port that costs more than 6 ps of hold needs another ECO round, and a top whose parasitics or clock arrival take more than that from the ports must repair them there.
+The narrowest figure is hold at FF, 3.8 ps, on a scan hop from the ``clk`` domain's reset synchronizer into a walk context's request register. In release 1.3 it was 8.0 ps, where the ECO repairs every path that its estimate puts under 5 ps to 8 ps. The capture register sits behind a copy of its context's request gate. The six new registers of release 1.3.1 hang on leaf nets of release 1.3's clock tree, and 252 nets were rerouted, and together they moved this path's hold from 8.0 to 3.8 ps; how much each took was not traced. A metal-only change cannot add a cell to repair it, so a top whose parasitics or clock arrival take more than 3 ps from this path must repair it at the top or in a later full-layer release. At the ports the worst input hold at FF is 8.4 ps flat and 7.8 ps against the FF models.
 
-Setup at SS has 53.1 ps, on a walk context's state register's path into the nested TLB's tag macro, and the clock gates' own enable checks have 90.3 ps at a recent-page entry's gate.
+Setup at SS has 50.5 ps, on a walk context's state register's path into the nested TLB's tag macro, and the clock gates' own enable checks have 90.3 ps at a recent-page entry's gate. The walk limit's own paths start at registers (``busy_count_q``, ``walk_limit_q`` and the start event of the cycle before) and had 525 ps on the metal stage's global-route estimate.
 
 =========================================== ============== =========== =========================================
-Figure                                      Release 1.3    Limit       Note
+Figure                                      Release 1.3.1  Limit       Note
 =========================================== ============== =========== =========================================
-Hold at FF, worst                           +8.0 ps        0           the ECO repairs to 8 ps by its estimate
-Hold at FF, worst input port                +8.2 ps        0           flat, in the timing-model check
-Hold at FF against the FF models            +7.5 ps        0           0.5 to 1.1 ps of guard in the models
-Setup at SS, worst                          +53.1 ps       0
+Hold at FF, worst                           +3.8 ps        0           release 1.3: +8.0 ps
+Hold at FF, worst input port                +8.4 ps        0           flat, in the timing-model check
+Hold at FF against the FF models            +7.8 ps        0           0.5 to 1.1 ps of guard in the models
+Setup at SS, worst                          +50.5 ps       0           release 1.3: +53.1 ps
 Clock-gate enable setup at SS               +90.3 ps       0
-Post-route drift from the clock tree        +1.5 ps        30 ps       extracted +53.1 ps against +51.6 ps
-Port-register skew from the mean            26.8 ps        58.8 ps     ``clk`` ports at SS, 5% of the period
-Clock-pin slew at TT                        48.7 ps        60 ps
+Post-route drift from the clock tree        -1.1 ps        30 ps       extracted +50.5 ps against the base's
+                                                                       +51.6 ps
+Port-register skew from the mean            27.0 ps        58.8 ps     ``clk`` ports at SS, 5% of the period
+Clock-pin slew at TT                        56.4 ps        60 ps       at a used spare flop's clock pin
 IR drop                                     1.22%          2%          static, macros at the specification's
                                                                        power
 =========================================== ============== =========== =========================================

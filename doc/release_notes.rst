@@ -1,6 +1,71 @@
 FEALE-ITP release notes
 =======================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds a walk limit, ``CTRL.WALK_LIMIT``, that lets system software bound the block's share of page-table reads and walk-cache lookups. It is built in the metal layers alone, on release 1.3's base layers: every cell, its place and the fill are release 1.3's, and only M1 to M7 and V1 to V6 change.
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``CTRL`` bits 6:4 are ``WALK_LIMIT`` (*FEALE-ITP interface*, sections Registers and Walks and translations). It resets to 0, which limits nothing, so software written for release 1.3 sees release 1.3's behaviour, except that bits 6:4 read back as written. From 1 to 5 it bounds the busy walk contexts; 6 or more limits nothing.
+* The ports, the pins and their order, the outline, the LEF abstract and the constraints are release 1.3's. The netlist, SPEF, GDS and timing models are new, and the models have no arc that release 1.3's lack.
+* Setup at SS +50.5 ps (+53.1 ps), hold at FF +3.8 ps (+8.0 ps), hold at SS +8.8 ps (+18.3 ps). Power on the workload 44.19 mW (44.17 mW).
+* Six new registers (``walk_limit_q`` and ``busy_count_q``) are spare flops outside the scan chains. The chains are release 1.3's: the stage keeps a point's scan input on the old value.
+
+The change of function
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the limit set, a crossing starts a walk only while the contexts busy in the cycle before, plus one if a walk started then, number fewer than the limit. The count is registered so that no adder lies on the start's own path: a first development build that counted the contexts of the start's own cycle missed setup by 473 ps in the metal-only layout, on a path from a context's state through 12 spare gates into the start logic. A freed context therefore counts one cycle longer than it is busy. The specification's cases table gives the limit with walks in flight, a redirect, an invalidate and a clear, and the design review adds findings F9 to F12.
+
+The testbench and model are the project's again, and the walk limit's tests sit in the run ``test=l2,limit``, so the bench keeps twelve runs. These edits touched existing tests and bench parts, each for the reason given:
+
+* The model reads ``CTRL`` back with the mask 0x77, since bits 6:4 now hold the limit; this alone made ``apb_back_to_back`` pass again, which had read 0x77 against 0x07.
+* ``+test`` takes a comma-separated list, so that the limit test runs after ``l2`` in one of the twelve runs; ``l2`` itself runs first and unchanged.
+* ``wait_idle`` can ask for two idle ``STATUS`` reads in a row. Under a limit, ``STATUS`` reads idle in the cycle between one walk ending and the next starting, which had made probes run early. Only the limit test asks for two.
+* The workload writes ``CTRL`` with ``+walk_limit`` (default 0, the same value as before) and prints the walks started and L2 reads per 10,000 cycles; its counters are unchanged.
+* The L2 model can release held responses one at a time, records the cycles of the last response and request, and can fail on more reads outstanding than a limit. All of it is off by default.
+* The bench-fault wrapper routes ``apb_pwdata`` through a wire, for the planted fault ``LIMIT_HIGH``.
+
+A bound check at the end of rtl/itp_walk_pipeline.v (``itp_walk_limit_check``) holds the rule in every cycle with its own count: no start at or over the limit, no start held back once the rule allows it, and no more contexts busy than the limit or the cycle before. Synthesis drops the bind, so the netlist does not change. ``make check-bench-cases`` plants a limit stored one too high, a context freed two cycles late, the earlier same-cycle rule, and a count that leaves out the walk started in the cycle before; each fails the bench.
+
+Built on release 1.3's base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final`` now builds release 1.3's layout from base/release-1.3, a byte-for-byte copy of that release's RTL that scripts/base_sources.sh made from commit 5f8c14d, checks that its final DEF has release 1.3's SHA-256 (9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd6405a1b) and stops if it differs, and then builds the change from rtl/ with the metal-only stage into build/eco. The stage is release 1.3's with these additions:
+
+* The patch tool's points mode finds where the change begins. Here the new logic gates one register output, ``ctrl_q[0]`` (``WALK_EN``), for all its loads in the start logic, while its read-back keeps the old value. The patch has 6 points and 131 cells on 137 spares. On the first form of the change, patching each changed register, as release 1.3's stage did, took 3,027 cells, more than the whole fabric.
+* The patch is re-mapped with each spare type costing more the scarcer it is in a cluster, so it leans on ``AND2``, ``NOR2``, ``INV`` and ``OAI21``.
+* Where no spare of a type is within reach, a gate of another type with inputs joined stands in. The release needed none.
+* A point's scan loads (the next flop's ``SI``, a chain's output buffer) keep the old value, since the patch is proven in functional mode only. The first release build had failed the scan-shift check on chain 3 without it.
+* ``make masks`` lists the masks that change, from a layer-by-layer compare of the two GDS files (scripts/mask_diff.py): M1 to M7 and V1 to V6, and no placed cell.
+
+What was run
+~~~~~~~~~~~~
+
+A clean clone of the development branch, with the specification's lock beside it, built release 1.3's layout from an empty build folder with ``make base THREADS=8``, and its final DEF had release 1.3's SHA-256. In the same clone, at later commits that changed no input of the base's stages, ``make final THREADS=8`` and ``make -j4 views defaults THREADS=8`` built the change and its views. The views were committed as the release commit 3eb2f44. ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` then ran in the same clone at that commit: it rebuilt no stage, ran the sign-off command in both modes at every corner with ``[frozen]`` against the rebuilt release 1.3 database and ``rebuilt`` comparing the committed views and defaults with the build's, and ran the project's own scripts (SIGNOFF PASS, 30 checks). ``signoff run --release`` ran afterwards on the same build (SIGNOFF PASS, 31 checks), and ``make masks``, ``make check-masks``, ``make eco-spares``, ``make eco-unobserved``, ``make power-split``, ``make views-probe``, ``make hold-causes`` and ``make check-eco-too-large`` on it (runs/016-release-1.3.1.rst). The testbench, model and bench-fault cases ran through ``signoff run --only lock,design,bench,mutants,coverage`` and ``make check-bench-cases`` on the development branch at the release's RTL, and ``make limit-figures`` gave the walk-limit figures. CI ran on a clean clone of the final commit.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+As for release 1.3, and: the change was not taped out or simulated with delays, and the metal-only stage has built two changes, the trial and this one. ``make enable-activity`` was not run. The walk limit's mutants in the sign-off draw were none; 42 made by hand were run outside the sign-off command.
+
+Rebuilding earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's layout is rebuilt by every build of this release (``make base``), and its views and defaults are in the history at 5f8c14d. To build release 1.3 on its own, with its views and figures, use a clean clone with the specification's lock beside it, ``git checkout 5f8c14d``, and run ``make final THREADS=8`` and then ``make -j4 views defaults signoff THREADS=8``; its final DEF has the SHA-256 above. Release 1.2 builds the same way from 3b19cff, with a final DEF of SHA-256 620503ed... Run the first step without ``-j``: with ``-j4`` from an empty folder, two of ORFS's synthesis steps once ran at the same time in this release's build and one stopped on a truncated file.
+
+Open items
+~~~~~~~~~~
+
+* The global-route wire capacitance is within 10% of the extraction for 48.9% of nets over 20 um, against the specification's 90%, on release 1.3's routing, which this release keeps. It stays in signoff/pending, and the block is therefore not signed off at every target, although the sign-off command passes.
+* Release 1.3's two misses lie in the base layers: logic and clock-tree power is 10.26 mW (10.25 mW) against 10.22 mW, and ``clk`` skew at SS is 69.6 ps (67.3 ps) against 60.8 + 5 ps. The skew grew by 2.3 ps where the six new flops hang on the tree's leaf nets.
+* Hold at FF is 3.8 ps (8.0 ps), on a scan hop into a walk context's request register, and the clock-pin slew at TT 56.4 ps (48.7 ps) at a used spare flop, against 60 ps. Both pass, with less room than release 1.3 had (integration notes, Margins).
+* 60 of the 131 patch cells feed only the six new registers, which are outside the scan chains, so scan test does not observe their stuck-at faults.
+* The router moved wires of two untouched nets (252 rerouted, 250 routed by the stage).
+* Mutants stay at 90% and 95%, with the four survivors 7, 12, 28 (29 in earlier numbering) and 95 and their reasons in the README.
+
 Release 1.3
 -----------
 
