@@ -8,6 +8,9 @@ ITP_ECO      ?= $(ITP_ROOT)/build/eco
 ECO_RTL      ?= $(ITP_ROOT)/rtl
 ECO_START    ?= $(ITP_FLOW)/final.odb
 ECO_THREADS  ?= 8
+# The patch's mode; a change of it rebuilds nothing, so give a change of
+# mode a folder of its own (ITP_ECO)
+ECO_PATCH_MODE ?= points
 ITP_ECO_HASH := $(ITP_ECO)/hash
 ITP_METAL    := ITP_FLOW=$(ITP_ECO) ITP_METAL_ONLY=1 ITP_RTL_DIR=$(abspath $(ECO_RTL))
 itp_make     := $(MAKE) -f $(firstword $(MAKEFILE_LIST))
@@ -58,7 +61,7 @@ $(eval $(call itp_eco_stamp,patch,$(ITP_FLOW)/synth.v $(ITP_ECO)/synth.v $(ITP_R
 $(ITP_ECO)/patch/patch.json: $(ITP_ECO_HASH)/patch.sha256
 	cd $(ITP_ROOT) && python3 scripts/eco_patch.py --old $(ITP_FLOW)/synth.v --new $(ITP_ECO)/synth.v \
 	  $$(sed -n 's/^set tech(libs,\(slow\|macro\)) {\(.*\)}$$/\2/p' $(ITP_SETUP)/tech.tcl | tr ' ' '\n' | sed 's/^/--liberty /') \
-	  --spare-types "$(ECO_SPARE_TYPES)" --spare-counts "$(ECO_SPARE_COUNTS)" --mode points --out $(ITP_ECO)/patch
+	  --spare-types "$(ECO_SPARE_TYPES)" --spare-counts "$(ECO_SPARE_COUNTS)" --mode $(ECO_PATCH_MODE) --out $(ITP_ECO)/patch
 
 # Built from spares on the base, which must be release 1.3's, and routed
 # on the changed nets alone
@@ -124,13 +127,15 @@ eco-trial:
 	cd $(ECO_TRIAL) && patch -p1 < $(ITP_ROOT)/tests/eco_trial/trial.patch
 	$(itp_make) ECO_RTL=$(ECO_TRIAL)/rtl ITP_ECO=$(ECO_TRIAL)/eco eco-final
 
-# A change larger than the fabric near it must stop the stage
+# A change larger than the fabric near it must stop the stage. Its patch is
+# made endpoint by endpoint, as release 1.3's stage made it: in points mode
+# the patch tool's full check keeps refuting it (runs/016-release-1.3.1.rst).
 ECO_LARGE := $(ITP_ROOT)/build/eco-large
 check-eco-too-large:
 	rm -rf $(ECO_LARGE) && mkdir -p $(ECO_LARGE)
 	cp -r $(ITP_RTL_DIR) $(ECO_LARGE)/rtl
 	cd $(ECO_LARGE) && patch -p1 < $(ITP_ROOT)/tests/eco_trial/too_large.patch
-	! $(itp_make) ECO_RTL=$(ECO_LARGE)/rtl ITP_ECO=$(ECO_LARGE)/eco $(ECO_LARGE)/eco/final.odb \
+	! $(itp_make) ECO_RTL=$(ECO_LARGE)/rtl ITP_ECO=$(ECO_LARGE)/eco ECO_PATCH_MODE=rectify $(ECO_LARGE)/eco/final.odb \
 	  > $(ECO_LARGE)/eco.log 2>&1
 	grep "STOP: no free spare" $(ECO_LARGE)/eco/reports/eco_metal.txt
 	@echo "eco: the change too large stopped the stage"
