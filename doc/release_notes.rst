@@ -44,7 +44,7 @@ Built on release 1.3's base
 What was run
 ~~~~~~~~~~~~
 
-A clean clone of the development branch, with the specification's lock beside it, built release 1.3's layout from an empty build folder with ``make base THREADS=8``, and its final DEF had release 1.3's SHA-256. In the same clone, at later commits that changed no input of the base's stages, ``make final THREADS=8`` and ``make -j4 views defaults THREADS=8`` built the change and its views. The views were committed as the release commit 3eb2f44. ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` then ran in the same clone at that commit: it rebuilt no stage, ran the sign-off command in both modes at every corner with ``[frozen]`` against the rebuilt release 1.3 database and ``rebuilt`` comparing the committed views and defaults with the build's, and ran the project's own scripts (SIGNOFF PASS, 30 checks). ``signoff run --release`` ran afterwards on the same build (SIGNOFF PASS, 31 checks), and ``make masks``, ``make check-masks``, ``make eco-spares``, ``make eco-unobserved``, ``make power-split``, ``make views-probe``, ``make hold-causes`` and ``make check-eco-too-large`` on it (runs/016-release-1.3.1.rst). The testbench, model and bench-fault cases ran through ``signoff run --only lock,design,bench,mutants,coverage`` and ``make check-bench-cases`` on the development branch at the release's RTL, and ``make limit-figures`` gave the walk-limit figures. CI ran on a clean clone of the final commit.
+A clean clone of the development branch, with the specification's lock beside it, built release 1.3's layout from an empty build folder with ``make base THREADS=8``, and its final DEF had release 1.3's SHA-256. In the same clone, at later commits that changed no input of the base's stages, ``make final THREADS=8`` and ``make -j4 views defaults THREADS=8`` built the change and its views. The views were committed at 3eb2f44, and the release commit 342444a adds to it only documents and the patch mode of ``make check-eco-too-large``. ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` then ran in the same clone at 342444a: it rebuilt no stage, ran the sign-off command in both modes at every corner with ``[frozen]`` against the rebuilt release 1.3 database and ``rebuilt`` comparing the committed views and defaults with the build's, and ran the project's own scripts (SIGNOFF PASS, 30 checks). ``signoff run --release`` ran afterwards on the same build (SIGNOFF PASS, 31 checks), and ``make masks``, ``make check-masks``, ``make eco-spares``, ``make eco-unobserved``, ``make power-split``, ``make views-probe``, ``make hold-causes`` and ``make check-eco-too-large`` on it (runs/016-release-1.3.1.rst). The testbench, model and bench-fault cases ran through ``signoff run --only lock,design,bench,mutants,coverage`` and ``make check-bench-cases`` on the development branch at the release's RTL, and ``make limit-figures`` gave the walk-limit figures. CI ran on a clean clone of the final commit.
 
 What was not run
 ~~~~~~~~~~~~~~~~
@@ -63,6 +63,7 @@ Open items
 * Release 1.3's two misses lie in the base layers: logic and clock-tree power is 10.26 mW (10.25 mW) against 10.22 mW, and ``clk`` skew at SS is 69.6 ps (67.3 ps) against 60.8 + 5 ps. The skew grew by 2.3 ps where the six new flops hang on the tree's leaf nets.
 * Hold at FF is 3.8 ps (8.0 ps), on a scan hop into a walk context's request register, and the clock-pin slew at TT 56.4 ps (48.7 ps) at a used spare flop, against 60 ps. Both pass, with less room than release 1.3 had (integration notes, Margins).
 * 60 of the 131 patch cells feed only the six new registers, which are outside the scan chains, so scan test does not observe their stuck-at faults.
+* The patch tool's points mode did not converge on the change too large: its full check kept refuting the patch at a walk context's ``fault`` and ``state`` registers while the simulation did not show the counterexamples again. ``make check-eco-too-large`` therefore makes that patch endpoint by endpoint, and stopped at the 19th of its 96 new registers for want of a spare flop within reach.
 * The router moved wires of two untouched nets (252 rerouted, 250 routed by the stage).
 * Mutants stay at 90% and 95%, with the four survivors 7, 12, 28 (29 in earlier numbering) and 95 and their reasons in the README.
 

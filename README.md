@@ -6,7 +6,7 @@ FEALE-ITP is the nested-walk instruction-translation prefetcher in each core of 
 
 ## Status of release 1.3.1
 
-Release 1.3.1 is the last release on main. It adds `CTRL.WALK_LIMIT`, made in the metal layers alone on release 1.3's base layers: every cell, its place and the fill are release 1.3's, and only M1 to M7 and V1 to V6 change (doc/release_notes.rst, runs/016-release-1.3.1.rst). `make final` rebuilds release 1.3's layout from base/release-1.3, shows that its final DEF has release 1.3's SHA-256 (9fad2479...), and then builds the change with the metal-only stage. The figures come from a clean clone that built every stage from an empty folder and whose views were committed as the release commit 3eb2f44; `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8` then ran at that commit in the same clone and rebuilt no stage. The commits after 3eb2f44 change only documents and run records. runs/signoff.csv holds the recorded figures.
+Release 1.3.1 is the last release on main. It adds `CTRL.WALK_LIMIT`, made in the metal layers alone on release 1.3's base layers: every cell, its place and the fill are release 1.3's, and only M1 to M7 and V1 to V6 change (doc/release_notes.rst, runs/016-release-1.3.1.rst). `make final` rebuilds release 1.3's layout from base/release-1.3, shows that its final DEF has release 1.3's SHA-256 (9fad2479...), and then builds the change with the metal-only stage. The figures come from a clean clone that built every stage from an empty folder; its views were committed at 3eb2f44. The release commit is 342444a, which adds to it only documents and the patch mode of the too-large check (`make check-eco-too-large`); `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8` ran at 342444a in the same clone, rebuilt no stage, and `signoff run --release` followed. The commits after 342444a change only documents and run records. runs/signoff.csv holds the recorded figures.
 
 - The sign-off command's verdict is **SIGNOFF PASS**: 30 checks passed in both modes at every corner, with `[frozen]` holding the base layers, the placement, ports, pins, pin order, outline and M8, V8 and M9 to the rebuilt release 1.3 database (0 changes, 252 nets rerouted), `equiv` against the resynthesized netlist and `rtl` against the new RTL, and `rebuilt` finding the 12 models, 6 stand-alone SDCs, the LEF abstract and 8 flow-defaults files equal to the build's (not applicable: antenna, levels, faults, and record, which the run wrote). `signoff run --release` on the same build: SIGNOFF PASS, 31 checks, the record check included.
 - The LEF abstract is byte for byte release 1.3's; the timing models are new, with no arc that release 1.3's lack.
@@ -46,7 +46,7 @@ Timing through the macros rests on their typical-only Liberty with a 10% derate,
 | `make final` rebuilds release 1.3's layout, shows its DEF digest, and stops if it differs | 9fad2479... in the release build and in a second clean build; the stop is scripted (base_digest.txt) | yes |
 | Built metal-only: no cell added, removed, moved or resized | `[frozen]`: 0 changes in base layers, placement, ports, pins, pin order, outline, M8, V8, M9; `make masks`: 0 placed cells differ | yes |
 | The masks that change, with the compare shown failing on a bad input | M1 to M7 and V1 to V6 (13 masks); `make check-masks` fails on the base with one cell moved by a site | yes |
-| Hold fixed with spare buffers, setup by the choice of spares, a stop on a change too large | no hold repair was needed (changed endpoints +159.8 ps at SS, +76.8 ps at FF on the global route); setup +50.5 ps | yes |
+| Hold fixed with spare buffers, setup by the choice of spares, a stop on a change too large | no hold repair was needed (changed endpoints +159.8 ps at SS, +76.8 ps at FF on the global route); setup +50.5 ps; `make check-eco-too-large` stopped at the 19th of 96 new registers (nearest free spare flop 40.6 um away, reach 34.6 um), with its patch made endpoint by endpoint | yes |
 | Release 1.3's misses, logic and clock-tree power 10.25 mW and `clk` skew 67.3 ps, lie in the base layers | 10.26 mW and 69.6 ps: the six new flops on the clock's leaf nets | listed |
 
 Walks started and L2 reads per 10,000 cycles of the sustained workload (`make limit-figures`, seed 1, from COUNT_CLEAR to the last read, the drain included):
@@ -123,7 +123,7 @@ Open:
 - `clk` skew at SS is 69.6 ps (release 1.3: 67.3 ps; release 1.2: 60.8 ps, with 5 ps allowed). The late end is release 1.3's, at the walk contexts' banks in the west region; the early end moved from 256.4 to 254.2 ps, and the six new flops hang on leaf nets of the base's tree, which a metal-only change cannot rebalance.
 - Hold at FF is 3.8 ps (release 1.3: 8.0 ps), on the scan path from the clock's reset synchronizer into a walk context's request register behind its gate copy. The new flops on the tree's leaf nets and the rerouted nets moved it from 8.0 ps; how much each took was not traced. The clock-pin slew at TT is 56.4 ps at a used spare flop's clock pin, against 60 ps (release 1.3: 48.7 ps).
 - Port-register skew is 27.0 ps at SS at `response_pte_q[26]` (release 1.3: 26.8 ps; the limit is 58.8 ps). The flow balances gates and moves registers off branch nets, but does not balance free-running port registers.
-- The metal-only ECO stage has built two changes, the trial and the walk limit. Its points mode finds where a change begins only where the new logic meets the old at nets that the old netlist also has: a first form of the walk limit, which counted the busy contexts in the start's own cycle, fitted on 172 spares in a development build but missed setup by 473 ps, and release 1.3's endpoint-by-endpoint patch of it needed about 3,000 cells. The router moves some wires of untouched nets (252 rerouted against 250 routed). A spare flop put to use is not scanned: the six new registers are outside the chains, and 60 of the 131 patch cells feed only them, so their stuck-at faults are lost to scan test (`make eco-unobserved`).
+- The metal-only ECO stage has built two changes, the trial and the walk limit. Its points mode finds where a change begins only where the new logic meets the old at nets that the old netlist also has: a first form of the walk limit, which counted the busy contexts in the start's own cycle, fitted on 172 spares in a development build but missed setup by 473 ps, and release 1.3's endpoint-by-endpoint patch of it needed about 3,000 cells. On the change too large (tests/eco_trial/too_large.patch) its full check kept refuting the patch for eight rounds and the run was stopped, so `make check-eco-too-large` makes that patch endpoint by endpoint, as release 1.3 did; the cause was not found. The router moves some wires of untouched nets (252 rerouted against 250 routed). A spare flop put to use is not scanned: the six new registers are outside the chains, and 60 of the 131 patch cells feed only them, so their stuck-at faults are lost to scan test (`make eco-unobserved`).
 - Mutants: 90% of all (27 of 30) and 95% in control logic (19 of 20), the bars being 85% and 70%. Four survivors stay listed with their reasons: 7, which changes only the U/S bit of an invalid way (runs/004-clean-signoff.rst); 12, a counter gate's test enable held at 1, which only opens the gate in cycles where the counter adds 0; 28 (29 in earlier runs' numbering), a lowest-match bit of the guest walk cache, which shows only when two ways hold one key, and no sequence gives a set a repeated key (review finding F7); 95, bit 18 of a 32-bit counter, which needs 262,144 events. No mutant was drawn in the walk limit's logic; 42 mutants of it made by hand, run without the bound check, were caught but for four that cannot change an output (bit 3 of a count that never reaches 8, and a reset value overwritten while the clear holds every start), which was reasoned and not proved.
 - The timing models' margins come from the same flat slacks that their check compares with. Input constraints are tables over the pin's transition between BUFx2 and BUFx12f at the block's pins; slower edges lie beyond the tables and were not measured. OpenSTA alone has read the models, and no chip-level run has used them.
 - The flow's stage reports do not judge the clock pins' slew at TT; only sign-off's `clocks` check does.
