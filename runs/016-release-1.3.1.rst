@@ -196,7 +196,23 @@ In every case every slack reads 0.3 to 1.1 ps below flat. The worst input hold a
 
 ``make hold-causes`` splits the 3,440 hold buffers, all release 1.3's, by cause on the 1.3.1 database: 2,342 on input ports into gated port registers, 779 into free-running port registers, 181 on scan hops, and the rest between banks. The worst hold at FF among them is 8.1 ps; the 3.8 ps of the sign-off lies on a path with no hold buffer.
 
-SECOND_PLACEHOLDER
+The second build
+----------------
+
+A second clean clone, of 3eb2f44 in another folder with the lock beside it, ran ``make final THREADS=8`` from an empty build folder::
+
+    base: final DEF 9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd6405a1b, release 1.3's
+    eco: after: setup WNS 50.5 ps at slow, hold WNS 3.8 ps (slow 8.8, fast 3.8)
+
+=========================== ================================================================
+File                        SHA-256, both builds
+=========================== ================================================================
+build/flow/final.def        9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd6405a1b
+build/eco/final.def         3ad07c88619f04149126d5654d61a5ae3ea36ef902f1209fb569b6d84a2b2ba1
+=========================== ================================================================
+
+The base and the change repeat. The synthesized netlists differ only in the source paths that Yosys writes into them, the patch files only in the patch tool's run time, and the SPEF and GDS files in their dates. Before the scan fix, a development build of the change, made on a copy of release 1.3's own build with the metal stage at 6 threads, and the first release build, at 8 threads, gave the same final DEF (b3e1f353...), so the metal stage also repeats at another thread count. Since the patch file holds the tool's run time, any rerun of the patch tool reruns the metal stage, with the same result.
+
 
 What was not run
 ----------------
