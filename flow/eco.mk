@@ -84,8 +84,12 @@ eco-final: base metal-final
 final: eco-final
 
 # The release's views come from the change's layout
+# Each of the others follows views, so that no two sub-makes write the
+# change's hand-off folder at once
 .PHONY: views check-views check-views-case views-commit views-probe
-views check-views check-views-case views-commit views-probe: metal-final
+views: metal-final
+	$(itp_make) $(ITP_METAL) layout-$@
+check-views check-views-case views-commit views-probe: views
 	$(itp_make) $(ITP_METAL) layout-$@
 
 # The masks that the change makes anew: the layers whose shapes differ
