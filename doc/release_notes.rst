@@ -44,7 +44,7 @@ Built on release 1.3's base
 What was run
 ~~~~~~~~~~~~
 
-A clean clone of the development branch, with the specification's lock beside it, built release 1.3's layout from an empty build folder with ``make base THREADS=8``, and its final DEF had release 1.3's SHA-256. In the same clone, at later commits that changed no input of the base's stages, ``make final THREADS=8`` and ``make -j4 views defaults THREADS=8`` built the change and its views. The views were committed at 3eb2f44, and the release commit 342444a adds to it only documents and the patch mode of ``make check-eco-too-large``. ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` then ran in the same clone at 342444a: it rebuilt no stage, ran the sign-off command in both modes at every corner with ``[frozen]`` against the rebuilt release 1.3 database and ``rebuilt`` comparing the committed views and defaults with the build's, and ran the project's own scripts (SIGNOFF PASS, 30 checks). ``signoff run --release`` ran afterwards on the same build (SIGNOFF PASS, 31 checks), and ``make masks``, ``make check-masks``, ``make eco-spares``, ``make eco-unobserved``, ``make power-split``, ``make views-probe``, ``make hold-causes`` and ``make check-eco-too-large`` on it (runs/016-release-1.3.1.rst). The testbench, model and bench-fault cases ran through ``signoff run --only lock,design,bench,mutants,coverage`` and ``make check-bench-cases`` on the development branch at the release's RTL, and ``make limit-figures`` gave the walk-limit figures. CI ran on a clean clone of the final commit.
+A clean clone of the development branch, with the specification's lock beside it, built release 1.3's layout from an empty build folder with ``make base THREADS=8``, and its final DEF had release 1.3's SHA-256. In the same clone, at later commits that changed no input of the base's stages, ``make final THREADS=8`` and ``make -j4 views defaults THREADS=8`` built the change and its views. The views were committed at 3eb2f44, and the release commit 439f723 adds to it only documents, the patch mode of ``make check-eco-too-large`` and the order of the view targets. ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` then ran in the same clone at 439f723: it rebuilt no stage, ran the sign-off command in both modes at every corner with ``[frozen]`` against the rebuilt release 1.3 database and ``rebuilt`` comparing the committed views and defaults with the build's, and ran the project's own scripts (SIGNOFF PASS, 30 checks). ``signoff run --release`` ran afterwards on the same build (SIGNOFF PASS, 31 checks), and ``make masks``, ``make check-masks``, ``make eco-spares``, ``make eco-unobserved``, ``make power-split``, ``make views-probe``, ``make hold-causes`` and ``make check-eco-too-large`` on it (runs/016-release-1.3.1.rst). The testbench, model and bench-fault cases ran through ``signoff run --only lock,design,bench,mutants,coverage`` and ``make check-bench-cases`` on the development branch at the release's RTL, and ``make limit-figures`` gave the walk-limit figures. CI ran on a clean clone of the final commit.
 
 What was not run
 ~~~~~~~~~~~~~~~~

@@ -14,7 +14,7 @@ A clean clone of the development branch at 657708c, with the specification's loc
 
     base: final DEF 9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd6405a1b, release 1.3's
 
-The same clone then moved to later commits, which changed no input of the base's stages, and ran ``make final THREADS=8`` and ``make -j4 views defaults THREADS=8``; each base stage was found up to date by its content stamp. The views were committed at 3eb2f44. The release commit 342444a adds to it only documents and the patch mode of ``make check-eco-too-large`` (below), and ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` ran in the same clone at 342444a, rebuilding no stage, then ``signoff run signoff/itp.toml --release``. A first ``make base`` with ``-j4`` stopped in ORFS's synthesis, where two steps had run at once on one file (``JSONDecodeError`` in mem_dump.py); it was run again without ``-j``.
+The same clone then moved to later commits, which changed no input of the base's stages, and ran ``make final THREADS=8`` and ``make -j4 views defaults THREADS=8``; each base stage was found up to date by its content stamp. The views were committed at 3eb2f44. The release commit 439f723 adds to it only documents, the patch mode of ``make check-eco-too-large`` (below) and the order of the view targets, and ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` ran in the same clone at 439f723, rebuilding no stage, then ``signoff run signoff/itp.toml --release``. At 342444a the same command had passed sign-off, but its own scripts had started two sub-makes of the views at once, which raced on one file, so the scan-shift and reset-output checks did not run; the view targets now follow ``make views``. A first ``make base`` with ``-j4`` stopped in ORFS's synthesis, where two steps had run at once on one file (``JSONDecodeError`` in mem_dump.py); it was run again without ``-j``.
 
 The first release build failed the project's scan-shift check on chain 3 (``expected 110111010000..., saw 11x111x1xxxx...``). The point at ``ctrl_q[0]`` moved the register's output to a net of its own and drove the old net with the gated enable, and the next flop's ``SI`` was one of that net's loads, so the chain shifted the gated value. The patch is proven in functional mode only and does not see scan. The metal stage now keeps a point's scan loads (an ``SI``, or a buffer to a ``scan_out`` port) on the old value: one ``SI`` here. The release commit holds that fix, and the views, sign-off and figures below come from the build made with it.
 
@@ -143,16 +143,16 @@ The six new registers are spare flops outside the chains, with SI and SE tied lo
 Sign-off
 --------
 
-The tool's closing lines (``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` at 342444a)::
+The tool's closing lines (``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` at 439f723)::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      27 of 27 items passed, 27 s
-    PASS  frozen       9 of 9 items passed, 107 s
-    PASS  equiv        6 of 6 items passed, 129 s
-    PASS  rtl          6 of 6 items passed, 469 s
-    PASS  gatesim      24 of 24 items passed, 513 s
-    PASS  drc          3 of 3 items passed, 613 s
-    PASS  mutants      2 of 2 items passed, 709 s
+    PASS  rebuilt      27 of 27 items passed, 40 s
+    PASS  frozen       9 of 9 items passed, 142 s
+    PASS  equiv        6 of 6 items passed, 162 s
+    PASS  rtl          6 of 6 items passed, 484 s
+    PASS  gatesim      24 of 24 items passed, 574 s
+    PASS  drc          3 of 3 items passed, 633 s
+    PASS  mutants      2 of 2 items passed, 680 s
     SIGNOFF PASS itp: 30 passed; not applicable: antenna, levels, faults, record
 
 The frozen items, against the rebuilt release 1.3 database (build/flow/final.odb)::

@@ -65,7 +65,7 @@ metal-eco.rst                   development                                     
                                 a clean                                                                    second build's DEF equal; power and
                                 build,                                                                     skew missed by 0.03 mW and 1.5 ps
                                 recorded
-016-release-1.3.1.rst   342444a GDS, metal-   +50.5    0        +3.8 (FF) 0        0 + 0     6,459 cells + Release 1.3.1: walk limit on 137 spares,
+016-release-1.3.1.rst   439f723 GDS, metal-   +50.5    0        +3.8 (FF) 0        0 + 0     6,459 cells + Release 1.3.1: walk limit on 137 spares,
                                 only on 1.3's                                      router    10,438 macros 6 points; M1-M7, V1-V6 change; frozen,
                                 base,                                                                      equiv, rtl pass; SIGNOFF PASS
                                 recorded

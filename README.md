@@ -6,7 +6,7 @@ FEALE-ITP is the nested-walk instruction-translation prefetcher in each core of 
 
 ## Status of release 1.3.1
 
-Release 1.3.1 is the last release on main. It adds `CTRL.WALK_LIMIT`, made in the metal layers alone on release 1.3's base layers: every cell, its place and the fill are release 1.3's, and only M1 to M7 and V1 to V6 change (doc/release_notes.rst, runs/016-release-1.3.1.rst). `make final` rebuilds release 1.3's layout from base/release-1.3, shows that its final DEF has release 1.3's SHA-256 (9fad2479...), and then builds the change with the metal-only stage. The figures come from a clean clone that built every stage from an empty folder; its views were committed at 3eb2f44. The release commit is 342444a, which adds to it only documents and the patch mode of the too-large check (`make check-eco-too-large`); `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8` ran at 342444a in the same clone, rebuilt no stage, and `signoff run --release` followed. The commits after 342444a change only documents and run records. runs/signoff.csv holds the recorded figures.
+Release 1.3.1 is the last release on main. It adds `CTRL.WALK_LIMIT`, made in the metal layers alone on release 1.3's base layers: every cell, its place and the fill are release 1.3's, and only M1 to M7 and V1 to V6 change (doc/release_notes.rst, runs/016-release-1.3.1.rst). `make final` rebuilds release 1.3's layout from base/release-1.3, shows that its final DEF has release 1.3's SHA-256 (9fad2479...), and then builds the change with the metal-only stage. The figures come from a clean clone that built every stage from an empty folder; its views were committed at 3eb2f44. The release commit is 439f723, which adds to it only documents, the patch mode of the too-large check (`make check-eco-too-large`) and the order of the view targets; `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8` ran at 439f723 in the same clone, rebuilt no stage, and `signoff run --release` followed. The commits after 439f723 change only documents and run records. runs/signoff.csv holds the recorded figures.
 
 - The sign-off command's verdict is **SIGNOFF PASS**: 30 checks passed in both modes at every corner, with `[frozen]` holding the base layers, the placement, ports, pins, pin order, outline and M8, V8 and M9 to the rebuilt release 1.3 database (0 changes, 252 nets rerouted), `equiv` against the resynthesized netlist and `rtl` against the new RTL, and `rebuilt` finding the 12 models, 6 stand-alone SDCs, the LEF abstract and 8 flow-defaults files equal to the build's (not applicable: antenna, levels, faults, and record, which the run wrote). `signoff run --release` on the same build: SIGNOFF PASS, 31 checks, the record check included.
 - The LEF abstract is byte for byte release 1.3's; the timing models are new, with no arc that release 1.3's lack.
