@@ -12,8 +12,11 @@
     "rtl/itp_walk_context.v",
     "rtl/itp_l2_port.v",
     "rtl/itp_walk_cache.v",
+    "rtl/itp_walk_cache_check.v",
     "rtl/itp_nested_tlb.v",
+    "rtl/itp_nested_tlb_check.v",
     "rtl/itp_walk_pipeline.v",
+    "rtl/itp_walk_limit_check.v",
     "rtl/itp_prefetch_tlb.v",
     "rtl/itp_fill_pipeline.v",
     "rtl/itp_registers.v",

@@ -1,7 +1,16 @@
 # ITP constraints, functional mode (ps, fF)
 
+# The core clock's period in ps: the specification's 1176 (850 MHz), or a
+# speed grade's, given in the environment as ITP_CLK_PERIOD (1000 for the
+# 1.0 GHz grade). The flow builds at the grade; each sign-off names its own.
+if {[info exists ::env(ITP_CLK_PERIOD)]} {
+  set ::itp_clk_period $::env(ITP_CLK_PERIOD)
+} else {
+  set ::itp_clk_period 1176
+}
+
 # Clocks
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period $::itp_clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -85,12 +94,12 @@ set_false_path -setup -to [get_ports scan_out*]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 # rst_n is asynchronous to clk, so its wire is bounded to one clk period
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::itp_clk_period -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
 # presetn is asynchronous to pclk and gets the same bound as rst_n, since
 # the pclk period would allow far more than its wire needs
-set_max_delay 1176 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $::itp_clk_period -ignore_clock_latency -from [get_ports presetn]
 # An asynchronous input has no hold relation to pclk
 set_false_path -hold -from [get_ports presetn]
 
@@ -99,10 +108,10 @@ set_false_path -hold -from [get_ports presetn]
 # reset state enter two-flop synchronizers, and the held address and data
 # registers are sampled only once those levels agree, so each path is
 # bounded to one clk period.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $::itp_clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Same bound from pclk to clk, for the same reason
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $::itp_clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -22,7 +22,11 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 # Map at the slow corner, LVT first so that flops and clock buffers are LVT
 export CORNER           = WC
 export ASAP7_USE_VT     = LVT RVT SLVT
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+# The flow builds at the 1.0 GHz grade. constraints/*.sdc read the same
+# period from the environment (flow/flow.mk passes it to every session).
+ITP_CLK_PERIOD ?= 1000
+export ITP_CLK_PERIOD
+export ABC_CLOCK_PERIOD_IN_PS = $(ITP_CLK_PERIOD)
 
 # Map adders with ABC for speed rather than with the stock FAx1 and HAxp5
 # cells, and skip the coarse ABC pass

@@ -4,19 +4,21 @@ ITP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ITP_SETUP   := $(ITP_ROOT)/build/setup
 ITP_FLOW    := $(ITP_ROOT)/build/flow
 ITP_HASH    := $(ITP_FLOW)/hash
-ITP_RTL_DIR ?= $(ITP_ROOT)/base/release-1.3/rtl
+ITP_RTL_DIR ?= $(ITP_ROOT)/rtl
 ITP_THREADS ?= 4
 ITP_ORFS    := $(ITP_FLOW)/orfs
 ITP_ORFS_RESULTS := $(ITP_ORFS)/results/asap7/itp/base
 ITP_VIEWS   := $(ITP_FLOW)/views
 
-ITP_ENV = ITP_SETUP=$(ITP_SETUP) ITP_FLOW=$(ITP_FLOW) ITP_THREADS=$(ITP_THREADS)
+# The core clock's period that the flow builds at, in ps, from flow/config.mk
+ITP_CLK_PERIOD := $(shell sed -n 's/^ITP_CLK_PERIOD ?= //p' $(ITP_ROOT)/flow/config.mk)
+ITP_ENV = ITP_SETUP=$(ITP_SETUP) ITP_FLOW=$(ITP_FLOW) ITP_THREADS=$(ITP_THREADS) ITP_CLK_PERIOD=$(ITP_CLK_PERIOD)
 itp_openroad = cd $(ITP_ROOT) && $(ITP_ENV) $(1) openroad -no_init -no_splash -threads $(ITP_THREADS) -exit
 ITP_OPENROAD = $(call itp_openroad)
 
 ITP_SCRIPTS := $(ITP_ROOT)/flow/scripts
 ITP_SETUP_OUT := $(ITP_SETUP)/tech.tcl $(ITP_SETUP)/rc.tcl $(ITP_SETUP)/tech.mk
-ITP_SDC := $(ITP_ROOT)/constraints/func.sdc $(ITP_ROOT)/constraints/shift.sdc
+ITP_SDC := $(ITP_ROOT)/constraints/func.sdc $(ITP_ROOT)/constraints/shift.sdc $(ITP_ROOT)/flow/config.mk
 ITP_COMMON := $(ITP_SCRIPTS)/common.tcl $(ITP_SETUP_OUT)
 
 .PHONY: setup synth floorplan place check-floorplan check-flow-cases itp-force

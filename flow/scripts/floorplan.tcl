@@ -8,32 +8,27 @@ read_verilog $itp_flow/synth.v
 link_design itp
 set_dont_use $tech(dont_use)
 
-# Size the core from the synthesized cell and macro area and the spare
-# fabric at 53% utilization and 1.5 wide to 1 high, in whole rows and
-# sites. The fabric's full clusters follow the core's cell-row area, so the
-# reserve is found by iteration. The die edge sits 2.16 um outside the core,
-# a multiple of both the row height and the M4 pitch, so that rows and
-# macro pins share one grid from the core's corner.
+# The outline is release 1.3.1's, so that the block drops into the same
+# slot of the core floorplan: a core of 211.302 x 140.670 um, 1.5 wide to 1
+# high in whole rows and sites, which release 1.3 sized at 53% utilization
+# of its synthesized cells, macros and spare fabric. The floorplan report
+# gives the utilization that this netlist reaches in it, and the stage check
+# holds it to 53% plus or minus 1. The die edge sits 2.16 um outside the
+# core, a multiple of both the row height and the M4 pitch, so that rows
+# and macro pins share one grid from the core's corner.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set synth_area 0.0
 set block_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set synth_area [expr {$synth_area + $area}]
   if {[$master isBlock]} {
-    set block_area [expr {$block_area + $area}]
+    set block_area [expr {$block_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-set spare_area 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_area [expr {($synth_area + $spare_area) / 0.53}]
-  set spare_area [spare_reserve [expr {$core_area - $block_area}]]
-}
-set core_area [expr {($synth_area + $spare_area) / 0.53}]
-set core_height [expr {0.27 * round(sqrt($core_area / 1.5) / 0.27)}]
-set core_width [expr {0.054 * round($core_area / $core_height / 0.054)}]
+set core_width 211.302
+set core_height 140.670
+# The fabric's full clusters follow the core's cell-row area
+set spare_area [spare_reserve [expr {$core_width * $core_height - $block_area}]]
 set margin 2.16
 initialize_floorplan -site $tech(site) \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
