@@ -74,6 +74,10 @@ module itp_walk_context (
     reg [2:0] state;
     reg squashed;
 
+    // a copy of state == LOOKUP held in a register of its own, so that the
+    // slot arbiter starts from a flop rather than from a decode of state
+    reg lookup_wait;
+
     // walk state; levels are held as level minus 1
     reg [35:0] vpn;
     reg [39:0] guest_page;
@@ -287,9 +291,11 @@ module itp_walk_context (
     always @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
+            lookup_wait <= 1'b0;
             squashed <= 1'b0;
         end else begin
             state <= state_next;
+            lookup_wait <= state_next == LOOKUP;
             squashed <= squashed_next;
         end
     end
@@ -359,7 +365,7 @@ module itp_walk_context (
     assign busy = state != IDLE;
     assign live = busy & ~squashed;
 
-    assign request_valid = state == LOOKUP;
+    assign request_valid = lookup_wait;
     assign request_host = req_host;
     assign request_level = req_level;
     assign request_tag = req_tag;

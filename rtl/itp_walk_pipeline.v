@@ -224,7 +224,8 @@ module itp_walk_pipeline #(
     reg [N-1:0] lookup_mask;
     wire slot_hold = guest_write_hold | host_write_hold | nested_write_hold | clear_run;
     wire lookup_waiting = |request_valid;
-    wire [N-1:0] lookup_grant = slot_hold ? {N{1'b0}} : pick(request_valid, lookup_mask);
+    wire [N-1:0] lookup_pick = pick(request_valid, lookup_mask);
+    wire [N-1:0] lookup_grant = slot_hold ? {N{1'b0}} : lookup_pick;
     wire lookup_issue = |lookup_grant;
 
     assign request_taken = lookup_grant;
@@ -236,7 +237,9 @@ module itp_walk_pipeline #(
             lookup_mask <= ~((lookup_grant << 1) - 1'b1);
     end
 
-    // select the granted request
+    // Select the picked request, and steer the caches' keys by it before the
+    // slot hold is applied. A cache that the hold stops has its enable low, so
+    // the key at its pins is not used, and the hold leaves the key path.
     reg grant_host;
     reg [1:0] grant_level;
     reg [26:0] grant_tag;
@@ -249,16 +252,19 @@ module itp_walk_pipeline #(
         grant_tag = 27'b0;
         grant_low = 9'b0;
         for (r = 0; r < N; r = r + 1) begin
-            grant_host = grant_host | (lookup_grant[r] & request_host[r]);
-            grant_level = grant_level | ({2{lookup_grant[r]}} & request_level[2*r +: 2]);
-            grant_tag = grant_tag | ({27{lookup_grant[r]}} & request_tag[27*r +: 27]);
-            grant_low = grant_low | ({9{lookup_grant[r]}} & request_low[9*r +: 9]);
+            grant_host = grant_host | (lookup_pick[r] & request_host[r]);
+            grant_level = grant_level | ({2{lookup_pick[r]}} & request_level[2*r +: 2]);
+            grant_tag = grant_tag | ({27{lookup_pick[r]}} & request_tag[27*r +: 27]);
+            grant_low = grant_low | ({9{lookup_pick[r]}} & request_low[9*r +: 9]);
         end
     end
 
     wire guest_lookup = lookup_issue & ~grant_host;
     wire host_lookup = lookup_issue & grant_host;
     wire nested_lookup = host_lookup & (grant_level == 2'd1);
+    wire guest_key = lookup_waiting & ~grant_host;
+    wire host_key = lookup_waiting & grant_host;
+    wire nested_key = host_key & (grant_level == 2'd1);
 
     // fill queue
     wire [1:0] queue_target [0:7];
@@ -375,9 +381,9 @@ module itp_walk_pipeline #(
         .scan_en(scan_en),
         .lookup_valid(guest_lookup),
         .fill_valid(guest_fill),
-        .access_index(guest_lookup ? grant_tag[5:0] : head_index[5:0]),
-        .access_level(guest_lookup ? grant_level : head_level),
-        .access_tag(guest_lookup ? grant_tag : head_tag[26:0]),
+        .access_index(guest_key ? grant_tag[5:0] : head_index[5:0]),
+        .access_level(guest_key ? grant_level : head_level),
+        .access_tag(guest_key ? grant_tag : head_tag[26:0]),
         .fill_frame(head_frame),
         .fill_user(head_user),
         .cancel(invalidate),
@@ -402,9 +408,9 @@ module itp_walk_pipeline #(
         .scan_en(scan_en),
         .lookup_valid(host_lookup),
         .fill_valid(host_fill),
-        .access_index(host_lookup ? grant_tag[5:0] : head_index[5:0]),
-        .access_level(host_lookup ? grant_level : head_level),
-        .access_tag(host_lookup ? grant_tag : head_tag[26:0]),
+        .access_index(host_key ? grant_tag[5:0] : head_index[5:0]),
+        .access_level(host_key ? grant_level : head_level),
+        .access_tag(host_key ? grant_tag : head_tag[26:0]),
         .fill_frame(head_frame),
         .fill_user(1'b0),
         .cancel(invalidate),
@@ -427,8 +433,8 @@ module itp_walk_pipeline #(
         .scan_en(scan_en),
         .lookup_valid(nested_lookup),
         .fill_valid(nested_fill),
-        .access_index(nested_lookup ? grant_low[7:0] : head_index),
-        .access_tag(nested_lookup ? {grant_tag, grant_low[8]} : head_tag),
+        .access_index(nested_key ? grant_low[7:0] : head_index),
+        .access_tag(nested_key ? {grant_tag, grant_low[8]} : head_tag),
         .fill_page(head_frame),
         .cancel(invalidate),
         .clear_valid(clear_run),
