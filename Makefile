@@ -15,6 +15,7 @@ include flow/defaults.mk
 include flow/power.mk
 include flow/hold.mk
 include flow/eco.mk
+include flow/ports.mk
 
 # sign-off groups run in CI
 lock:
