@@ -51,7 +51,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 report_worst_slack -max
-repair_timing -setup -setup_margin $tech(setup_margin,place)
+# Legalization takes about 10 ps from the repaired slack, so repair to 20 ps
+# over the stage's margin
+repair_timing -setup -setup_margin [expr {$tech(setup_margin,place) + 20}]
 
 # Legalize
 note "detailed placement"
