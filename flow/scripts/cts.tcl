@@ -301,7 +301,9 @@ free_test_controls
 set_max_fanout 32 [get_ports {scan_en test_mode}]
 repair_design
 hold_test_controls
-repair_timing -setup -setup_margin $tech(setup_margin,cts)
+# Legalization and the second route estimate took up to 7 ps of the
+# repaired slack at 1.0 ns, so repair to 10 ps over the stage's margin
+repair_timing -setup -setup_margin [expr {$tech(setup_margin,cts) + 10}]
 
 # Repair hold at both corners, with the scan paths timed, on placement's
 # estimate: on the global route's, each inserted buffer is routed again
@@ -328,11 +330,23 @@ route_estimate
 # is the global route stage's: in shift mode a scan-in path read at least 3.7 ps less
 # hold slack than here, and one at 2 ps failed the stage's shift check.
 note "hold touch-up"
-free_test_controls
-repair_timing -hold -hold_margin 5 -setup_margin $tech(setup_margin,cts)
-hold_test_controls
-detailed_placement
-route_estimate
+foreach round {1 2 3} {
+  free_test_controls
+  repair_timing -hold -hold_margin 5 -setup_margin $tech(setup_margin,cts)
+  hold_test_controls
+  detailed_placement
+  route_estimate
+
+  # Legalizing the touch-up's buffers and routing again can reopen a few
+  # misses: at 1.0 ns one round ended at -11.5 ps at the fast corner
+  free_test_controls
+  set hold_worst [expr {min([worst_ps slow min], [worst_ps fast min])}]
+  hold_test_controls
+  puts [format "cts: hold touch-up round %d, worst hold %.1f ps" $round $hold_worst]
+  if {$hold_worst >= 0} {
+    break
+  }
+}
 
 # Macro clock lead over the launching registers, and hold buffers at macro inputs
 set out [open $itp_reports/cts_macros.txt w]
