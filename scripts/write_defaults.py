@@ -154,7 +154,7 @@ def main():
             fail("%s: tech(%s) is not a number: %s" % (shown(tech), name, settings[name]))
     if not settings["dont_use"] or not settings["cts_buffers"]:
         fail("%s has an empty don't-use or clock-tree list" % shown(tech))
-    gate_names = ["gate_registers", "gate_cell", "gate_cluster", "gate_balance", "scan_order", "spare_pitch",
+    gate_names = ["gate_registers", "gate_span", "gate_cell", "gate_cluster", "gate_balance", "scan_order", "spare_pitch",
                   "spare_full", "spare_logic", "spare_logic_clusters", "spare_control", "eco_reach_pitches",
                   "eco_hold_margin", "eco_delay_cell"]
     missing = [name for name in gate_names if name not in settings]
@@ -177,9 +177,11 @@ def main():
     write(args.out, "cts_cells.tcl", tech, tcl_list("cts_buffers", settings["cts_buffers"]))
     write(args.out, "slvt_cap.tcl", tech, ["set tech(slvt_cap_pct) %s" % settings["slvt_cap_pct"]])
     write(args.out, "clock_gates.tcl", tech, [
-        "# Registers per gate copy, gate cell, tree clusters of gates (size, um),",
-        "# re-tap of outlying gates (radius um, tolerance ps), scan stitching order",
+        "# Registers per gate copy, widest spread of a copy's registers (um), gate",
+        "# cell, tree clusters of gates (size, um), re-tap of outlying gates",
+        "# (radius um, tolerance ps), scan stitching order",
         "set tech(gate_registers) %s" % settings["gate_registers"],
+        "set tech(gate_span) %s" % settings["gate_span"],
         "set tech(gate_cell) %s" % settings["gate_cell"],
         "set tech(gate_cluster) {%s}" % " ".join(settings["gate_cluster"]),
         "set tech(gate_balance) {%s}" % " ".join(settings["gate_balance"]),

@@ -39,6 +39,37 @@ proc split_group {members parts} {
     [split_group [lrange $sorted $split end] [expr {$parts - $low_parts}]]]
 }
 
+# Cut each group whose registers spread wider than span (width plus
+# height, in um) at the widest gap along its longer side, until every part
+# fits or holds one register
+proc limit_span {groups span} {
+  set limit [expr {$span * 1000}]
+  set result {}
+  foreach group $groups {
+    set xs [lsort -integer [lmap member $group {lindex $member 1}]]
+    set ys [lsort -integer [lmap member $group {lindex $member 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {$width + $height <= $limit || [llength $group] < 2} {
+      lappend result $group
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis [lsort -index 0 $group]]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    set result [concat $result [limit_span [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] $span]]
+  }
+  return $result
+}
+
 # Give each gate one copy for every group of at most size registers that
 # lie together, placed at the group's centre. One gate whose registers
 # spread over a bank needs a sub-tree of its own below it, which parts from
@@ -49,8 +80,10 @@ proc split_group {members parts} {
 # registers, against about 1.6 times for the tree's LVT buffers, so gates
 # balanced at one corner were far off at the other. It must also keep the
 # clock pins' slew at TT under sign-off's 60 ps: an LVT ICGx2 reached
-# 102.6 ps, an ICGx4 61.7 ps and an ICGx5 55.0 ps on one routed layout.
-proc split_clock_gates {size master_name report_file} {
+# 102.6 ps, an ICGx4 61.7 ps and an ICGx5 55.0 ps on one routed layout,
+# and an ICGx5 whose 15 registers spread over 64 um reached 67.0 ps, so a
+# copy's registers must also lie within span.
+proc split_clock_gates {size span master_name report_file} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -75,7 +108,7 @@ proc split_clock_gates {size master_name report_file} {
     if {![llength $members]} {
       error "clock gate [$gate getName] drives no register"
     }
-    set groups [split_group $members [expr {([llength $members] + $size - 1) / $size}]]
+    set groups [limit_span [split_group $members [expr {([llength $members] + $size - 1) / $size}]] $span]
     set counts {}
     set index 0
     foreach group $groups {

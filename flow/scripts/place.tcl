@@ -19,9 +19,10 @@ note "spares"
 place_spare_fabric $itp_reports/spares.txt
 
 # Split each clock gate into copies that drive no more registers than the
-# tree builder's leaf cluster, before the chains are stitched by gate
+# tree builder's leaf cluster, within a span, before the chains are stitched
+# by gate
 note "clock gates"
-split_clock_gates $tech(gate_registers) $tech(gate_cell) $itp_reports/clock_gates.txt
+split_clock_gates $tech(gate_registers) $tech(gate_span) $tech(gate_cell) $itp_reports/clock_gates.txt
 
 # Stitch the chains gate group by gate group, then every endpoint must be
 # constrained

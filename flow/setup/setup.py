@@ -25,10 +25,12 @@ CTS_DRIVES = ["BUFx8", "BUFx12f", "BUFx16f"]
 
 SLVT_CAP_PCT = 35
 
-# Clock gates: registers on each copy of a gate, the gate's drive, the tree
+# Clock gates: registers on each copy of a gate, the widest spread of one
+# copy's registers (width plus height in um), the gate's drive, the tree
 # builder's clusters of gates (size, diameter in um), and the re-tap of the
 # outlying gates (radius in um, tolerance in ps at the fast corner)
 GATE_REGISTERS = 16
+GATE_SPAN_UM = 45
 GATE_DRIVE = "ICGx5"
 GATE_CLUSTER = (16, 20)
 GATE_BALANCE = (20, 12)
@@ -260,6 +262,7 @@ def main():
         out.write("set tech(cts_buffers) %s\n" % tcl_list(cts_buffers))
         out.write("set tech(slvt_cap_pct) %d\n" % SLVT_CAP_PCT)
         out.write("set tech(gate_registers) %d\n" % GATE_REGISTERS)
+        out.write("set tech(gate_span) %d\n" % GATE_SPAN_UM)
         out.write("set tech(gate_cell) %s\n" % gate_cell)
         out.write("set tech(gate_cluster) %s\n" % tcl_list([str(v) for v in GATE_CLUSTER]))
         out.write("set tech(gate_balance) %s\n" % tcl_list([str(v) for v in GATE_BALANCE]))
