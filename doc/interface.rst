@@ -9,7 +9,7 @@ Clocks and resets
 =========== ====================================================================================
 Port        Use
 =========== ====================================================================================
-``clk``     Core clock, 850 MHz (1.176 ns) in ``func``, 100 MHz in ``shift``. Every port but APB and the resets is synchronous to its rising edge.
+``clk``     Core clock, 850 MHz (1.176 ns) in ``func``, or 1.0 GHz (1.000 ns) in the 1.0 GHz grade, 100 MHz in ``shift``. Every port but APB and the resets is synchronous to its rising edge.
 ``pclk``    APB clock, 100 MHz, asynchronous to ``clk``.
 ``rst_n``   Reset of the ``clk`` domain, asynchronous, active low. The L2's page-table port must be reset with it.
 ``presetn`` Reset of the ``pclk`` domain, asynchronous, active low.
@@ -17,12 +17,12 @@ Port        Use
 
 Each reset enters a two-flop synchronizer of its own domain, and the domain is reset synchronously from there. You must hold a reset asserted for at least its minimum length:
 
-============ ========================================= ========================
-Reset        Minimum length                            In ``func``
-============ ========================================= ========================
-``rst_n``    5 ``pclk`` periods plus 8 ``clk`` periods 59.4 ns
-``presetn``  4 ``pclk`` periods                        40 ns
-============ ========================================= ========================
+============ ========================================= ======================== ========================
+Reset        Minimum length                            In ``func``              At the 1.0 GHz grade
+============ ========================================= ======================== ========================
+``rst_n``    5 ``pclk`` periods plus 8 ``clk`` periods 59.4 ns                  58.0 ns
+``presetn``  4 ``pclk`` periods                        40 ns                    40 ns
+============ ========================================= ======================== ========================
 
 The ``rst_n`` figure covers its synchronizer, the time that the APB side needs to see the ``clk`` domain in reset and withdraw a pending request, and the time that this withdrawal needs to reach the ``clk`` side before it leaves reset. It is derived in *FEALE-ITP plan*, section Clocks, resets and modes.
 

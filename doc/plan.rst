@@ -1,7 +1,7 @@
 FEALE-ITP plan
 ==============
 
-FEALE-ITP predicts the instruction-side page crossings of one core and walks their two-dimensional translations ahead of the iTLB. It sits in the front end of every core of a virtualized server CPU, between the branch predictor, the iTLB, the I-cache and the L2, and is built flat as one level, ``itp``, in the ASAP7 kit at 850 MHz (1.176 ns). What is seen at its ports and registers is specified in *FEALE-ITP interface*. This document is the specification of how it is built: units, pipelines, floorplan, clocks and resets, and the sizes and margins derived from them.
+FEALE-ITP predicts the instruction-side page crossings of one core and walks their two-dimensional translations ahead of the iTLB. It sits in the front end of every core of a virtualized server CPU, between the branch predictor, the iTLB, the I-cache and the L2, and is built flat as one level, ``itp``, in the ASAP7 kit at 850 MHz (1.176 ns), and closed at a 1.0 GHz speed grade (1.000 ns) so that one layout serves both. What is seen at its ports and registers is specified in *FEALE-ITP interface*. This document is the specification of how it is built: units, pipelines, floorplan, clocks and resets, and the sizes and margins derived from them.
 
 Units and data flow
 -------------------
@@ -133,18 +133,20 @@ The counters are 32 bits in the ``clk`` domain. Each counts its event once per c
 Clocks, resets and modes
 ------------------------
 
-========== ============== ============ ===========
-Clock      Source         ``func``     ``shift``
-========== ============== ============ ===========
-``clk``    port ``clk``   1.176 ns     10 ns
-``pclk``   port ``pclk``  10 ns        10 ns
-========== ============== ============ ===========
+========== ============== ============ ======================= ===========
+Clock      Source         ``func``     ``func``, 1.0 GHz grade ``shift``
+========== ============== ============ ======================= ===========
+``clk``    port ``clk``   1.176 ns     1.000 ns                10 ns
+``pclk``   port ``pclk``  10 ns        10 ns                   10 ns
+========== ============== ============ ======================= ===========
+
+The layout is built and closed at the grade's 1.000 ns, and signed off at both periods. Only the core clock's period differs between them. Uncertainty, derates, the port budgets in ns, ``pclk`` and the shift clock are the same, and the SDCs take the period in ps from the variable ``ITP_CLK_PERIOD`` (1176 unless it is set). In ``shift`` the period bounds the resets and the crossings.
 
 The clocks are asynchronous. Uncertainty is 35 ps for setup and 8 ps for hold on every clock in every mode, at the slow (SS, 0.63 V, 100 C) and fast (FF) corners. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and the tester drives ``clk`` and ``pclk`` at 100 MHz.
 
 Each domain has its own reset. The raw reset enters a two-flop synchronizer, and the domain uses synchronous reset only, because no ASAP7 scan flop has an asynchronous reset. ``test_mode`` selects the raw reset instead. The only paths between the domains are the register handshake and the reset state.
 
-The minimum length of ``rst_n`` follows from the handshake. The ``clk`` domain is in reset within 3 ``clk`` edges of ``rst_n`` falling. Its reset state reaches the APB slave within 3 ``pclk`` edges, and the slave lowers a pending request at the next edge, 4 ``pclk`` periods. The lowered request then needs 3 ``clk`` edges to pass the ``clk`` side's synchronizer, which must see it before the domain leaves reset, or it would start the cut access afresh. With one more period of each clock for the asynchronous phase, that makes 5 ``pclk`` plus 8 ``clk`` periods, 59.4 ns in ``func``. ``presetn`` needs only its synchronizer and one cycle of reset, 4 ``pclk`` periods, because the slave waits for the acknowledge to fall before it starts a new request.
+The minimum length of ``rst_n`` follows from the handshake. The ``clk`` domain is in reset within 3 ``clk`` edges of ``rst_n`` falling. Its reset state reaches the APB slave within 3 ``pclk`` edges, and the slave lowers a pending request at the next edge, 4 ``pclk`` periods. The lowered request then needs 3 ``clk`` edges to pass the ``clk`` side's synchronizer, which must see it before the domain leaves reset, or it would start the cut access afresh. With one more period of each clock for the asynchronous phase, that makes 5 ``pclk`` plus 8 ``clk`` periods, 59.4 ns in ``func`` (58.0 ns at the 1.0 GHz grade). ``presetn`` needs only its synchronizer and one cycle of reset, 4 ``pclk`` periods, because the slave waits for the acknowledge to fall before it starts a new request.
 
 ``rst_n`` is asserted only together with the reset of the L2's page-table port, so no L2 response outlives it, and the testbench's L2 model resets with it. The fill pipeline has no reset, so no fill is lost to a reset of this block.
 
@@ -286,11 +288,11 @@ Core                          With about 7,000 um2 of cells and 10,438 um2 of ma
 Spare fabric                  A full cluster is 3.37 um2 and a logic cluster 1.19 um2. The floorplan predicts the full clusters as the core's cell-row area over the pitch squared (63) and reserves 266.7 um2; placement finds 54 grid centres on the rows and clear of the macros and adds 229.7 um2, 4.5% of the netlist's cell area.
 Macro field                   A walk-cache pair is 33.25 + 27 + 33.25 = 93.5 um wide, and two pairs stand 2 x 46.8 + 2.16 = 95.76 um tall. The 2.16 um gap between the pairs keeps the guest macros' lowest M4 pins out of spacing with the host macros below and keeps both pairs on the grid of rows and M4 tracks. The nested TLB is 3 x 16.72 + 27 = 77.2 um wide. Together 171 um, and the stack is centred between bands of 21.6 um to the south and 22.2 um to the north.
 Channels                      Row bits that no entry uses are written as zero and never captured, so the three caches have 840 capture and 840 write-data flops rather than the 1,408 of each that full rows would need. With the compare and the merge, a walk-cache channel holds well under the 1,100 um2 of cells that full rows would give. At 65% row use over 46.8 um of height that is about 27 um of width, above the 14 um that rows need for taps.
-Port paths                    An input has 1.176 - delay - 0.035 ns to its flop: 611 ps for ``fetch_`` and ``itlb_``, 551 ps for ``fill_``, 491 ps for ``l2_`` and ``redirect_``. Outputs leave their flops directly.
+Port paths                    An input has 1.176 - delay - 0.035 ns to its flop: 611 ps for ``fetch_`` and ``itlb_``, 551 ps for ``fill_``, 491 ps for ``l2_`` and ``redirect_``. At the 1.0 GHz grade the budgets stay in ns, which leaves 435, 375 and 315 ps. Outputs leave their flops directly.
 Stage setup margins           60 ps to CTS, 30 ps to global route, 15 ps to detailed route, none after extraction. The tree stage times its setup repair and its report on a global route of the built tree, because placement's estimate read the paths into the macros up to 68 ps optimistic and the extracted slack then fell 85 ps below the tree stage's, against the 30 ps allowed.
 Read IDs                      Eight, enough for four contexts with one read each and four squashed reads draining.
 Fill queue                    Eight entries, one per read ID, with ``l2_rsp_ready`` lowered when fewer than three are free.
-Clear                         256 cycles, the nested TLB's set count, 301 ns in ``func``.
+Clear                         256 cycles, the nested TLB's set count, 301 ns in ``func`` (256 ns at the 1.0 GHz grade).
 Vt                            SLVT at most 35% of instances, LVT and RVT free.
 IR drop                       2% of the supply on each rail, with the macros at 2 mW (64x256) and 3 mW (256x128).
 ============================= ======================================================================================
