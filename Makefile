@@ -5,7 +5,7 @@ THREADS ?= 4
 ITP_THREADS = $(THREADS)
 export THREADS
 
-.PHONY: all ci lock bench check-bench-cases limit-figures early signoff clean
+.PHONY: all ci lock bench check-bench-cases limit-figures early final signoff clean
 
 all: place
 
@@ -16,6 +16,9 @@ include flow/power.mk
 include flow/hold.mk
 include flow/eco.mk
 include flow/ports.mk
+
+# The release's layout in every layer, with a shift-mode report of each stage
+final: $(ITP_FLOW)/final.odb $(ITP_FLOW)/final.gds $(ITP_STAGE_SHIFT)
 
 # sign-off groups run in CI
 lock:
@@ -40,4 +43,4 @@ early: place
 ci: bench place check-floorplan check-flow-cases check-eco-patch early
 
 clean:
-	rm -rf build/flow build/eco build/setup build/signoff
+	rm -rf build/flow build/eco build/eco-trial build/eco-large build/setup build/signoff

@@ -197,22 +197,33 @@ $(ITP_FLOW)/final.gds: $(ITP_HASH)/gds.sha256
 	  --out $@ --picture $(ITP_FLOW)/reports/final.png
 gds: $(ITP_FLOW)/final.gds
 
-# Whole sign-off of the release's layout, the metal-only change in
-# $(ITP_ECO) on its base in $(ITP_FLOW), then the project's own checks.
-# Every own check runs even when sign-off or another check fails.
+# Whole sign-off of the release's layout in $(ITP_FLOW): at the
+# specification's period (signoff/itp.toml) and at the 1.0 GHz grade
+# (signoff/itp_1ghz.toml), then the project's own checks. Every run and
+# check goes ahead even when another fails.
 .PHONY: signoff signoff-own check-signoff-cases own-scan-shift own-reset-outputs own-stages own-rc
+ITP_SIGNOFF_STATUS := $(ITP_ROOT)/build/signoff/status.txt
 signoff: final views defaults
-	cd $(ITP_ROOT) && signoff run signoff/itp.toml --out build/signoff/full -j 8 $(SIGNOFF_ARGS); verdict=$$?; \
-	  $(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) signoff-own; own=$$?; \
-	  test $$verdict -eq 0 -a $$own -eq 0
+	@mkdir -p $(dir $(ITP_SIGNOFF_STATUS)); rm -f $(ITP_SIGNOFF_STATUS)
+	cd $(ITP_ROOT) && signoff run signoff/itp.toml --out build/signoff/full -j 8 $(SIGNOFF_ARGS); \
+	  echo "specification $$?" >> $(ITP_SIGNOFF_STATUS)
+	cd $(ITP_ROOT) && signoff run signoff/itp_1ghz.toml --out build/signoff/grade -j 8 $(SIGNOFF_ARGS); \
+	  echo "grade $$?" >> $(ITP_SIGNOFF_STATUS)
+# make -n still runs a line that calls make, so that line writes no status
+# on a dry run
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) signoff-own; status=$$?; \
+	  $(if $(findstring n,$(firstword -$(MAKEFLAGS))),:,echo "own $$status" >> $(ITP_SIGNOFF_STATUS))
+	@sed 's/^/signoff: exit status /' $(ITP_SIGNOFF_STATUS)
+	@test "$$(grep -cx '[a-z]* 0' $(ITP_SIGNOFF_STATUS))" -eq 3
 
 signoff-own: own-scan-shift own-reset-outputs own-stages own-rc check-views
 own-scan-shift: views
-	cd $(ITP_ROOT) && python3 scripts/check_scan_shift.py --netlist $(ITP_ECO)/views/itp.v --work $(ITP_ECO)/sim/scan
+	cd $(ITP_ROOT) && python3 scripts/check_scan_shift.py --netlist $(ITP_VIEWS)/itp.v \
+	  --chains $(ITP_FLOW)/reports/scan_chains.txt --work $(ITP_FLOW)/sim/scan
 own-reset-outputs: views
-	cd $(ITP_ROOT) && python3 scripts/check_reset_outputs.py --netlist $(ITP_ECO)/views/itp.v --work $(ITP_ECO)/sim/reset
+	cd $(ITP_ROOT) && python3 scripts/check_reset_outputs.py --netlist $(ITP_VIEWS)/itp.v --work $(ITP_FLOW)/sim/reset
 own-stages: final $(ITP_FLOW)/reports/timing_func.txt $(ITP_FLOW)/reports/timing_shift.txt
-	cd $(ITP_ROOT) && python3 scripts/check_stages.py $(ITP_FLOW)/reports --final $(ITP_ECO)/reports
+	cd $(ITP_ROOT) && python3 scripts/check_stages.py $(ITP_FLOW)/reports
 own-rc: $(ITP_FLOW)/reports/rc_causes.txt
 	cd $(ITP_ROOT) && python3 scripts/check_rc.py
 

@@ -1,8 +1,8 @@
 # ITP hold-buffer report
 
 ITP_HOLD_BUILD ?= $(ITP_ROOT)/build
-ITP_HOLD_DB ?= $(ITP_HOLD_BUILD)/eco/final.odb
-ITP_HOLD_SPEF ?= $(ITP_HOLD_BUILD)/eco/final.spef
+ITP_HOLD_DB ?= $(ITP_HOLD_BUILD)/flow/final.odb
+ITP_HOLD_SPEF ?= $(ITP_HOLD_BUILD)/flow/final.spef
 ITP_HOLD_REPORTS ?= $(ITP_ROOT)/build/reports
 
 .PHONY: hold-causes check-hold-cases

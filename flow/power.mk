@@ -2,7 +2,7 @@
 
 ITP_POWER := $(ITP_ROOT)/build/power
 POWER_SIGNOFF ?= $(ITP_ROOT)/build/signoff/full
-POWER_DB ?= $(ITP_ECO)/final.odb
+POWER_DB ?= $(ITP_FLOW)/final.odb
 
 .PHONY: power-split enable-activity check-power-cases
 

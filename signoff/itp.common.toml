@@ -1,8 +1,9 @@
-# The parts of the sign-off that both speed grades share: the macros, the
-# ports' drivers and shift-mode budgets, the crossings, the inserted scan, the
-# allowed unread inputs and the rebuilt views. signoff/itp.toml (the
-# specification's 850 MHz) and signoff/itp_1ghz.toml (the 1.0 GHz grade)
-# include it beside the specification's limits.
+# The parts of the sign-off that every configuration shares: the macros, the
+# ports' drivers and shift-mode budgets, the crossings, the inserted scan and
+# the allowed unread inputs. signoff/itp.toml (the specification's 850 MHz),
+# signoff/itp_1ghz.toml (the 1.0 GHz grade) and signoff/itp_1ghz_trial.toml
+# (the metal-only trial) include it beside the specification's limits. The
+# committed views belong to the release's layout, so the first two list them.
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -108,20 +109,3 @@ reason = "a walk reads only the present, U/S or executable, accessed, large-page
 what = "constant_output"
 names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]"]
 reason = "page-table entries are 8 bytes, so every read address is 8-byte aligned"
-
-# Committed views and flow defaults, rebuilt by every sign-off run
-[[rebuilt]]
-committed = "views/*.lib"
-built = "$flow/views/*.lib"
-
-[[rebuilt]]
-committed = "views/*.lef"
-built = "$flow/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built = "$flow/views/itp_*.sdc"
-
-[[rebuilt]]
-committed = "flow/defaults/*"
-built = "build/defaults/*"

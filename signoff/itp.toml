@@ -23,3 +23,29 @@ vars = { ITP_CLK_PERIOD = "1176" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { ITP_CLK_PERIOD = "1176" }
+
+# Committed views and flow defaults, rebuilt by every sign-off run of the
+# release: one set of timing models, and stand-alone SDCs at both periods
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/itp_func_*.sdc"
+built = "$flow/views/itp_func_*.sdc"
+
+[[rebuilt]]
+committed = "views/itp_shift_*.sdc"
+built = "$flow/views/itp_shift_*.sdc"
+
+[[rebuilt]]
+committed = "views/itp_1ghz_*.sdc"
+built = "$flow/views/itp_1ghz_*.sdc"
+
+[[rebuilt]]
+committed = "flow/defaults/*"
+built = "build/defaults/*"

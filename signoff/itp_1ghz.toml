@@ -36,3 +36,29 @@ max = 1.0
 # first +period_ns it is given, ahead of the one that sign-off adds last.
 [power]
 workload = "test=workload +period_ns=1.0"
+
+# Committed views and flow defaults, rebuilt by every sign-off run of the
+# release: one set of timing models, and stand-alone SDCs at both periods
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/itp_func_*.sdc"
+built = "$flow/views/itp_func_*.sdc"
+
+[[rebuilt]]
+committed = "views/itp_shift_*.sdc"
+built = "$flow/views/itp_shift_*.sdc"
+
+[[rebuilt]]
+committed = "views/itp_1ghz_*.sdc"
+built = "$flow/views/itp_1ghz_*.sdc"
+
+[[rebuilt]]
+committed = "flow/defaults/*"
+built = "build/defaults/*"
