@@ -72,26 +72,37 @@ The tools are the machine's: OpenROAD-flow-scripts with the ASAP7 platform (`$FL
 | `make bench` | The testbench runs, coverage and mutants through the sign-off command |
 | `make check-bench-cases` | Builds the bench on faulty copies of the design (tests/cases/bench_*) and expects it to fail |
 | `make limit-figures` | Builds the bench and runs the workload at walk limits 0, 1, 2 and 4 (`LIMITS` sets others), with the walks started and L2 reads per 10,000 cycles in build/tb/limit_figures/table.txt |
-| `make base` | Release 1.3's layout from base/release-1.3 (a copy of that release's RTL made by scripts/base_sources.sh): clock tree, global and detailed routing, ECO rounds until one finds nothing to repair, and GDS into build/flow, with a shift-mode report of each stage; it fails unless the final DEF has release 1.3's SHA-256 |
-| `make final` | `make base`, then the release's change from rtl/ with the metal-only stage: synthesis, the patch (scripts/eco_patch.py, points mode), spares rewired and the changed nets routed, extraction and GDS into build/eco |
-| `make views` | Hand-off views of build/eco: LEF abstract, early and late Liberty per mode and corner with the block's on-chip variation in their arcs, stand-alone SDC per mode and corner, netlist, SPEF; `make views-commit` copies the committed ones to views/ |
+| `make final` | The release's layout in every layer from rtl/, at the 1.0 GHz grade: `make place`, then clock tree, global and detailed routing, ECO rounds until one finds nothing to repair, and GDS into build/flow (final.odb, final.gds), with a shift-mode report of each stage |
+| `make views` | Hand-off views of build/flow: LEF abstract, early and late Liberty per mode and corner with the block's on-chip variation in their arcs, stand-alone SDC per mode and corner at the specification's 1.176 ns (itp_MODE_CORNER.sdc) and at the grade's 1.000 ns (itp_1ghz_MODE_CORNER.sdc), netlist, SPEF. The timing models are one set, made at 1.176 ns. `make views-commit` copies the committed ones to views/ |
 | `make defaults` | Flow defaults for later blocks into build/defaults; `make defaults-commit` copies them to flow/defaults/ |
-| `make check-views` | Reads each pair of timing models back as the integration notes say, with its SDC, and compares every port's slack with the flat block's; `make views-probe` does the same with 10 fF loads, with BUFx12f and with BUFx3 on the data inputs |
-| `make signoff` | Everything above, `signoff run` in both modes at every corner, then the project's own scripts: scan shift simulation, four-state reset simulation, stage margins, clock-gating slack in both modes, post-route drift and SLVT share, wire-capacitance correlation with its split by cause, and the timing-model check. Every own script runs even if another fails. `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make check-views` | Reads each pair of timing models back as the integration notes say, with its SDC, and compares every port's slack with the flat block's, once at each period (build/flow/check_views and check_views/1ghz); `make views-probe` does the same at 1.176 ns with 10 fF loads, with BUFx12f and with BUFx3 on the data inputs |
+| `make signoff` | Everything above, then `signoff run` of signoff/itp.toml (the specification's 1.176 ns) into build/signoff/full and of signoff/itp_1ghz.toml (the grade's 1.000 ns) into build/signoff/grade, both modes at every corner, then the project's own scripts on build/flow: scan shift simulation, four-state reset simulation, stage margins, clock-gating slack in both modes, post-route drift and SLVT share, wire-capacitance correlation with its split by cause, and the timing-model check. Every run and own script goes ahead even if another fails, and build/signoff/status.txt lists their exit codes. `SIGNOFF_ARGS=--record` renews runs/signoff.csv for both configurations |
 | `make check-signoff-cases` | Runs each own script on its bad input in tests/cases and expects it to fail |
 | `make rc-study-neighbour`, `make rc-study-fill` | The two capacitance-correlation studies of runs/005 on the current build |
 | `make power-split` | Splits the sign-off power of build/signoff/full by group (clock tree, registers, logic, hold buffers, macros), by unit and by register bank, reconciled with report.json, into build/power/split.txt and split.tsv. `POWER_SIGNOFF` and `POWER_DB` name another sign-off folder and database |
 | `make enable-activity` | Builds the bench with sim/enable_probe.sv bound into the RTL, runs the workload and writes how often each register bank's enable is active and its value changes, and each clock gate's enable, to build/power/enable_activity.txt and .tsv. `ENABLE_GATES_ONLY=1` keeps only the clock-gate probe |
 | `make check-power-cases` | Runs both power reports on their bad inputs in tests/cases and expects them to fail |
 | `make spare-mix` | Re-maps the fan-in cones of the control registers onto the spare types, the figures that the fabric's mix follows, into build/flow/reports/spare_mix.txt |
-| `make masks` | Compares build/flow/final.gds with build/eco/final.gds layer by layer (scripts/mask_diff.py) and lists the masks to make again; fails if a layer outside M1 to M7 and V1 to V6 changed or a placed cell differs. `make check-masks` runs it on the base with one cell moved and expects it to fail |
-| `make eco-spares`, `make eco-unobserved` | The spares that the change took, by type and by cluster, and the patch cells that only the new registers (outside the scan chains) read |
-| `make eco-trial` | Applies tests/eco_trial/trial.patch to a scratch copy of release 1.3's RTL and runs the stage on it into build/eco-trial |
-| `make check-eco-too-large` | Runs the stage on tests/eco_trial/too_large.patch and expects it to stop for want of spares |
+| `make eco-trial` | Applies tests/eco_trial/trial.patch to a copy of rtl/ in build/eco-trial and builds it with the metal-only stage on build/flow/final.odb, with build/flow/synth.v as the old netlist: synthesis, the patch (scripts/eco_patch.py, points mode), spares rewired and the changed nets routed, extraction and GDS into build/eco-trial/eco. It then runs signoff/itp_1ghz_trial.toml on it into build/signoff/trial, at 1.000 ns and with `[frozen]` against build/flow/final.odb |
+| `make masks` | Compares build/flow/final.gds with the trial's build/eco-trial/eco/final.gds layer by layer (scripts/mask_diff.py) and lists the masks to make again; fails if a layer outside M1 to M7 and V1 to V6 changed or a placed cell differs. `make check-masks` runs it on build/flow/final.gds with one cell moved and expects it to fail |
+| `make eco-spares`, `make eco-unobserved` | The spares that the trial took, by type and by cluster, and the patch cells that only its new registers (outside the scan chains) read |
+| `make check-eco-too-large` | Runs the stage on tests/eco_trial/too_large.patch, applied to a copy of rtl/ in build/eco-large, and expects it to stop for want of spares |
 | `make check-eco-patch` | Runs scripts/eco_patch.py on its cases in tests/cases and expects each wrong patch to be refuted |
 | `make hold-causes` | Splits the hold buffers of a final database by endpoint pin, by launching and capturing group (behind a gate, free-running, port register, macro, input port) and by the depth where launch and capture clocks part, into build/reports/hold_causes.txt. `ITP_HOLD_BUILD` names another build folder; `make check-hold-cases` runs it on its bad inputs |
 
 `THREADS=N` sets the thread count for synthesis and placement (4 by default; the recorded run and CI use 8); the stages from the clock tree on always use 8, so that they repeat exactly. A stage is redone when the content of its inputs changes. Build the layout with `make final THREADS=8` without `-j`: from an empty folder, `-j4` once ran two of ORFS's synthesis steps at the same time. In release 1.3.1 the base took about 45 minutes, the change 15 (8.4 minutes in the metal stage), the views 5 and the sign-off with the own scripts 13, with other runs on the machine beside them. Two builds at the same commit and thread count give the same layout: release 1.2's, 1.3's and 1.3.1's final DEFs each repeated in a second build.
+
+## Rebuilding earlier releases
+
+An earlier release builds from its own commit in a clean clone, with the same tools. Check out the commit, run `make final THREADS=8` without `-j`, and compare `sha256sum` of the final DEF with the table. The recorded builds all ran at 8 threads. Those of releases 1.2 and 1.3 ran with `-j4`, which starts independent stages side by side but leaves each stage's thread count as it is.
+
+| Release | Steps | Final DEF | SHA-256 of the final DEF |
+|---|---|---|---|
+| 1.3.1 | `git checkout 439f723`, then `make final THREADS=8` | build/eco/final.def | 3ad07c88619f04149126d5654d61a5ae3ea36ef902f1209fb569b6d84a2b2ba1 |
+| 1.3 | `git checkout 5f8c14d`, then `make final THREADS=8` | build/flow/final.def | 9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd6405a1b |
+| 1.2 | `git checkout 3b19cff`, then `make final THREADS=8` | build/flow/final.def | 620503ed8c0ff0051ea04da49ff5ac29145cf4b664edbcc3e8b32d657f0c71f5 |
+
+Release 1.3.1 is a metal-only change, so its `make final` first builds release 1.3's layout into build/flow from the copy of that release's RTL kept at 439f723, and stops unless that final DEF has release 1.3's SHA-256 above. It then builds the walk limit from rtl/ with the metal-only stage into build/eco. Each commit's own README lists its views and sign-off targets, and the sign-off needs the specification's lock beside the clone.
 
 ## Layout of the repository
 
@@ -109,8 +120,7 @@ The tools are the machine's: OpenROAD-flow-scripts with the ASAP7 platform (`$FL
 | doc/ | Plan (the specification), interface, design review, integration notes, flow defaults, release notes |
 | runs/ | Run table and records; signoff.csv holds the recorded figures, written by `signoff run --record` |
 | tests/cases/ | Bad inputs that show each of the project's checks failing, and the ECO patch cases |
-| tests/eco_trial/ | The trial change of the metal-only ECO stage and a change too large for it, both on release 1.3's RTL |
-| base/release-1.3/ | Release 1.3's RTL, copied from commit 5f8c14d by scripts/base_sources.sh; the base layers of release 1.3.1 are built from it |
+| tests/eco_trial/ | The trial change of the metal-only ECO stage and a change too large for it, both patches of rtl/ |
 
 ## Closed and open
 
