@@ -93,8 +93,12 @@ check-masks: $(ITP_FLOW)/final.gds
 # The trial change on the release, from a patched copy of rtl/, signed off
 # at the grade with [frozen] against the release's final database. Its
 # design file is design.json with the RTL moved to the copy.
+# The trial's patch is made endpoint by endpoint, as release 1.3's was. In
+# points mode the patch tool met the new netlist inside the contexts' state
+# logic and put 120 spare cells on the response-to-state paths, which then
+# missed setup at the grade by 111.2 ps.
 eco-trial: $(ECO_TRIAL)/rtl/.patched
-	$(itp_make) ECO_RTL=$(ECO_TRIAL)/rtl ITP_ECO=$(ECO_TRIAL)/eco metal-final
+	$(itp_make) ECO_RTL=$(ECO_TRIAL)/rtl ITP_ECO=$(ECO_TRIAL)/eco ECO_PATCH_MODE=rectify metal-final
 	$(itp_make) eco-trial-signoff
 
 $(ECO_TRIAL)/rtl/.patched: $(ITP_RTL) $(ITP_ROOT)/tests/eco_trial/trial.patch
