@@ -5,7 +5,7 @@ THREADS ?= 4
 ITP_THREADS = $(THREADS)
 export THREADS
 
-.PHONY: all ci lock bench check-bench-cases limit-figures early final signoff clean
+.PHONY: all ci lock bench check-bench-cases limit-figures early final signoff leakage clean
 
 all: place
 
@@ -40,7 +40,13 @@ limit-figures:
 early: place
 	signoff run signoff/itp.toml --early build/flow/place.odb --out build/signoff/early -j $(THREADS)
 
-ci: bench place check-floorplan check-flow-cases check-eco-patch early
+ci: bench check-port-cycles place check-floorplan check-flow-cases check-eco-patch early
+
+# Leakage of the final layout at SS, by group and threshold flavour
+LEAKAGE_DB ?= $(ITP_FLOW)/final.odb
+leakage: $(ITP_SETUP)/tech.tcl
+	$(call itp_openroad,ITP_LEAK_DB=$(LEAKAGE_DB) ITP_LEAK_OUT=$(ITP_FLOW)/reports/leakage.txt) scripts/leakage.tcl
+	cat $(ITP_FLOW)/reports/leakage.txt
 
 clean:
 	rm -rf build/flow build/eco build/eco-trial build/eco-large build/setup build/signoff
