@@ -85,12 +85,13 @@ If you shrink the list for your block, keep it in drive order with at least two 
 Clock gates and scan order
 --------------------------
 
-A block with clock gates in its RTL gets a tree through them in three steps, and its scan chains follow the gates. The five settings below are the ones release 1.2 closed with. flow/scripts/clock_gates.tcl holds the procedures, and the specification's Clock gating section gives the reasons.
+A block with clock gates in its RTL gets a tree through them in three steps, and its scan chains follow the gates. The six settings below are the ones release 1.2 closed with, and the span that release 1.4 added. flow/scripts/clock_gates.tcl holds the procedures, and the specification's Clock gating section gives the reasons.
 
 =========================== ======================= =========================================================================
 Setting                     Value                   Use
 =========================== ======================= =========================================================================
 ``tech(gate_registers)``    16                      Placement splits each gate into copies that drive this many registers or fewer, which lie together. 16 is the tree builder's leaf cluster (``-sink_clustering_size``)
+``tech(gate_span)``         45                      A copy whose registers spread wider than this (width plus height, in um) is cut at the widest gap between them until every part fits. At 1.0 GHz a copy whose 15 capture registers spread over 64 um gave 67.0 ps of clock-pin slew at TT
 ``tech(gate_cell)``         ``ICGx5_ASAP7_75t_L``   Every gate and copy becomes this cell. The set-up takes ``ICGx5`` of the primary Vt and stops if the platform's SEQ library lacks it. Its drive keeps the clock pins' slew at TT under sign-off's 60 ps with 16 registers
 ``tech(gate_cluster)``      16 20                   The tree builder clusters the gates, which it clocks as sinks with their registers' insertion delay, in groups of this size within this diameter in um
 ``tech(gate_balance)``      20 12                   A gate whose registers' mean arrival at the fast corner lies more than 12 ps from its clock's mean is re-tapped onto a tree net within 20 um
@@ -155,13 +156,13 @@ Each stage repairs setup timing toward its own margin, and its report must keep 
 ======= ====== =============================================== ============================= =========
 Stage   Margin Repair                                          Report judged                 1.0.1
 ======= ====== =============================================== ============================= =========
-place   60 ps  place.tcl, to the margin                        timing_func.txt, ideal clocks +112.4 ps
-cts     30 ps  cts.tcl, setup and hold, to the margin          cts.txt, slow and fast        +32.3 ps
+place   60 ps  place.tcl, to the margin plus 20 ps             timing_func.txt, ideal clocks +112.4 ps
+cts     30 ps  cts.tcl, setup to the margin plus 10 ps, hold   cts.txt, slow and fast        +32.3 ps
 grt     15 ps  grt.tcl, to the margin plus 5 ps                grt.txt, slow and fast        +41.1 ps
 final   0      eco.tcl, to 5 ps in each ECO round              final.txt, slow and fast      +62.1 ps
 ======= ====== =============================================== ============================= =========
 
-The global-route repair aims 5 ps above its margin because legalizing and rerouting the new cells took some of it back. scripts/check_stages.py (``make own-stages``, part of ``make signoff``) reads the reports under build/flow/reports and fails any stage whose WNS is below its margin at any corner. It also requires the extracted WNS to stay within 30 ps of the post-CTS WNS, and checks the SLVT share and the floorplan utilization. ``make check-signoff-cases`` runs it on tests/cases/check_stages_margin and expects it to fail.
+The placement, tree and global-route repairs aim 20, 10 and 5 ps above their margins because legalizing and rerouting the new cells took some of it back: at 1.0 GHz legalization took 10 ps after placement's repair and 7 ps after the tree's. The tree stage's hold touch-up runs again, up to three rounds, until its route estimate finds no hold miss at either corner. scripts/check_stages.py (``make own-stages``, part of ``make signoff``) reads the reports under build/flow/reports and fails any stage whose WNS is below its margin at any corner. It also requires the extracted WNS to stay within 30 ps of the post-CTS WNS, and checks the SLVT share and the floorplan utilization. ``make check-signoff-cases`` runs it on tests/cases/check_stages_margin and expects it to fail.
 
 Note that check_stages.py carries the specification's margins itself and does not read tech.tcl. A margin that you raise in your set-up is repaired toward, but the check still holds the stage only to the specification's value.
 
@@ -177,6 +178,18 @@ After the tree, reports/cts_gates.txt gives, at both corners, each gate's regist
 With release 1.1's 105 gates the tree builder clocked the gated banks up to 70 ps ahead of the free-running registers at the slow corner. The port registers are mostly free-running, and the port budgets count from the mean arrival of all registers, so they fell 60 ps late for hold at the inputs. After the tree is built, cts.tcl therefore puts ``BUFx4`` buffers in front of each gate's clock input, one round at a time, until its registers' mean fast arrival is within 6 ps below the free-running registers' or later. A gate already late is left alone. Balancing at the fast corner leaves the gated banks up to about 20 ps late at the slow one, where hold has more room. Hold repair after the tree may add buffers up to 40% of the cells, against the default 20%: release 1.1's tree stage added 7,442 hold buffers on the development build, against 3,274 in release 1.0.2.
 
 The flow's stage sessions never read constraints/shift.sdc as it is. OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the registers behind the gates would be untimed and left out of the mean clock arrival that the port budgets count from. flow/scripts/common.tcl writes build/flow/sdc/shift.sdc instead, in which the case analysis on ``scan_en`` is moved to the SE pins of the scan flops, and nothing is timed from ``scan_en``. Sign-off reads the original file, and times those registers itself.
+
+The 1.0 GHz grade
+-----------------
+
+Release 1.4 closes this block at 1.000 ns with every other figure of the specification unchanged, and signs the same layout off at 1.176 ns as well. For a later block these settings came with it:
+
+* The SDCs take the core clock's period in ps from ``ITP_CLK_PERIOD`` (1176 when it is not set). flow/config.mk sets the flow's (``ITP_CLK_PERIOD ?= 1000``), flow/flow.mk passes it to every session, and each sign-off configuration names its own in its modes' ``vars``. A grade's sign-off runs its power workload at its own period (``[power] workload`` with ``+period_ns``).
+* The repairs aim above the stage margins, by 20 ps at placement, 10 ps in the tree stage and 5 ps at global route, and the tree stage's hold touch-up repeats until its route estimate finds no miss (section Stage margins).
+* ``tech(gate_span)``, 45 um, keeps each clock-gate copy's registers together (section Clock gates and scan order).
+* The don't-use list, the clock-tree cells and the SLVT cap did not change. The repairs met every margin with 7.8% SLVT, against 10.9% at 850 MHz in release 1.3.1, since the RTL took the slot hold off the caches' address paths.
+* The tree's plan did not change: no useful skew, and the macros still tap the register tree 20 ps ahead of their earliest launching register at FF. The clock-gate span was the only change to the tree.
+* Synthesis gave the same netlist at both periods, so a faster grade is closed in the RTL and the physical stages.
 
 Correlation on release 1.0.1
 ----------------------------

@@ -1,7 +1,7 @@
 FEALE-ITP integration notes
 ===========================
 
-``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.3.1 (runs/016-release-1.3.1.rst) unless a section names another run.
+``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.4 (runs/017-release-1.4.rst) unless a section names another run.
 
 Connection
 ----------
@@ -18,12 +18,14 @@ Metal-only changes
 
 The block carries spare cells in its base layers (*FEALE-ITP plan*, section Spare cells and metal-only changes), so a late change of its function can be made in M1 to M7 alone. Such a change keeps the outline, the pins, every cell and the M8 and M9 grid of the release it starts from, and its sign-off holds them to that release's final database. It comes with a new GDS, netlist and SPEF and new timing models and stand-alone SDCs, since the timing of the changed paths moves; the LEF abstract stays the same. Read the new views at the top as for any release. A register that the change adds is not on a scan chain, so the chains and their lengths stay as they are.
 
-Release 1.3.1 is such a change on release 1.3's base layers. It adds ``CTRL.WALK_LIMIT`` (bits 6:4), which bounds the number of walk contexts that are busy at once (*FEALE-ITP interface*, sections Registers and Walks and translations). There is no port, pin or timing arc that release 1.3 did not have, and no change to the LEF abstract, the pin order or the constraints; only the timing models' values and the netlist change. The field resets to 0, which limits nothing, so software written for release 1.3 sees release 1.3's behaviour. Bits 6:4 of ``CTRL`` read back as written, where release 1.3 read them as 0. To use the limit, write it together with ``WALK_EN`` (a write of ``CTRL`` with bits 6:4 at 0 clears it again). A limit of 6 or more, the number of contexts, limits nothing.
+Release 1.4 is a full-layer release, so a metal-only change of it starts from its own final database. Release 1.3.1 was such a change on release 1.3's base layers. It adds ``CTRL.WALK_LIMIT`` (bits 6:4), which bounds the number of walk contexts that are busy at once (*FEALE-ITP interface*, sections Registers and Walks and translations). There is no port, pin or timing arc that release 1.3 did not have, and no change to the LEF abstract, the pin order or the constraints; only the timing models' values and the netlist change. The field resets to 0, which limits nothing, so software written for release 1.3 sees release 1.3's behaviour. Bits 6:4 of ``CTRL`` read back as written, where release 1.3 read them as 0. To use the limit, write it together with ``WALK_EN`` (a write of ``CTRL`` with bits 6:4 at 0 clears it again). A limit of 6 or more, the number of contexts, limits nothing.
 
 Views
 -----
 
-``make views`` builds every view from the release's final database, the metal-only change in build/eco, into build/eco/views. The abstract, the timing models and the stand-alone SDCs are also committed under views/, and every sign-off run rebuilds them and compares the two. The netlist, SPEF and GDS are built only.
+``make views`` builds every view from the release's final database in build/flow into build/flow/views. The abstract, the timing models and the stand-alone SDCs are also committed under views/, and every sign-off run rebuilds them and compares the two. The netlist, SPEF and GDS are built only.
+
+One layout serves both speed grades. A chip that runs the core clock at 850 MHz reads views/itp_MODE_CORNER.sdc, and one that runs it at 1.0 GHz reads views/itp_1ghz_MODE_CORNER.sdc, which differs only in the ``clk`` period of ``func`` (1000 ps) and in the four bounds on the resets and the crossings, which are one core period in both modes. The timing models, the abstract, the netlist and the SPEF are the same for both grades. The models carry no period: ``make check-views`` reads them with each grade's SDC and compares them with the flat block at that period. Release 1.4's abstract has release 1.3.1's size, pins and pin order, and differs only in the extent of its obstruction, which ends 0.108 um further east, so the block drops into release 1.3.1's slot.
 
 ================================ ====================================== =========================================
 File                             Content                                Corners and modes
@@ -38,16 +40,17 @@ views/itp_fast_early.lib,        the same                               FF, 0.77
 itp_fast_late.lib
 views/itp_shift_CORNER_early.lib the same                               SS, TT and FF, ``shift``
 and _late.lib
-views/itp_MODE_CORNER.sdc        Stand-alone SDC                        each mode at each corner
-build/eco/views/itp.v            Gate netlist, fill and taps removed    --
-build/eco/views/itp.spef         OpenRCX extraction of the final        one RC set for every corner
+views/itp_MODE_CORNER.sdc        Stand-alone SDC, ``clk`` at 1.176 ns   each mode at each corner
+views/itp_1ghz_MODE_CORNER.sdc   Stand-alone SDC, ``clk`` at 1.000 ns   each mode at each corner
+build/flow/views/itp.v           Gate netlist, fill and taps removed    --
+build/flow/views/itp.spef        OpenRCX extraction of the final        one RC set for every corner
                                  layout
-build/eco/final.gds              Layout, cells as instances             --
+build/flow/final.gds             Layout, cells as instances             --
 ================================ ====================================== =========================================
 
 OpenSTA's ``write_timing_model`` writes a nominal model for each mode and corner, in a session with only that corner's libraries loaded, from the stand-alone SDC of the same mode and corner, with no driving cell on the clock ports (flow/scripts/views.tcl). flow/scripts/model_margins.py then writes the early and the late model from it, with the block's own on-chip variation in the arcs (below), and names itself on each model's first line. The input setup and hold constraints are tables over the transition at the model's input pin, and the clock-to-output delays tables over the output's load. The ``shift`` models add what ``func`` holds off by case analysis: setup and hold arcs on ``scan_in`` and the scan paths to ``scan_out``, and a ``pclk`` arc on ``rst_n``.
 
-OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. In ``shift``, every session that times the flat block for the views therefore holds the scan flops' SE pins at 1 in place of ``scan_en``, as the flow's own sessions do, and the registers behind the 510 gates are timed and count in the mean clock arrival. The stand-alone ``shift`` SDCs keep ``scan_en`` at 1, since the models have no gates.
+OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. In ``shift``, every session that times the flat block for the views therefore holds the scan flops' SE pins at 1 in place of ``scan_en``, as the flow's own sessions do, and the registers behind the gates are timed and count in the mean clock arrival. The stand-alone ``shift`` SDCs keep ``scan_en`` at 1, since the models have no gates.
 
 Release 1.2's views are the first built this way (run record *Release 1.2, the gated clock tree rebuilt and the outline sized to 53%*); runs/012-views-shift-and-input-transition.rst compares release 1.1's views with views built this way on release 1.1's layout.
 
@@ -125,9 +128,9 @@ BUFx12f is one of the tables' points and BUFx3 falls between them. With each of 
 Power and clock gating
 ----------------------
 
-On the testbench's workload, with ``WALK_LIMIT`` at 0, the block draws 44.2 mW at TT: 33.9 mW in the seven SRAM macros (the specification's fixed power per macro included), 3.26 mW in the clock tree with its gates, 3.15 mW in registers, 3.06 mW in other logic and 0.79 mW in hold buffers. The spare cells draw 0.010 mW of it: the unused ones are tied off and off the clock, and the 137 that the walk limit uses draw the rest. Release 1.3 drew 44.17 mW, release 1.2 drew 43.95 mW (10.02 mW outside the macros), release 1.1 43.7 mW (9.73 mW) and release 1.0.2 49.1 mW (15.2 mW).
+On the testbench's workload, with ``WALK_LIMIT`` at 0, the block draws 48.4 mW at TT at 1.0 GHz: 36.7 mW in the seven SRAM macros (the specification's fixed power per macro included), 3.69 mW in the clock tree with its gates, 3.70 mW in registers, 3.53 mW in other logic and 0.78 mW in hold buffers. At 850 MHz it draws 43.9 mW: 33.9, 3.15, 3.17, 3.02 and 0.66 mW. The spare cells draw 0.002 mW: they are tied off and off the clock. Release 1.3.1 drew 44.19 mW at 850 MHz (10.26 mW outside the macros), release 1.3 44.17 mW, release 1.2 43.95 mW (10.02 mW), release 1.1 43.7 mW (9.73 mW) and release 1.0.2 49.1 mW (15.2 mW).
 
-Every register bank of 12 bits or more with an enable is clocked through its own gate in the RTL, 105 gates in all. *FEALE-ITP plan*, section Clock gating, lists them with the fraction of cycles in which each is enabled on the workload, and names the banks left free-running. The layout splits each gate into copies of 16 registers or fewer, 510 ``ICGx5_ASAP7_75t_L`` in all, so the tree that runs in every cycle reaches every copy. A workload whose fetch stream crosses pages far more often, or that keeps the counters or the APB busy, opens the gates more often and draws more; the gates change no function.
+Every register bank of 12 bits or more with an enable is clocked through its own gate in the RTL, 105 gates in all. *FEALE-ITP plan*, section Clock gating, lists them with the fraction of cycles in which each is enabled on the workload, and names the banks left free-running. The layout splits each gate into copies of 16 registers or fewer that lie within 45 um, 519 ``ICGx5_ASAP7_75t_L`` in all, so the tree that runs in every cycle reaches every copy. A workload whose fetch stream crosses pages far more often, or that keeps the counters or the APB busy, opens the gates more often and draws more; the gates change no function.
 
 In ``shift``, ``scan_en`` at 1 opens every gate through its test enable, so every chain shifts through the gated registers as through the others. Hold ``scan_en`` low in functional use, or every gate stays open and the saving is lost.
 
@@ -135,35 +138,31 @@ Estimates
 ---------
 
 * The SRAM macros have a typical Liberty view only, which sign-off uses at every corner with twice the derate (10%). Every path into or out of a macro, and the power and IR drop of the macros, are estimates.
-* Power (44.2 mW) comes from the bench's workload without cell delays, so glitch power is left out. IR drop takes the specification's macro power (2 mW per 64x256, 3 mW per 256x128) and feeds each rail at its 20 M9 pin shapes.
+* Power (48.4 mW at 1.0 GHz, 43.9 mW at 850 MHz) comes from the bench's workload without cell delays, so glitch power is left out. IR drop takes the specification's macro power (2 mW per 64x256, 3 mW per 256x128) and feeds each rail at its 20 M9 pin shapes.
 
 Margins
 -------
 
-The narrowest figure is hold at FF, 3.8 ps, on a scan hop from the ``clk`` domain's reset synchronizer into a walk context's request register. In release 1.3 it was 8.0 ps, where the ECO repairs every path that its estimate puts under 5 ps to 8 ps. The capture register sits behind a copy of its context's request gate. The six new registers of release 1.3.1 hang on leaf nets of release 1.3's clock tree, and 252 nets were rerouted, and together they moved this path's hold from 8.0 to 3.8 ps; how much each took was not traced. A metal-only change cannot add a cell to repair it, so a top whose parasitics or clock arrival take more than 3 ps from this path must repair it at the top or in a later full-layer release. At the ports the worst input hold at FF is 8.4 ps flat and 7.8 ps against the FF models.
-
-Setup at SS has 50.5 ps, on a walk context's state register's path into the nested TLB's tag macro, and the clock gates' own enable checks have 90.3 ps at a recent-page entry's gate. The walk limit's own paths start at registers (``busy_count_q``, ``walk_limit_q`` and the start event of the cycle before) and had 525 ps on the metal stage's global-route estimate.
+The narrowest figure is hold at FF, 7.7 ps, at the block's inputs (7.1 ps against the FF models, which keep 0.5 to 1.1 ps of guard). Setup at SS has 38.1 ps at the 1.0 GHz grade and 214.1 ps at 850 MHz, on a recent-page entry's clock-gate enable, which compares the crossing detector's candidate page with the entry; the nested TLB's address from the slot arbiter follows at 40.5 ps. A top that runs the grade should keep its own clock arrival at the block within the port budgets that the grade's SDC states, since the block's paths into its port registers leave it little more.
 
 =========================================== ============== =========== =========================================
-Figure                                      Release 1.3.1  Limit       Note
+Figure                                      Release 1.4    Limit       Note
 =========================================== ============== =========== =========================================
-Hold at FF, worst                           +3.8 ps        0           release 1.3: +8.0 ps
-Hold at FF, worst input port                +8.4 ps        0           flat, in the timing-model check
-Hold at FF against the FF models            +7.8 ps        0           0.5 to 1.1 ps of guard in the models
-Setup at SS, worst                          +50.5 ps       0           release 1.3: +53.1 ps
-Clock-gate enable setup at SS               +90.3 ps       0
-Post-route drift from the clock tree        -1.1 ps        30 ps       extracted +50.5 ps against the base's
-                                                                       +51.6 ps
-Port-register skew from the mean            27.0 ps        58.8 ps     ``clk`` ports at SS, 5% of the period
-Clock-pin slew at TT                        56.4 ps        60 ps       at a used spare flop's clock pin
-IR drop                                     1.22%          2%          static, macros at the specification's
+Hold at FF, worst                           +7.7 ps        0           at an input; release 1.3.1: +3.8 ps
+Hold at FF against the FF models            +7.1 ps        0           0.5 to 1.1 ps of guard in the models
+Setup at SS, 1.0 GHz grade                  +38.1 ps       0           a clock-gate enable
+Setup at SS, 850 MHz                        +214.1 ps      0           release 1.3.1: +50.5 ps
+Post-route drift from the clock tree        +4.4 ps        30 ps       extracted +38.1 ps against +33.7 ps
+Port-register skew from the mean            20.0 ps        50 ps       ``clk`` ports at SS, 5% of the period
+Clock-pin slew at TT                        46.3 ps        60 ps       release 1.3.1: 56.4 ps
+IR drop at 1.0 GHz                          1.48%          2%          static, macros at the specification's
                                                                        power
 =========================================== ============== =========== =========================================
 
 Open items
 ----------
 
-One target of the specification is not met. The global-route wire capacitance is within 10% of the extraction for 48.9% of nets over 20 um, against 90% (signoff/pending, row ``rc-correlation``). It does not change the block's timing or layout, which are judged on the extraction, but the per-layer RC in flow/defaults carries the same limit into the next block (*FEALE-ITP flow defaults*).
+One target of the specification is not met. The global-route wire capacitance is within 10% of the extraction for 50.3% of nets over 20 um, against 90% (signoff/pending, row ``rc-correlation``). It does not change the block's timing or layout, which are judged on the extraction, but the per-layer RC in flow/defaults carries the same limit into the next block (*FEALE-ITP flow defaults*).
 
 Bring-up
 --------

@@ -1,6 +1,49 @@
 FEALE-ITP release notes
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 adds a 1.0 GHz speed grade. The function, the ports, the pins and the outline are release 1.3.1's, and the block is built again in every layer from rtl/ at a core period of 1.000 ns, so that one layout serves both grades. The same final database is signed off at the specification's 1.176 ns and at the grade's 1.000 ns. Figures come from *Release 1.4, the 1.0 GHz grade in every layer* (a run record) and runs/signoff.csv; release 1.3.1's are in brackets.
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The block meets 1.0 GHz at SS with the specification's uncertainty, derates and port budgets in ns: setup +38.1 ps at 1.000 ns, and +214.1 ps (+50.5 ps) at 1.176 ns. Hold at FF +7.7 ps (+3.8 ps), at SS +19.8 ps (+8.8 ps).
+* The outline, the pins and their order are release 1.3.1's. The LEF abstract differs only in its obstruction, which ends 0.108 um further east.
+* views/ holds stand-alone SDCs for both grades: itp_MODE_CORNER.sdc at 1.176 ns and itp_1ghz_MODE_CORNER.sdc at 1.000 ns (integration notes, Views). The timing models are one set for both.
+* Every register is on a scan chain, the walk limit's six included; the chains are 1,212 or 1,213 flops long on ``clk`` and 88 on ``pclk``.
+* Power on the workload at 1.0 GHz is 48.44 mW, of which 11.70 mW in logic and the clock tree (the grade's limit is 13.28 mW). At 850 MHz it is 43.92 mW (44.19 mW), 9.99 mW (10.26 mW) in logic and the clock tree. Leakage of logic and tree at SS is 0.531 mW (0.593 mW).
+* ``clk`` latency at SS 282.1 ps (292.4 ps), skew 58.3 ps (69.6 ps), port-register skew 20.0 ps (27.0 ps), clock-pin slew at TT 46.3 ps (56.4 ps).
+* The rst_n minimum length is 58.0 ns at the grade (interface, Clocks and resets).
+
+What changed inside
+~~~~~~~~~~~~~~~~~~~
+
+* RTL, with every port's cycles kept: each walk context holds ``state == LOOKUP`` in a register of its own (``lookup_wait``) for the slot arbiter, and the caches' keys are steered by the arbiter's pick before the slot hold, which only their enables need. The three bound checkers have files of their own (rtl/itp_walk_limit_check.v, rtl/itp_walk_cache_check.v, rtl/itp_nested_tlb_check.v). ``make check-port-cycles`` compares every port at every edge of both clocks in all twelve bench runs with release 1.3.1's RTL, and runs in CI.
+* The SDCs take the core clock's period from ``ITP_CLK_PERIOD`` (1176 ps unless set); flow/config.mk builds at 1000, and each sign-off configuration names its own. signoff/itp.common.toml holds what both share.
+* Placement repairs to 20 ps and the tree stage to 10 ps above their margins, and the tree stage's hold touch-up repeats until its route estimate finds no miss. Each clock-gate copy's registers lie within 45 um, which took the copies from 510 to 519 and fixed a clock-pin slew of 66.95 ps at TT in the first build at 1.0 GHz.
+* The outline is fixed at release 1.3.1's, and the floorplan reports the utilization that the netlist reaches in it (53.10%).
+* ``make final`` builds the release in every layer. Release 1.3's RTL copy (base/) and its digest check have left main, since main no longer builds that base; the README gives the steps to rebuild releases 1.3.1, 1.3 and 1.2 from their commits.
+* ``make eco-trial`` runs the metal-only stage on the release's final database and signs the trial off at the grade with ``[frozen]`` (signoff/itp_1ghz_trial.toml). The trial's patch is made endpoint by endpoint.
+
+What was run
+~~~~~~~~~~~~
+
+Release 1.3.1's RTL was placed at 1.000 ns and profiled first (run 017, Measured first). Two clean clones of 44879ec built the layout from empty folders at 8 threads, side by side, and gave the same final DEF (6af6062e4f08706af855f8a5ff7344dd68b0af139b950e7378a07309d827475e). In the first, at later commits that change no stage input, ``make -j4 views defaults THREADS=8`` wrote the views and defaults, committed as e3ced68, and ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` ran both sign-offs (SIGNOFF PASS, 29 checks each) and the own scripts. ``make eco-trial SIGNOFF_ARGS=--record``, ``make check-eco-too-large``, ``make power-split`` on both sign-off folders, ``make leakage``, ``make hold-causes``, ``make views-probe`` and ``make limit-figures`` (release 1.3.1's walk-limit figures again, to the digit) ran on the same build, and ``signoff run --release`` of both configurations on the release commit. CI ran on a clean clone of the final commit.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+As for release 1.3.1, and: ``make views-probe`` ran at 1.176 ns only; ``make enable-activity`` was not run; no delay simulation was run. The second build was of 44879ec, not of the release commit.
+
+Open items
+~~~~~~~~~~
+
+* The global-route wire capacitance is within 10% of the extraction for 50.3% of nets over 20 um (48.9%), against the specification's 90%. It stays in signoff/pending, and the block is therefore not signed off at every target, although both sign-offs pass.
+* The metal-only stage's points mode missed setup at the grade by 111.2 ps on the trial, whose patch is therefore made endpoint by endpoint, as release 1.3's was.
+* Mutants stay at 90% and 95%, with the same four survivors (numbered 7, 12, 27 and 94 in this draw).
+
 Release 1.3.1
 -------------
 

@@ -12,6 +12,9 @@ if {$stage eq "place"} {
   retime_ports func
   if {$stage eq "cts"} {
     estimate_parasitics -placement
+  } elseif {$stage eq "final"} {
+    read_spef -corner slow $itp_flow/final.spef
+    read_spef -corner fast $itp_flow/final.spef
   } else {
     estimate_parasitics -global_routing
   }

@@ -1,64 +1,59 @@
 # FEALE-ITP
 
-FEALE-ITP is the nested-walk instruction-translation prefetcher in each core of a virtualized server CPU. It watches the branch predictor's fetch addresses, predicts the pages that fetch is about to cross into, walks their two-dimensional (guest and host) translations through three walk caches and the L2, and keeps the results in a 16-entry prefetch TLB that the iTLB probes on a miss. The L2's 552-bit instruction-fill bus passes through it in two flop stages. A walk limit in `CTRL` lets system software bound its share of page-table reads. It is one flat level, `itp`, in the ASAP7 kit at 850 MHz, with about 40,600 placed cells, 510 clock gates, 1,938 spare cells (137 of them in use) and seven SRAM macros on a 215.6 x 145.0 um die.
+FEALE-ITP is the nested-walk instruction-translation prefetcher in each core of a virtualized server CPU. It watches the branch predictor's fetch addresses, predicts the pages that fetch is about to cross into, walks their two-dimensional (guest and host) translations through three walk caches and the L2, and keeps the results in a 16-entry prefetch TLB that the iTLB probes on a miss. The L2's 552-bit instruction-fill bus passes through it in two flop stages. A walk limit in `CTRL` lets system software bound its share of page-table reads. It is one flat level, `itp`, in the ASAP7 kit, signed off at the specification's 850 MHz and at a 1.0 GHz speed grade on one layout, with about 40,900 placed cells, 519 clock-gate copies, 1,938 spare cells and seven SRAM macros on a 215.6 x 145.0 um die.
 
-![Final layout of release 1.3.1, cells coloured by unit, spare cells black, the spares that the walk limit uses in cyan](runs/016-release-1.3.1.png)
+![Final layout of release 1.4, cells coloured by unit, spare cells black](runs/017-release-1.4.png)
 
-## Status of release 1.3.1
+## Status of release 1.4
 
-Release 1.3.1 is the last release on main. It adds `CTRL.WALK_LIMIT`, made in the metal layers alone on release 1.3's base layers: every cell, its place and the fill are release 1.3's, and only M1 to M7 and V1 to V6 change (doc/release_notes.rst, runs/016-release-1.3.1.rst). `make final` rebuilds release 1.3's layout from base/release-1.3, shows that its final DEF has release 1.3's SHA-256 (9fad2479...), and then builds the change with the metal-only stage. The figures come from a clean clone that built every stage from an empty folder; its views were committed at 3eb2f44. The release commit is 439f723, which adds to it only documents, the patch mode of the too-large check (`make check-eco-too-large`) and the order of the view targets; `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8` ran at 439f723 in the same clone, rebuilt no stage, and `signoff run --release` followed. The commits after 439f723 change only documents and run records. runs/signoff.csv holds the recorded figures.
+Release 1.4 is the last release on main. It keeps release 1.3.1's function, ports, pins and outline, and is built again in every layer from rtl/ at a core period of 1.000 ns, so that one layout serves both speed grades (doc/release_notes.rst, runs/017-release-1.4.rst). The walk limit is now in the base layers and on the scan chains. The figures come from a clean clone of 44879ec that built every stage from an empty folder at 8 threads (the targets of `make final`, named one by one, since `final` at that commit still meant the metal-only build); a second clean clone of 44879ec gave the same final DEF (6af6062e...). The views and flow defaults of that build were committed at e3ced68, where `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8` ran without rebuilding a stage. The release commit is @RELEASE@, which adds documents and the recorded figures; `signoff run --release` of both configurations ran there. runs/signoff.csv holds the recorded figures.
 
-- The sign-off command's verdict is **SIGNOFF PASS**: 30 checks passed in both modes at every corner, with `[frozen]` holding the base layers, the placement, ports, pins, pin order, outline and M8, V8 and M9 to the rebuilt release 1.3 database (0 changes, 252 nets rerouted), `equiv` against the resynthesized netlist and `rtl` against the new RTL, and `rebuilt` finding the 12 models, 6 stand-alone SDCs, the LEF abstract and 8 flow-defaults files equal to the build's (not applicable: antenna, levels, faults, and record, which the run wrote). `signoff run --release` on the same build: SIGNOFF PASS, 31 checks, the record check included.
-- The LEF abstract is byte for byte release 1.3's; the timing models are new, with no arc that release 1.3's lack.
-- Power: 44.19 mW on the workload (release 1.3: 44.17 mW); logic and clock tree 10.26 mW. `make power-split`: clock tree 3.26 mW, registers 3.15 mW, combinational logic 3.06 mW, hold buffers 0.79 mW, macros 33.93 mW, of which the spares draw 0.010 mW.
-- The project's own scripts: scan shift on all 8 chains, reset outputs, stage margins with the clock gates' slack in both modes (the final stage taken from the change, the drift measured against the base's tree), the floorplan's 53% and the timing-model check pass; the global-route capacitance correlation fails (48.9% of nets within 10%, against 90%), as in release 1.3, since the base's routing is release 1.3's.
+- Sign-off at the specification's 1.176 ns (signoff/itp.toml): **SIGNOFF PASS**, 29 checks in both modes at every corner, `rebuilt` finding the 12 models, the 12 stand-alone SDCs of both periods, the LEF abstract and 8 flow-defaults files equal to the build's. @RELEASE_SPEC@
+- Sign-off at the 1.0 GHz grade's 1.000 ns (signoff/itp_1ghz.toml): **SIGNOFF PASS**, 29 checks, the same database, with the period held at 1.000 ns by a goal. @RELEASE_GRADE@
+- The LEF abstract has release 1.3.1's size and pins; only the obstruction on its 15 layers ends 0.108 um further east.
+- The project's own scripts: scan shift on all 8 chains, reset outputs, stage margins at 1.000 ns with the clock gates' slack in both modes, the floorplan's 53% and the timing-model check at both periods pass; the global-route capacitance correlation fails (50.3% of nets within 10%, against 90%).
 - The block is therefore **not signed off**: by the specification, that needs both, and one target stays open in signoff/pending.
 
 ## Targets and results
 
-| Target (the specification's) | Release 1.3.1 (release 1.3) | Met |
+Release 1.3.1's figures are in brackets.
+
+| Target (the specification's, and the grade's) | Release 1.4 (release 1.3.1) | Met |
 |---|---|---|
-| Core clock 850 MHz at SS, 0.63 V, 100 C | setup slack +50.5 ps (+53.1 ps), extracted, func | yes |
-| Hold at SS and FF | +3.8 ps at FF (+8.0 ps), +8.8 ps at SS (+18.3 ps) | yes |
-| APB clock 100 MHz, scan shift 100 MHz | setup slack +351.1 ps in shift | yes |
-| Uncertainty 35/8 ps, 5% derates (10% on the macros), port budgets from the mean clock arrival | sign-off sdc check passes in both modes | yes |
-| Starting utilization 53% with the spares, aspect 1.5, die at most 31,500 um2 | release 1.3's: 53.00% at the floorplan, 1.502, 31,263.0 um2 (215.622 x 144.990 um) | yes |
-| SLVT at most 35% of instances | 10.9% | yes |
-| Static IR drop at most 2% per rail | 1.22% (1.22%) | yes |
-| Stage margins 60/30/15/0 ps, clock gates' setup included | +115.9, +51.6, +51.6 ps (the base's), +50.5 ps (the change) | yes |
-| Global-route wire capacitance within 10% of extraction for 90% of nets over 20 um | 48.9%, on the base's routing | no |
-| Post-route extracted WNS within 30 ps of post-CTS | -1.1 ps, the change's extracted WNS against the base's tree | yes |
-| Crossing rate 1,000 per mille | 1,000 (limit 0) | yes |
-| Lookup rate 1,000 per mille | 1,000 (limit 0) | yes |
+| Core clock 850 MHz at SS, 0.63 V, 100 C | setup slack +214.1 ps (+50.5 ps), extracted, func | yes |
+| Core clock 1.0 GHz at SS (the grade) | setup slack +38.1 ps (-125.5 ps on a copy of 1.3.1's build) | yes |
+| Hold at SS and FF | +7.7 ps at FF (+3.8 ps), +19.8 ps at SS (+8.8 ps) | yes |
+| APB clock 100 MHz, scan shift 100 MHz | setup slack +337.8 ps in shift (+161.8 ps with the bounds at the grade's 1.000 ns) | yes |
+| Uncertainty 35/8 ps, 5% derates (10% on the macros), port budgets in ns from the mean clock arrival, at both periods | sign-off sdc check passes in both modes of both configurations | yes |
+| Outline and pins of release 1.3.1, starting utilization 53% plus or minus 1 with the spares | 215.622 x 144.990 um, pins unchanged; 53.10% at the floorplan (53.00%) | yes |
+| SLVT at most 35% of instances | 7.8% (10.9%) | yes |
+| Static IR drop at most 2% per rail | 1.48% at 1.0 GHz, 1.25% at 850 MHz (1.22%) | yes |
+| Stage margins 60/30/15/0 ps at the grade's period, clock gates' setup included | +81.4, +33.7, +33.2, +38.1 ps at 1.000 ns (+115.9, +51.6, +51.6, +50.5 ps at 1.176 ns) | yes |
+| Post-route extracted WNS within 30 ps of post-CTS | +4.4 ps (-1.1 ps) | yes |
+| Logic and clock-tree power at 1.0 GHz at most 13.28 mW | 11.70 mW (10.26 mW at 850 MHz; 9.99 mW now) | yes |
+| Global-route wire capacitance within 10% of extraction for 90% of nets over 20 um | 50.3% (48.9%) | no |
+| Crossing rate and lookup rate 1,000 per mille | 1,000 and 1,000 | yes |
+| Every register on a scan chain, every chain shifting | 8,578 scan flops, the walk limit's included, and the 108 spare flops off the chains; all 8 chains shift | yes |
 | DRC and routing clean | 0 DRC markers in judged rules, 0 router markers | yes |
-| LVS, equivalence, gate-level simulation, crossings, clocks, power (44.2 mW) | pass | yes |
+| LVS, equivalence, gate-level simulation, crossings, clocks, power | pass in both configurations | yes |
 | Coverage and mutants | 99.7% of lines, 99.3% of branches; 90% of mutants (95% in control logic) | yes |
 
 Timing through the macros rests on their typical-only Liberty with a 10% derate, so those figures are estimates.
 
-## Release 1.3.1's own targets
+## Release 1.4's own targets
 
-| Target of release 1.3.1 | Release 1.3.1 | Met |
+| Target of release 1.4 | Release 1.4 | Met |
 |---|---|---|
-| `CTRL.WALK_LIMIT` in the specification, model, testbench and RTL, with an assertion of the rule in every cycle | bits 6:4, reset 0; the bound check's three assertions in every run; limits 0, 1, 2, 5, 6, 7, lowered and raised in flight, redirect, invalidate, `COUNT_CLEAR`, byte strobes; four planted faults caught | yes |
-| Throughput at limit 0 stays 1,000; walks and L2 reads per 10,000 cycles at limits 0, 1, 2, 4 | 1,000 and 1,000; walks 386.6, 90.3, 196.1, 380.4 and L2 reads 604.8, 164.8, 314.1, 494.7 (seed 1; table below) | yes |
-| Mutants and coverage at or above their bars | 90% and 95%; 99.74% and 99.31%; no mutant drawn in the new logic | yes |
-| `make final` rebuilds release 1.3's layout, shows its DEF digest, and stops if it differs | 9fad2479... in the release build and in a second clean build; the stop is scripted (base_digest.txt) | yes |
-| Built metal-only: no cell added, removed, moved or resized | `[frozen]`: 0 changes in base layers, placement, ports, pins, pin order, outline, M8, V8, M9; `make masks`: 0 placed cells differ | yes |
-| The masks that change, with the compare shown failing on a bad input | M1 to M7 and V1 to V6 (13 masks); `make check-masks` fails on the base with one cell moved by a site | yes |
-| Hold fixed with spare buffers, setup by the choice of spares, a stop on a change too large | no hold repair was needed (changed endpoints +159.8 ps at SS, +76.8 ps at FF on the global route); setup +50.5 ps; `make check-eco-too-large` stopped at the 19th of 96 new registers (nearest free spare flop 40.6 um away, reach 34.6 um), with its patch made endpoint by endpoint | yes |
-| Release 1.3's misses, logic and clock-tree power 10.25 mW and `clk` skew 67.3 ps, lie in the base layers | 10.26 mW and 69.6 ps: the six new flops on the clock's leaf nets | listed |
-
-Walks started and L2 reads per 10,000 cycles of the sustained workload (`make limit-figures`, seed 1, from COUNT_CLEAR to the last read, the drain included):
-
-| `WALK_LIMIT` | Walks started | L2 reads | Crossing and lookup rate |
-|---|---|---|---|
-| 0 | 386.6 | 604.8 | 1,000 and 1,000 |
-| 1 | 90.3 | 164.8 | 1,000 and 1,000 |
-| 2 | 196.1 | 314.1 | 1,000 and 1,000 |
-| 4 | 380.4 | 494.7 | 1,000 and 1,000 |
-
-At limit 4 the figures move more with the seed than with the rule: over seeds 1 to 6 the means are 203.4 walks and 321.8 reads at limit 2, and 335.3 walks and 508.7 reads at limit 4.
+| Measure 1.3.1's RTL placed at 1.000 ns and fix each long path at its cause | +51.8 ps at placement against 60 ps, 3,352 endpoints within 200 ps, led by the caches' address pins through the slot hold and the arbiter (runs/017-release-1.4.rst) | yes |
+| Every port keeps release 1.3.1's behaviour cycle for cycle | `make check-port-cycles`: every port at every edge of both clocks, in all twelve bench runs, equal to 439f723's RTL; the check fails on a port delayed by a cycle | yes |
+| No timing exception added for the grade | 22 exceptions, as in release 1.3.1 | yes |
+| Both sign-offs, own scripts, `--release` | SIGNOFF PASS 29 and 29; `--release` @RELEASE_SHORT@ | yes |
+| Power at 1.0 GHz split by group, leakage at SS | clock 3.69, registers 3.70, logic 3.53, hold 0.78 mW; leakage of logic and tree 0.531 mW (0.593 mW) | yes |
+| The spare fabric placed again and measured | 54 full and 40 logic clusters; farthest register 24.3 um from a spare flop, farthest cell 24.5 um from a full cluster (reach 25.92 um) | yes |
+| The trial on 1.4's final database passes at the grade with `[frozen]` | @TRIAL_ROW@ | @TRIAL_MET@ |
+| `make check-eco-too-large` still stops | stopped at the 13th of 96 registers (nearest spare flop 35.5 um, reach 34.6 um) | yes |
+| One module per file | the three bound checkers in files of their own | yes |
+| A second clean build gives the same final DEF | 6af6062e... twice, both of 44879ec | yes |
 
 ## Using it
 
@@ -66,7 +61,7 @@ The tools are the machine's: OpenROAD-flow-scripts with the ASAP7 platform (`$FL
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan, scan and spare-fabric checks with their bad inputs, the ECO patch cases, and `signoff run --early` on the placed database |
+| `make ci` | The test command: `signoff run --only lock,design,bench,mutants,coverage`, the port comparison against release 1.3.1 (`make check-port-cycles`), the flow through placement, the floorplan, scan and spare-fabric checks with their bad inputs, the ECO patch cases, and `signoff run --early` on the placed database |
 | `make place` | ORFS synthesis, then the project's stages: floorplan, macros, pins, taps, grid, scan, placement (each saves a database under build/flow) |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets, and measures the spare fabric (scripts/check_spares.tcl) |
 | `make bench` | The testbench runs, coverage and mutants through the sign-off command |
@@ -83,14 +78,17 @@ The tools are the machine's: OpenROAD-flow-scripts with the ASAP7 platform (`$FL
 | `make enable-activity` | Builds the bench with sim/enable_probe.sv bound into the RTL, runs the workload and writes how often each register bank's enable is active and its value changes, and each clock gate's enable, to build/power/enable_activity.txt and .tsv. `ENABLE_GATES_ONLY=1` keeps only the clock-gate probe |
 | `make check-power-cases` | Runs both power reports on their bad inputs in tests/cases and expects them to fail |
 | `make spare-mix` | Re-maps the fan-in cones of the control registers onto the spare types, the figures that the fabric's mix follows, into build/flow/reports/spare_mix.txt |
-| `make eco-trial` | Applies tests/eco_trial/trial.patch to a copy of rtl/ in build/eco-trial and builds it with the metal-only stage on build/flow/final.odb, with build/flow/synth.v as the old netlist: synthesis, the patch (scripts/eco_patch.py, points mode), spares rewired and the changed nets routed, extraction and GDS into build/eco-trial/eco. It then runs signoff/itp_1ghz_trial.toml on it into build/signoff/trial, at 1.000 ns and with `[frozen]` against build/flow/final.odb |
+| `make eco-trial` | Applies tests/eco_trial/trial.patch to a copy of rtl/ in build/eco-trial and builds it with the metal-only stage on build/flow/final.odb, with build/flow/synth.v as the old netlist: synthesis, the patch (scripts/eco_patch.py, endpoint by endpoint), spares rewired and the changed nets routed, extraction and GDS into build/eco-trial/eco. It then runs signoff/itp_1ghz_trial.toml on it into build/signoff/trial, at 1.000 ns and with `[frozen]` against build/flow/final.odb |
 | `make masks` | Compares build/flow/final.gds with the trial's build/eco-trial/eco/final.gds layer by layer (scripts/mask_diff.py) and lists the masks to make again; fails if a layer outside M1 to M7 and V1 to V6 changed or a placed cell differs. `make check-masks` runs it on build/flow/final.gds with one cell moved and expects it to fail |
 | `make eco-spares`, `make eco-unobserved` | The spares that the trial took, by type and by cluster, and the patch cells that only its new registers (outside the scan chains) read |
 | `make check-eco-too-large` | Runs the stage on tests/eco_trial/too_large.patch, applied to a copy of rtl/ in build/eco-large, and expects it to stop for want of spares |
 | `make check-eco-patch` | Runs scripts/eco_patch.py on its cases in tests/cases and expects each wrong patch to be refuted |
+| `make check-port-cycles` | Runs every bench run on release 1.3.1's RTL (extracted from 439f723 at run time) and on rtl/, records every port at every rising edge of `clk` and `pclk`, and fails on the first difference; `make check-port-cycles-case` delays one output by a cycle and expects the comparison to name it |
+| `make leakage` | Leakage of build/flow/final.odb at SS by group and threshold flavour (scripts/leakage.tcl), into build/flow/reports/leakage.txt |
+| `ITP_PROFILE_STAGE=place` (or cts, grt, final) with flow/scripts/timing_profile.tcl | The setup endpoints within 200 ps of the worst by unit and by start and end, and the worst paths by depth, cell and wire delay, into build/flow/reports/profile_STAGE.txt |
 | `make hold-causes` | Splits the hold buffers of a final database by endpoint pin, by launching and capturing group (behind a gate, free-running, port register, macro, input port) and by the depth where launch and capture clocks part, into build/reports/hold_causes.txt. `ITP_HOLD_BUILD` names another build folder; `make check-hold-cases` runs it on its bad inputs |
 
-`THREADS=N` sets the thread count for synthesis and placement (4 by default; the recorded run and CI use 8); the stages from the clock tree on always use 8, so that they repeat exactly. A stage is redone when the content of its inputs changes. Build the layout with `make final THREADS=8` without `-j`: from an empty folder, `-j4` once ran two of ORFS's synthesis steps at the same time. In release 1.3.1 the base took about 45 minutes, the change 15 (8.4 minutes in the metal stage), the views 5 and the sign-off with the own scripts 13, with other runs on the machine beside them. Two builds at the same commit and thread count give the same layout: release 1.2's, 1.3's and 1.3.1's final DEFs each repeated in a second build.
+`THREADS=N` sets the thread count for synthesis and placement (4 by default; the recorded run and CI use 8); the stages from the clock tree on always use 8, so that they repeat exactly. A stage is redone when the content of its inputs changes. Build the layout with `make final THREADS=8` without `-j`: from an empty folder, `-j4` once ran two of ORFS's synthesis steps at the same time. In release 1.4 the layout took about 55 minutes, the views 8 and both sign-offs with the own scripts 33, with other runs on the machine beside them. Two builds at the same commit and thread count give the same layout: release 1.2's, 1.3's, 1.3.1's and 1.4's final DEFs each repeated in a second build.
 
 ## Rebuilding earlier releases
 
@@ -124,19 +122,16 @@ Release 1.3.1 is a metal-only change, so its `make final` first builds release 1
 
 ## Closed and open
 
-Closed: the full-size design from RTL to GDS through the project's stages; a whole sign-off run that passes in both modes at every corner; the hand-off views and flow defaults, committed and compared by every sign-off run; a build that repeats at a fixed thread count, shown for releases 1.0.1, 1.1, 1.2, 1.3 and 1.3.1 (runs/016-release-1.3.1.rst); timing models that bound the block at the ports (runs/012-views-shift-and-input-transition.rst); hold at the L2 port (runs/005-capacitance-and-port-hold.rst); APB transfers back to back, covered by the bench; clock gating of every enabled bank of 12 bits or more (runs/011-release-1.1.rst); the specification's 53% starting utilization, with the outline sized for each release's netlist and spare fabric (review finding F5); a clock tree through the gates (F6, runs/013-release-1.2.rst); a spare-cell fabric in the base layers with its mix, pitch and distances stated and checked (runs/014-spare-fabric-and-metal-eco.rst); a walk limit made in the metal layers alone on release 1.3's rebuilt base, signed off with `[frozen]`, with the masks that change listed (runs/016-release-1.3.1.rst, review findings F9 to F12). The RTL changed after its freeze for the clock gates (F4), for the one-way assertion (F7) and the walk limit's bound check, which synthesis drops, and for the walk limit itself; CI runs coverage with the bench.
+Closed: the full-size design from RTL to GDS through the project's stages; whole sign-off runs that pass in both modes at every corner, at the specification's 1.176 ns and at the 1.0 GHz grade's 1.000 ns on one layout (runs/017-release-1.4.rst); the hand-off views and flow defaults, committed and compared by every sign-off run, with stand-alone SDCs for both grades; a build that repeats at a fixed thread count, shown for releases 1.0.1, 1.1, 1.2, 1.3, 1.3.1 and 1.4; timing models that bound the block at the ports (runs/012-views-shift-and-input-transition.rst); hold at the L2 port (runs/005-capacitance-and-port-hold.rst); APB transfers back to back, covered by the bench; clock gating of every enabled bank of 12 bits or more (runs/011-release-1.1.rst); the specification's 53% starting utilization in a fixed outline (review finding F5); a clock tree through the gates (F6, runs/013-release-1.2.rst), with each gate copy's registers within 45 um; a spare-cell fabric in the base layers with its mix, pitch and distances stated and checked (runs/014-spare-fabric-and-metal-eco.rst), and a metal-only stage shown on the trial change at the grade; the walk limit (runs/016-release-1.3.1.rst, review findings F9 to F12), now in the base layers and on the scan chains. Release 1.3's two misses, logic and clock-tree power and `clk` skew, are met again at 850 MHz in release 1.4 (9.99 mW against 10.22 mW, 58.3 ps against 60.8 + 5 ps). The RTL changed after its freeze for the clock gates (F4), for the one-way assertion (F7) and the walk limit's bound check, which synthesis drops, for the walk limit itself, and in release 1.4 for timing, with every port's cycles compared against release 1.3.1 (`make check-port-cycles`); CI runs coverage with the bench.
 
 Open:
 
-- Global-route wire capacitance reads 48.9% of 5,199 nets within 10% of extraction on release 1.3's routing, which release 1.3.1 keeps (49.7% on release 1.2), against the specification's 90%. The estimate gives each layer one capacitance per um, and the extracted figure follows the neighbouring wires (runs/005-capacitance-and-port-hold.rst). The block is not signed off while this row stays in signoff/pending.
-- Logic and clock-tree power is 10.26 mW (release 1.3: 10.25 mW), above release 1.3's target of 10.22 mW (release 1.2's 10.02 mW plus 2%). The miss lies in the base layers: against release 1.2, the hold buffers draw 0.10 mW more and the clock tree 0.10 mW more in the 1.7% larger die. The change adds 0.01 mW, in the spares that it uses.
-- `clk` skew at SS is 69.6 ps (release 1.3: 67.3 ps; release 1.2: 60.8 ps, with 5 ps allowed). The late end is release 1.3's, at the walk contexts' banks in the west region; the early end moved from 256.4 to 254.2 ps, and the six new flops hang on leaf nets of the base's tree, which a metal-only change cannot rebalance.
-- Hold at FF is 3.8 ps (release 1.3: 8.0 ps), on the scan path from the clock's reset synchronizer into a walk context's request register behind its gate copy. The new flops on the tree's leaf nets and the rerouted nets moved it from 8.0 ps; how much each took was not traced. The clock-pin slew at TT is 56.4 ps at a used spare flop's clock pin, against 60 ps (release 1.3: 48.7 ps).
-- Port-register skew is 27.0 ps at SS at `response_pte_q[26]` (release 1.3: 26.8 ps; the limit is 58.8 ps). The flow balances gates and moves registers off branch nets, but does not balance free-running port registers.
-- The metal-only ECO stage has built two changes, the trial and the walk limit. Its points mode finds where a change begins only where the new logic meets the old at nets that the old netlist also has: a first form of the walk limit, which counted the busy contexts in the start's own cycle, fitted on 172 spares in a development build but missed setup by 473 ps, and release 1.3's endpoint-by-endpoint patch of it needed about 3,000 cells. On the change too large (tests/eco_trial/too_large.patch) its full check kept refuting the patch for eight rounds and the run was stopped, so `make check-eco-too-large` makes that patch endpoint by endpoint, as release 1.3 did; the cause was not found. The router moves some wires of untouched nets (252 rerouted against 250 routed). A spare flop put to use is not scanned: the six new registers are outside the chains, and 60 of the 131 patch cells feed only them, so their stuck-at faults are lost to scan test (`make eco-unobserved`).
-- Mutants: 90% of all (27 of 30) and 95% in control logic (19 of 20), the bars being 85% and 70%. Four survivors stay listed with their reasons: 7, which changes only the U/S bit of an invalid way (runs/004-clean-signoff.rst); 12, a counter gate's test enable held at 1, which only opens the gate in cycles where the counter adds 0; 28 (29 in earlier runs' numbering), a lowest-match bit of the guest walk cache, which shows only when two ways hold one key, and no sequence gives a set a repeated key (review finding F7); 95, bit 18 of a 32-bit counter, which needs 262,144 events. No mutant was drawn in the walk limit's logic; 42 mutants of it made by hand, run without the bound check, were caught but for four that cannot change an output (bit 3 of a count that never reaches 8, and a reset value overwritten while the clear holds every start), which was reasoned and not proved.
-- The timing models' margins come from the same flat slacks that their check compares with. Input constraints are tables over the pin's transition between BUFx2 and BUFx12f at the block's pins; slower edges lie beyond the tables and were not measured. OpenSTA alone has read the models, and no chip-level run has used them.
-- The flow's stage reports do not judge the clock pins' slew at TT; only sign-off's `clocks` check does.
+- Global-route wire capacitance reads 50.3% of 5,278 nets within 10% of extraction on release 1.4's routing (48.9% on release 1.3's), against the specification's 90%. The estimate gives each layer one capacitance per um, and the extracted figure follows the neighbouring wires (runs/005-capacitance-and-port-hold.rst). The block is not signed off while this row stays in signoff/pending.
+- The grade's margins are narrower than the specification's: setup +38.1 ps at 1.000 ns, on a recent-page entry's gate enable from the crossing detector's candidate page, and on the nested TLB's address from the slot arbiter. Hold at FF is +7.7 ps. The next steps for more room are in run 017.
+- The metal-only stage's points mode, the default, met the trial's new netlist inside the walk contexts' state logic on release 1.4 and missed setup at the grade by 111.2 ps, so the trial is made endpoint by endpoint, as release 1.3's was, and passes. Points mode has not been shown on release 1.4 with a change that suits it, and on the change too large its full check kept refuting the patch in release 1.3.1 (cause not found), so `make check-eco-too-large` makes that patch endpoint by endpoint too. The router moves some wires of untouched nets. A spare flop put to use is not scanned.
+- Mutants: 90% of all (27 of 30) and 95% in control logic (19 of 20), the bars being 85% and 70%. Four survivors stay listed with their reasons, numbered 7, 12, 27 and 94 in this release's draw (7, 12, 28 and 95 in release 1.3.1's): 7, which changes only the U/S bit of an invalid way (runs/004-clean-signoff.rst); 12, a counter gate's test enable held at 1, which only opens the gate in cycles where the counter adds 0; 27, a lowest-match bit of the guest walk cache, which shows only when two ways hold one key, and no sequence gives a set a repeated key (review finding F7); 94, bit 18 of a 32-bit counter, which needs 262,144 events.
+- The timing models are one set, made at 1.176 ns, and checked against the flat block at both periods. Their margins come from the same flat slacks that the check compares with. Input constraints are tables over the pin's transition between BUFx2 and BUFx12f at the block's pins; slower edges lie beyond the tables and were not measured. OpenSTA alone has read the models, and no chip-level run has used them. `make views-probe` ran at 1.176 ns only.
+- The flow's stage reports do not judge the clock pins' slew at TT; only sign-off's `clocks` check does, and it caught the first 1.0 GHz build at 66.95 ps.
 - The enable activity that chose the gated banks comes from an RTL simulation of the workload run, not from the gate-level simulation that the power check reads.
 - The command's release bars judge only its own checks, so the open row, which belongs to the project's own scripts, does not show in the `--release` verdict.
-- The repeat is shown at 8 threads only for the base; a build at another thread count was not compared for it.
+- The repeat is shown at 8 threads only; the second build was of 44879ec, whose stage inputs the release commit keeps.
