@@ -155,14 +155,24 @@ Figure                          Trial on release 1.4, 1.000 ns       Trial on re
 New registers, patch cells      6, 37                                6, 29
 Spares used, farthest           43, 24.4 um                          35, 20.2 um
 Nets routed by the stage        93                                   84
-Setup at SS (stage, sign-off)   +38.1 ps, @TRIAL_SETUP@              +48.6 ps
+Nets rerouted (``frozen``)      95                                   89
+Setup at SS (stage, sign-off)   +38.1 ps, +38.1 ps                   +48.6 ps
 Hold at FF                      +7.7 ps                              +5.7 ps
 Metal stage run time            11.7 min                             15.8 min
 =============================== ==================================== ==============================
 
-@TRIAL_VERDICT@
+``signoff run signoff/itp_1ghz_trial.toml --record`` (``make eco-trial SIGNOFF_ARGS=--record``)::
+
+    SIGNOFF PASS itp_1ghz_trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` found 0 changes in the base layers, placement, ports, pins, pin order, outline, M8, V8 and M9, and 95 nets rerouted. ``equiv`` and ``rtl`` prove the trial's netlist against its resynthesized netlist and its RTL. The trial's own paths are not among the worst: setup stays at the base's +38.1 ps, and the changed endpoints had 291.7 ps on the stage's global route.
 
 ``make check-eco-too-large`` still stops: the 96 counter registers need 658 patch cells, and the stage placed 12 of them before ``STOP: no free spare SDFHx1_ASAP7_75t_L within 34.6 um of (11.7, 66.3) for patch register u_walk_pipeline.gen_context[0].u_context.read_wait[6]`` (the nearest 35.5 um away).
+
+Views probe
+-----------
+
+``make views-probe`` at 1.176 ns, model slack less flat slack over every port and check at SS and FF: -1.1 to 0.0 ps with 10 fF loads, -0.6 to -0.5 ps with BUFx12f on the data inputs, and -0.7 to -0.4 ps with BUFx3. Every case passes.
 
 Hold causes
 -----------
