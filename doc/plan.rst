@@ -196,7 +196,7 @@ Single-bit valid, pending and state flags           1      under 12 bits
 
 The RTL gives each bank one gate, and the flow builds the tree through them as follows.
 
-* At placement, each gate is split into copies, each driving 16 or fewer registers that lie together, so that a copy stands where a leaf buffer of the tree would. A bank is halved across its longer side until its parts are that small (510 gates in all, 10 to 16 registers each). The copies share the gate's enable and test enable, and every gate becomes an LVT ``ICGx5``. The RTL's RVT ``ICGx1`` took 43 ps at the fast corner and 93 ps at the slow one to drive 16 registers, about twice the ratio of the tree's LVT buffers, so a gate balanced at one corner was far off at the other. The drive is set by the clock pins' slew at TT, which sign-off holds to 60 ps: with an LVT ``ICGx2`` it reached 102.6 ps at 1,656 registers, with an ``ICGx5`` 55.0 ps on the same routed layout.
+* At placement, each gate is split into copies, each driving 16 or fewer registers that lie together, so that a copy stands where a leaf buffer of the tree would. A bank is halved across its longer side until its parts are that small, and a part whose registers spread over more than 45 um (width plus height) is cut again at its widest gap (519 gates in all in release 1.4, 510 before the span rule). The copies share the gate's enable and test enable, and every gate becomes an LVT ``ICGx5``. The RTL's RVT ``ICGx1`` took 43 ps at the fast corner and 93 ps at the slow one to drive 16 registers, about twice the ratio of the tree's LVT buffers, so a gate balanced at one corner was far off at the other. The drive is set by the clock pins' slew at TT, which sign-off holds to 60 ps: with an LVT ``ICGx2`` it reached 102.6 ps at 1,656 registers, with an ``ICGx5`` 55.0 ps on the same routed layout, and with an ``ICGx5`` whose 15 registers spread over 64 um, 67.0 ps.
 * The tree builder gets the clock ports' nets only, so it builds no subtree below a gate. It clocks the gates as sinks that carry their registers' insertion delay, in clusters of up to 16 gates within 20 um.
 * The tree stage then re-taps each gate whose registers' mean arrival at the fast corner lies more than 12 ps from the clock's mean onto the tree net within 20 um that brings it nearest, one gate to a net. No buffer is added in front of a gate.
 
