@@ -30,7 +30,7 @@ What changed inside
 What was run
 ~~~~~~~~~~~~
 
-Release 1.3.1's RTL was placed at 1.000 ns and profiled first (run 017, Measured first). Two clean clones of 44879ec built the layout from empty folders at 8 threads, side by side, and gave the same final DEF (6af6062e4f08706af855f8a5ff7344dd68b0af139b950e7378a07309d827475e). In the first, at later commits that change no stage input, ``make -j4 views defaults THREADS=8`` wrote the views and defaults, committed as e3ced68, and ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` ran both sign-offs (SIGNOFF PASS, 29 checks each) and the own scripts. ``make eco-trial SIGNOFF_ARGS=--record``, ``make check-eco-too-large``, ``make power-split`` on both sign-off folders, ``make leakage``, ``make hold-causes``, ``make views-probe`` and ``make limit-figures`` (release 1.3.1's walk-limit figures again, to the digit) ran on the same build, and ``signoff run --release`` of both configurations on the release commit. CI ran on a clean clone of the final commit.
+Release 1.3.1's RTL was placed at 1.000 ns and profiled first (run 017, Measured first). Two clean clones of 44879ec built the layout from empty folders at 8 threads, side by side, and gave the same final DEF (6af6062e4f08706af855f8a5ff7344dd68b0af139b950e7378a07309d827475e). In the first, at later commits that change no stage input, ``make -j4 views defaults THREADS=8`` wrote the views and defaults, committed as e3ced68, and ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` ran both sign-offs (SIGNOFF PASS, 29 checks each) and the own scripts. ``make eco-trial SIGNOFF_ARGS=--record``, ``make check-eco-too-large``, ``make power-split`` on both sign-off folders, ``make leakage``, ``make hold-causes``, ``make views-probe`` and ``make limit-figures`` (release 1.3.1's walk-limit figures again, to the digit) ran on the same build, and ``signoff run --release`` of both configurations on the release commit 6c174bf (SIGNOFF PASS, 30 checks each). CI ran on a clean clone of the final commit.
 
 What was not run
 ~~~~~~~~~~~~~~~~

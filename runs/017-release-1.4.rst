@@ -55,7 +55,7 @@ Not needed: useful skew (the macros still tap the register tree 20 ps ahead of t
 How the release was made
 ------------------------
 
-A clean clone of 44879ec (the development branch), with the specification's lock beside it, ran ``make cts route gds`` and the shift and placement reports (the stages of ``make final``) with ``THREADS=8`` from an empty build folder. A second clean clone of 44879ec in another folder ran the same at the same time. The first clone then moved to later commits, which change no input of any stage: ``make final THREADS=8`` rebuilt nothing. There ``make -j4 views defaults THREADS=8`` wrote the views and flow defaults, committed as e3ced68, and ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` ran both sign-offs and the project's own scripts. The trial, the change too large, the power split, ``make leakage`` and ``make hold-causes`` ran on the same build afterwards, and ``signoff run --release`` of both configurations on the release commit.
+A clean clone of 44879ec (the development branch), with the specification's lock beside it, ran ``make cts route gds`` and the shift and placement reports (the stages of ``make final``) with ``THREADS=8`` from an empty build folder. A second clean clone of 44879ec in another folder ran the same at the same time. The first clone then moved to later commits, which change no input of any stage: ``make final THREADS=8`` rebuilt nothing, there and again at the release commit 6c174bf. There ``make -j4 views defaults THREADS=8`` wrote the views and flow defaults, committed as e3ced68, and ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` ran both sign-offs and the project's own scripts. The trial, the change too large, the power split, ``make leakage`` and ``make hold-causes`` ran on the same build afterwards, and ``signoff run --release`` of both configurations on the release commit.
 
 The build's stage check, at 1.000 ns::
 
@@ -77,7 +77,12 @@ Sign-off
     SIGNOFF PASS itp: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS itp_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-``record`` was not applicable because these runs wrote runs/signoff.csv; the ``--release`` runs compared with it. ``rebuilt`` found the 12 timing models, the 12 stand-alone SDCs of both periods, the LEF abstract and the 8 flow-defaults files equal to the build's. The own scripts: all 8 chains shift (7 on ``clk``, 1,212 or 1,213 flops each, and 88 flops on ``pclk``), the 7 control outputs are known after reset, every stage passes, and the timing models pass at both periods (every model slack within 2.0 ps optimistic and 10.0 ps pessimistic of the flat block's). The capacitance correlation fails as in every release, ``check_rc: FAIL 50.3% of 5278 nets within 10%, need 90%`` (signoff/pending).
+``record`` was not applicable because these runs wrote runs/signoff.csv. The figures were committed with the documents as the release commit 6c174bf, and ``signoff run --release`` of both configurations ran there on the same build, comparing with them::
+
+    SIGNOFF PASS itp: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS itp_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+
+ ``rebuilt`` found the 12 timing models, the 12 stand-alone SDCs of both periods, the LEF abstract and the 8 flow-defaults files equal to the build's. The own scripts: all 8 chains shift (7 on ``clk``, 1,212 or 1,213 flops each, and 88 flops on ``pclk``), the 7 control outputs are known after reset, every stage passes, and the timing models pass at both periods (every model slack within 2.0 ps optimistic and 10.0 ps pessimistic of the flat block's). The capacitance correlation fails as in every release, ``check_rc: FAIL 50.3% of 5278 nets within 10%, need 90%`` (signoff/pending).
 
 ============================================ ================================ ================================
 Figure                                       Release 1.4                      Release 1.3.1

@@ -69,7 +69,7 @@ metal-eco.rst                   development                                     
                                 only on 1.3's                                      router    10,438 macros 6 points; M1-M7, V1-V6 change; frozen,
                                 base,                                                                      equiv, rtl pass; SIGNOFF PASS
                                 recorded
-017-release-1.4.rst     @REL7@@ GDS, every    +38.1    0        +7.7 (FF) 0        0 + 0     6,501 cells + Release 1.4: 1.0 GHz grade, +214.1 ps
+017-release-1.4.rst     6c174bf GDS, every    +38.1    0        +7.7 (FF) 0        0 + 0     6,501 cells + Release 1.4: 1.0 GHz grade, +214.1 ps
                                 layer, both   (1.000                               router    10,438 macros at 1.176 ns; SIGNOFF PASS at both;
                                 grades from   ns)                                                          second build's DEF equal; trial at
                                 a clean                                                                    the grade endpoint by endpoint

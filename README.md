@@ -6,10 +6,10 @@ FEALE-ITP is the nested-walk instruction-translation prefetcher in each core of 
 
 ## Status of release 1.4
 
-Release 1.4 is the last release on main. It keeps release 1.3.1's function, ports, pins and outline, and is built again in every layer from rtl/ at a core period of 1.000 ns, so that one layout serves both speed grades (doc/release_notes.rst, runs/017-release-1.4.rst). The walk limit is now in the base layers and on the scan chains. The figures come from a clean clone of 44879ec that built every stage from an empty folder at 8 threads (the targets of `make final`, named one by one, since `final` at that commit still meant the metal-only build); a second clean clone of 44879ec gave the same final DEF (6af6062e...). The views and flow defaults of that build were committed at e3ced68, where `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8` ran without rebuilding a stage. The release commit adds documents and the recorded figures to it. runs/signoff.csv holds the recorded figures.
+Release 1.4 is the last release on main. It keeps release 1.3.1's function, ports, pins and outline, and is built again in every layer from rtl/ at a core period of 1.000 ns, so that one layout serves both speed grades (doc/release_notes.rst, runs/017-release-1.4.rst). The walk limit is now in the base layers and on the scan chains. The figures come from a clean clone of 44879ec that built every stage from an empty folder at 8 threads (the targets of `make final`, named one by one, since `final` at that commit still meant the metal-only build); a second clean clone of 44879ec gave the same final DEF (6af6062e...). The views and flow defaults of that build were committed at e3ced68, where `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8` ran without rebuilding a stage. The release commit 6c174bf adds documents and the recorded figures to it, and `signoff run --release` of both configurations ran there on the same build. The commits after 6c174bf change documents only. runs/signoff.csv holds the recorded figures.
 
-- Sign-off at the specification's 1.176 ns (signoff/itp.toml): **SIGNOFF PASS**, 29 checks in both modes at every corner, `rebuilt` finding the 12 models, the 12 stand-alone SDCs of both periods, the LEF abstract and 8 flow-defaults files equal to the build's.
-- Sign-off at the 1.0 GHz grade's 1.000 ns (signoff/itp_1ghz.toml): **SIGNOFF PASS**, 29 checks, the same database, with the period held at 1.000 ns by a goal.
+- Sign-off at the specification's 1.176 ns (signoff/itp.toml): **SIGNOFF PASS**, 29 checks in both modes at every corner, `rebuilt` finding the 12 models, the 12 stand-alone SDCs of both periods, the LEF abstract and 8 flow-defaults files equal to the build's. `signoff run --release` at 6c174bf: SIGNOFF PASS, 30 checks, the record check included.
+- Sign-off at the 1.0 GHz grade's 1.000 ns (signoff/itp_1ghz.toml): **SIGNOFF PASS**, 29 checks, the same database, with the period held at 1.000 ns by a goal. `signoff run --release` at 6c174bf: SIGNOFF PASS, 30 checks.
 - The LEF abstract has release 1.3.1's size and pins; only the obstruction on its 15 layers ends 0.108 um further east.
 - The project's own scripts: scan shift on all 8 chains, reset outputs, stage margins at 1.000 ns with the clock gates' slack in both modes, the floorplan's 53% and the timing-model check at both periods pass; the global-route capacitance correlation fails (50.3% of nets within 10%, against 90%).
 - The block is therefore **not signed off**: by the specification, that needs both, and one target stays open in signoff/pending.
@@ -47,7 +47,7 @@ Timing through the macros rests on their typical-only Liberty with a 10% derate,
 | Measure 1.3.1's RTL placed at 1.000 ns and fix each long path at its cause | +51.8 ps at placement against 60 ps, 3,352 endpoints within 200 ps, led by the caches' address pins through the slot hold and the arbiter (runs/017-release-1.4.rst) | yes |
 | Every port keeps release 1.3.1's behaviour cycle for cycle | `make check-port-cycles`: every port at every edge of both clocks, in all twelve bench runs, equal to 439f723's RTL; the check fails on a port delayed by a cycle | yes |
 | No timing exception added for the grade | 22 exceptions, as in release 1.3.1 | yes |
-| Both sign-offs and the own scripts | SIGNOFF PASS 29 and 29; every own script passes but the capacitance correlation | yes |
+| Both sign-offs, `--release` and the own scripts | SIGNOFF PASS 29 and 29; `--release` SIGNOFF PASS 30 and 30; every own script passes but the capacitance correlation | yes |
 | Power at 1.0 GHz split by group, leakage at SS | clock 3.69, registers 3.70, logic 3.53, hold 0.78 mW; leakage of logic and tree 0.531 mW (0.593 mW) | yes |
 | The spare fabric placed again and measured | 54 full and 40 logic clusters; farthest register 24.3 um from a spare flop, farthest cell 24.5 um from a full cluster (reach 25.92 um) | yes |
 | The trial on 1.4's final database passes at the grade with `[frozen]` | SIGNOFF PASS, 29 checks, 0 changes to the base, 95 nets rerouted; 37 patch cells on 43 spares, farthest 24.4 um; setup +38.1 ps, the base's (release 1.3's trial: 29 cells, 35 spares) | yes |
