@@ -187,7 +187,7 @@ Release 1.4 closes this block at 1.000 ns with every other figure of the specifi
 * The SDCs take the core clock's period in ps from ``ITP_CLK_PERIOD`` (1176 when it is not set). flow/config.mk sets the flow's (``ITP_CLK_PERIOD ?= 1000``), flow/flow.mk passes it to every session, and each sign-off configuration names its own in its modes' ``vars``. A grade's sign-off runs its power workload at its own period (``[power] workload`` with ``+period_ns``).
 * The repairs aim above the stage margins, by 20 ps at placement, 10 ps in the tree stage and 5 ps at global route, and the tree stage's hold touch-up repeats until its route estimate finds no miss (section Stage margins).
 * ``tech(gate_span)``, 45 um, keeps each clock-gate copy's registers together (section Clock gates and scan order).
-* The don't-use list, the clock-tree cells and the SLVT cap did not change. The repairs met every margin with 7.8% SLVT, against 10.9% at 850 MHz in release 1.3.1, since the RTL took the slot hold off the caches' address paths.
+* The don't-use list, the clock-tree cells and the SLVT cap did not change. The repairs met every margin with 7.8% SLVT, against 10.9% at 850 MHz in release 1.3.1. Why the share fell was not traced.
 * The tree's plan did not change: no useful skew, and the macros still tap the register tree 20 ps ahead of their earliest launching register at FF. The clock-gate span was the only change to the tree.
 * Synthesis gave the same netlist at both periods, so a faster grade is closed in the RTL and the physical stages.
 

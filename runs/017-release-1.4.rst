@@ -27,7 +27,7 @@ Unit (endpoints within 200 ps)             Count    Unit                        
                                                     ``redirect_q``
 ========================================== ======== ========================================== ========
 
-By start and end: 3,049 register to register, 153 register to port, 95 port to register and 55 register to a macro pin. No path from a macro's outputs came within 200 ps: the macros' clock-to-output arcs have more than 250 ps to spare. The worst paths all ended on the guest cache's address pins::
+By start and end: 3,049 register to register, 153 register to port, 95 port to register and 55 register to a macro pin. No path from a macro's outputs came within 200 ps: the macros' clock-to-output arcs have more than 250 ps to spare. The worst paths ended on the guest cache's address pins, with the L2 port's address registers behind them::
 
     slack  start                                          end                                        cells  cell ps  wire ps
      51.8  u_host_cache.write_w                           u_guest_cache.u_pointer_ram addr_in[0]     14     694.2    92.5
@@ -42,20 +42,20 @@ What was changed, and why
 * RTL, keeping every port's cycle (``make check-port-cycles`` compares every port at every edge of both clocks in all twelve bench runs with release 1.3.1's RTL, extracted from 439f723, and finds them equal):
 
   * Each walk context holds ``state == LOOKUP`` in a register of its own (``lookup_wait``), so the slot arbiter starts from a flop.
-  * The caches' keys are steered by the pick before the slot hold is applied. A cache that the hold stops has its enable low, and the fakeram macro does nothing with its address while its enable is low, so the hold leaves the address path. Global placement's worst slack went from 29.0 to 44.3 ps with this change alone.
+  * The caches' keys are steered by the pick before the slot hold is applied. A cache that the hold stops has its enable low, and the fakeram macro does nothing with its address while its enable is low, so the hold leaves the address path. Global placement's worst slack went from 29.0 to 44.3 ps with these two changes, which were made together.
 
   Neither is a change of microarchitecture: no transfer moves, and no unit or pipeline stage is added, so the design review has no new rows.
 
 * Placement repairs setup to 20 ps above its margin (81.4 ps after legalization), and the tree stage to 10 ps above its margin. Without it the first tree stage at 1.0 ns ended at 23.7 ps against 30 ps, after its repair had reached 29.2 ps.
 * The tree stage's hold touch-up repeats, up to three rounds, until its route estimate finds no hold miss at either corner. One round had ended at -11.5 ps at FF once the buffers were legalized and routed again.
-* Each clock-gate copy's registers lie within 45 um (``tech(gate_span)``). The first full build at 1.0 ns passed every timing check of both sign-offs but ``clocks``: 66.95 ps of clock-pin slew at TT on five registers of the nested TLB's capture gate, whose copy ``u_icg_5`` drove 15 registers at two macro edges 40 um apart. The span cuts such a group at its widest gap, which gave 9 more copies (519 ``ICGx5``); the slew at TT is now 46.3 ps.
+* Each clock-gate copy's registers lie within 45 um (``tech(gate_span)``). The first full build at 1.0 ns, a development build, passed every check of the logic, timing and layout groups of both sign-offs but ``clocks``: 66.95 ps of clock-pin slew at TT on five registers of the nested TLB's capture gate, whose copy ``u_icg_5`` drove 15 registers at two macro edges 40 um apart. The span cuts such a group at its widest gap, which gave 9 more copies (519 ``ICGx5``); the slew at TT is now 46.3 ps.
 
 Not needed: useful skew (the macros still tap the register tree 20 ps ahead of their earliest launching register at FF, as in release 1.3.1), placement bounds, and more SLVT. The repairs met every margin with 7.8% SLVT against 10.9% in release 1.3.1. No timing exception was added for the grade.
 
 How the release was made
 ------------------------
 
-A clean clone of 44879ec (the development branch), with the specification's lock beside it, ran ``make cts route gds`` and the shift and placement reports (the stages of ``make final``) with ``THREADS=8`` from an empty build folder. A second clean clone of 44879ec in another folder ran the same at the same time. The first clone then moved to later commits, which change no input of any stage: ``make final THREADS=8`` rebuilt nothing, there and again at the release commit 6c174bf. There ``make -j4 views defaults THREADS=8`` wrote the views and flow defaults, committed as e3ced68, and ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` ran both sign-offs and the project's own scripts. The trial, the change too large, the power split, ``make leakage`` and ``make hold-causes`` ran on the same build afterwards, and ``signoff run --release`` of both configurations on the release commit.
+A clean clone of 44879ec (the development branch), with the specification's lock beside it, ran ``make cts route gds`` and the shift and placement reports (the stages of ``make final``) with ``THREADS=8`` from an empty build folder. A second clean clone of 44879ec in another folder ran the same at the same time. The first clone then moved to later commits, which change no input of any stage, and ``make final THREADS=8`` rebuilt nothing (at 4b71091, and again at the release commit 6c174bf). At 4b71091 ``make -j4 views defaults THREADS=8`` wrote the views and flow defaults, committed as e3ced68, and at e3ced68 ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` ran both sign-offs and the project's own scripts. The trial, the change too large, the power split, ``make leakage`` and ``make hold-causes`` ran on the same build afterwards, and ``signoff run --release`` of both configurations on the release commit.
 
 The build's stage check, at 1.000 ns::
 
@@ -142,7 +142,7 @@ The ten worst paths at 1.000 ns, from the final database and its extraction (``I
      50.5  l2_req_ready (650 ps budget)            u_l2_port.l2_req_addr[38]                             6          16.9
      51.7  l2_req_ready (650 ps budget)            u_l2_port.l2_req_addr[14]                             6          20.2
 
-Of the 4,045 endpoints within 200 ps of the worst, 1,176 are in the walk contexts and the fill queue, 856 in the three caches and the L2 port, 732 in the recent-page filter and 553 in the fill pipeline's bus registers, whose input ports hold 590 ps of the period. What would be tried next: compare the candidate page with the recent-page entries one stage earlier, so that an entry's gate enable starts from a flop; register the arbiter's pick of the next cycle, so that the nested TLB's address starts from a flop as well; and give the repairs a larger margin, since the SLVT share is 7.8% against 35%. The ``l2_req_ready`` paths are set by the 650 ps input budget and can only move by a cycle, which the ports may not.
+Of the 4,045 endpoints within 200 ps of the worst, 925 are in the walk contexts and the fill queue, 1,219 in the three caches and the L2 port, 732 in the recent-page filter and 588 in the fill pipeline's bus registers and stage gates, whose input ports hold 590 ps of the period. What would be tried next: compare the candidate page with the recent-page entries one stage earlier, so that an entry's gate enable starts from a flop; register the arbiter's pick of the next cycle, so that the nested TLB's address starts from a flop as well; and give the repairs a larger margin, since the SLVT share is 7.8% against 35%. The ``l2_req_ready`` paths are set by the 650 ps input budget and can only move by a cycle, which the ports may not.
 
 Outline, pins and spares
 ------------------------
