@@ -32,12 +32,23 @@ package itp_model;
 
     // Entry fields
 
-    static function bit guest_entry_passes(bit [63:0] entry);
-      return entry[0] && !entry[63] && entry[5];
+    // Present, executable, accessed, and no reserved bit set at the entry's level
+    static function bit guest_entry_passes(int level, bit [63:0] entry);
+      if (!(entry[0] && !entry[63] && entry[5])) return 0;
+      if (level == 4 && entry[7]) return 0;
+      if (level == 3 && entry[7] && entry[29:13] != 0) return 0;
+      if (level == 2 && entry[7] && entry[20:13] != 0) return 0;
+      return 1;
     endfunction
 
-    static function bit host_entry_passes(bit [63:0] entry);
-      return entry[0] && entry[2] && entry[8];
+    static function bit host_entry_passes(int level, bit [63:0] entry);
+      if (!(entry[0] && entry[2] && entry[8])) return 0;
+      if (level == 4) return entry[7:3] == 0;
+      if (!is_leaf(level, entry)) return entry[6:3] == 0;
+      if (entry[5:3] == 3'd2 || entry[5:3] == 3'd3 || entry[5:3] == 3'd7) return 0;
+      if (level == 3 && entry[29:12] != 0) return 0;
+      if (level == 2 && entry[20:12] != 0) return 0;
+      return 1;
     endfunction
 
     static function bit is_leaf(int level, bit [63:0] entry);
@@ -63,7 +74,7 @@ package itp_model;
 
       for (int level = 4; level >= 1; level--) begin
         bit [63:0] entry = read_entry({table_page, guest_page[9 * (level - 1) +: 9], 3'b000});
-        if (!host_entry_passes(entry)) return 0;
+        if (!host_entry_passes(level, entry)) return 0;
         if (is_leaf(level, entry)) begin
           host_page = leaf_page(level, entry, guest_page);
           return 1;
@@ -88,7 +99,7 @@ package itp_model;
         bit [63:0] entry;
         if (!translate_host(ncr3, table_page, table_host_page)) return '0;
         entry = read_entry({table_host_page, virtual_page[9 * (level - 1) +: 9], 3'b000});
-        if (!guest_entry_passes(entry)) return '0;
+        if (!guest_entry_passes(level, entry)) return '0;
         user &= entry[2];
         if (is_leaf(level, entry)) begin
           final_page = leaf_page(level, entry, {4'd0, virtual_page});
@@ -104,12 +115,12 @@ package itp_model;
     endfunction
   endclass
 
-  function automatic bit guest_entry_passes(bit [63:0] entry);
-    return walker::guest_entry_passes(entry);
+  function automatic bit guest_entry_passes(int level, bit [63:0] entry);
+    return walker::guest_entry_passes(level, entry);
   endfunction
 
-  function automatic bit host_entry_passes(bit [63:0] entry);
-    return walker::host_entry_passes(entry);
+  function automatic bit host_entry_passes(int level, bit [63:0] entry);
+    return walker::host_entry_passes(level, entry);
   endfunction
 
   function automatic bit is_leaf(int level, bit [63:0] entry);

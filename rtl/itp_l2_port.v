@@ -299,12 +299,24 @@ module itp_l2_port #(
     wire entry_no_fill = table_no_fill[response_id_q];
     wire [63:0] pte = response_pte_q;
 
-    wire guest_ok = pte[0] & ~pte[63] & pte[5];
-    wire host_ok = pte[0] & pte[2] & pte[8];
-    wire entry_ok = entry_host ? host_ok : guest_ok;
     wire large_1g = pte[7] & (entry_level == 2'd2);
     wire large_2m = pte[7] & (entry_level == 2'd1);
     wire leaf = (entry_level == 2'd0) | large_1g | large_2m;
+
+    // reserved bits by level (52-bit physical addresses): a set one fails the entry
+    wire guest_reserved = ((entry_level == 2'd3) & pte[7])
+                        | (large_1g & (|pte[29:13]))
+                        | (large_2m & (|pte[20:13]));
+    wire [2:0] memory_type = pte[5:3];
+    wire host_reserved = ((entry_level == 2'd3) & (|pte[7:3]))
+                       | (~leaf & (entry_level != 2'd3) & (|pte[6:3]))
+                       | (leaf & ((memory_type == 3'd2) | (memory_type == 3'd3) | (memory_type == 3'd7)))
+                       | (large_1g & (|pte[29:12]))
+                       | (large_2m & (|pte[20:12]));
+
+    wire guest_ok = pte[0] & ~pte[63] & pte[5] & ~guest_reserved;
+    wire host_ok = pte[0] & pte[2] & pte[8] & ~host_reserved;
+    wire entry_ok = entry_host ? host_ok : guest_ok;
 
     reg [39:0] page;
 
@@ -350,5 +362,5 @@ module itp_l2_port #(
     assign fill_frame = page;
     assign fill_user = entry_user & pte[2];
 
-    wire unused_pte = ^{pte[62:52], pte[11:9], pte[6], pte[4:3], pte[1]};
+    wire unused_pte = ^{pte[62:52], pte[11:9], pte[1]};
 endmodule

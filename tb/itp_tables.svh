@@ -112,6 +112,11 @@ function automatic bit [63:0] guest_entry(int level, bit [39:0] frame, bit leaf)
   entry[63]    = 0;
   entry[51:12] = frame;
   if (level == 3 || level == 2) entry[7] = leaf;
+
+  // keep the reserved bits clear
+  if (level == 4) entry[7] = 0;
+  if (level == 3 && leaf) entry[29:13] = 0;
+  if (level == 2 && leaf) entry[20:13] = 0;
   return entry;
 endfunction
 
@@ -122,6 +127,15 @@ function automatic bit [63:0] host_entry(int level, bit [39:0] frame, bit leaf);
   entry[8]     = 1;
   entry[51:12] = frame;
   if (level == 3 || level == 2) entry[7] = leaf;
+
+  // keep the reserved bits clear, and give a leaf a valid memory type
+  if (level == 4) entry[7:3] = 0;
+  else if (level != 1 && !leaf) entry[6:3] = 0;
+  else begin
+    if (entry[5:3] == 3'd2 || entry[5:3] == 3'd3 || entry[5:3] == 3'd7) entry[5:3] = 3'd6;
+    if (level == 3) entry[29:12] = 0;
+    if (level == 2) entry[20:12] = 0;
+  end
   return entry;
 endfunction
 
@@ -154,7 +168,7 @@ class builder;
         entry = host_entry(level, new_host_page(), 0);
         write_entry(address, entry);
       end
-      if (!host_entry_passes(entry) || is_leaf(level, entry)) return;
+      if (!host_entry_passes(level, entry) || is_leaf(level, entry)) return;
       table_page = entry[51:12];
     end
   endfunction
@@ -180,7 +194,7 @@ class builder;
         else entry = guest_entry(level, {4'd0, new_guest_page()}, 0);
         write_entry(address, entry);
       end
-      if (!guest_entry_passes(entry)) return;
+      if (!guest_entry_passes(level, entry)) return;
       if (is_leaf(level, entry)) begin
         host_map(roots.ncr3, leaf_page(level, entry, {4'd0, virtual_page}));
         return;
@@ -199,7 +213,7 @@ class builder;
       bit [51:0] address = {table_page, guest_page[9 * (level - 1) +: 9], 3'b000};
       bit [63:0] entry   = read_entry(address);
       path.push_back('{0, step, level, address});
-      if (!host_entry_passes(entry)) return 0;
+      if (!host_entry_passes(level, entry)) return 0;
       if (is_leaf(level, entry)) begin
         host_page = leaf_page(level, entry, guest_page);
         return 1;
@@ -220,7 +234,7 @@ class builder;
       address = {host_page, virtual_page[9 * (level - 1) +: 9], 3'b000};
       entry   = read_entry(address);
       path.push_back('{1, level, level, address});
-      if (!guest_entry_passes(entry)) return;
+      if (!guest_entry_passes(level, entry)) return;
       if (is_leaf(level, entry)) begin
         void'(host_path(roots.ncr3, leaf_page(level, entry, {4'd0, virtual_page}), 4, path, host_page));
         return;
@@ -258,15 +272,24 @@ function automatic void walk_path(roots_t roots, bit [35:0] virtual_page, ref pa
   builder::walk_path(roots, virtual_page, path);
 endfunction
 
-// Make one check of an entry fail: 0 present, 1 executable, 2 accessed, 3 supervisor
+// Make one check of an entry fail: 0 present, 1 executable, 2 accessed, 3 supervisor (guest)
+// or reserved (host), 4 reserved (guest). A reserved bit exists in a guest entry only at
+// level 4 and in a large leaf; in a host leaf it may be a memory type of 2, 3 or 7.
 function automatic void corrupt_entry(path_entry_t item, int kind);
   bit [63:0] entry = read_entry(item.address);
+  bit        leaf  = item.level == 1 || ((item.level == 3 || item.level == 2) && entry[7]);
   if (item.guest)
     case (kind)
       0: entry[0]  = 0;
       1: entry[63] = 1;
       2: entry[5]  = 0;
       3: entry[2]  = 0;
+      4: begin
+        if (item.level == 4) entry[7] = 1;
+        else if (item.level == 3 && leaf) entry[13 + $urandom % 17] = 1;
+        else if (item.level == 2 && leaf) entry[13 + $urandom % 8] = 1;
+        else $fatal(1, "bench: guest L%0d entry has no reserved bit", item.level);
+      end
       default: ;
     endcase
   else
@@ -274,6 +297,13 @@ function automatic void corrupt_entry(path_entry_t item, int kind);
       0: entry[0] = 0;
       1: entry[2] = 0;
       2: entry[8] = 0;
+      3: begin
+        if (item.level == 4) entry[3 + $urandom % 5] = 1;
+        else if (!leaf) entry[3 + $urandom % 4] = 1;
+        else if (item.level == 1 || chance(50)) entry[5:3] = ($urandom % 3 == 0) ? 3'd2 : ($urandom % 2 == 0) ? 3'd3 : 3'd7;
+        else if (item.level == 3) entry[12 + $urandom % 18] = 1;
+        else entry[12 + $urandom % 9] = 1;
+      end
       default: ;
     endcase
   write_entry(item.address, entry);
@@ -284,12 +314,14 @@ function automatic string kind_name(bit guest, int kind);
     0: return "non-present";
     1: return "NX";
     2: return "non-accessed";
-    default: return "supervisor";
+    3: return "supervisor";
+    default: return "reserved bit";
   endcase
   case (kind)
     0: return "non-readable";
     1: return "non-executable";
-    default: return "non-accessed";
+    2: return "non-accessed";
+    default: return "reserved bit or memory type";
   endcase
 endfunction
 

@@ -471,6 +471,38 @@ class bench;
     end
     walk_faults(pages, "host entries failing");
 
+    // reserved bits of the guest (x86-64) and host (EPT) formats, which fault the walk
+    note("walks: reserved bits");
+    pages.delete();
+    pages.push_back(fault_page(roots, 1, 4, 4, 4, 1, 0));
+    pages.push_back(fault_page(roots, 1, 3, 3, 4, 3, 0));
+    pages.push_back(fault_page(roots, 1, 2, 2, 4, 2, 0));
+    for (int step = 1; step <= 4; step++)
+      for (int level = 4; level >= 1; level--)
+        pages.push_back(fault_page(roots, 0, step, level, 3, 1, 1));
+    pages.push_back(fault_page(roots, 0, 4, 2, 3, 1, 2));
+    pages.push_back(fault_page(roots, 0, 4, 3, 3, 1, 3));
+    pages.push_back(fault_page(roots, 0, 2, 2, 3, 2, 2));
+    walk_faults(pages, "reserved bits set");
+
+    // a second page under a guest level-4 entry and a host level-2 entry with a reserved bit
+    for (int guest = 0; guest <= 1; guest++) begin
+      new_region();
+      allocation_mode   = 1;
+      forced_guest_leaf = 1;
+      forced_host_leaf  = 1;
+      page = new_virtual_region() + 36'($urandom % 256);
+      guest_map(roots, page);
+      guest_map(roots, page + 1);
+      forced_guest_leaf = 0;
+      forced_host_leaf  = 0;
+      allocation_mode   = 0;
+      walk_path(roots, page, path);
+      corrupt_entry(path[guest ? find_entry(path, 1, 4, 4) : find_entry(path, 0, 4, 2)], guest ? 4 : 3);
+      walk_one(page, guest ? "guest L4 reserved bit" : "host L2 of the page, reserved bit");
+      walk_one(page + 1, "second page under that entry");
+    end
+
     // failing entries found after cache hits
     note("walks: faults below cached entries");
     for (int kind = 0; kind < 3; kind++) begin
@@ -627,7 +659,7 @@ class bench;
     for (int level = 4; level >= 1; level--) begin
       bit [63:0] entry = read_entry({table_page, guest_page[9 * (level - 1) +: 9], 3'b000});
       bit [35:0] prefix = guest_page[35:0] >> (9 * (level - 1));
-      if (!host_entry_passes(entry)) return;
+      if (!host_entry_passes(level, entry)) return;
       if (is_leaf(level, entry)) begin
         keys.push_back({2'd2, guest_page[7:0], 2'd0, 2'd0, guest_page[35:0], 14'd0});
         return;
@@ -646,7 +678,7 @@ class bench;
       host_keys(roots.ncr3, table_page, keys);
       if (!translate_host(roots.ncr3, table_page, host_page)) return;
       entry = read_entry({host_page, page[9 * (level - 1) +: 9], 3'b000});
-      if (!guest_entry_passes(entry)) return;
+      if (!guest_entry_passes(level, entry)) return;
       if (is_leaf(level, entry)) begin
         host_keys(roots.ncr3, leaf_page(level, entry, {4'd0, page}), keys);
         return;
