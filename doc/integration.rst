@@ -18,7 +18,7 @@ Metal-only changes
 
 The block carries spare cells in its base layers (*FEALE-ITP plan*, section Spare cells and metal-only changes), so a late change of its function can be made in M1 to M7 alone. Such a change keeps the outline, the pins, every cell and the M8 and M9 grid of the release it starts from, and its sign-off holds them to that release's final database. It comes with a new GDS, netlist and SPEF and new timing models and stand-alone SDCs, since the timing of the changed paths moves; the LEF abstract stays the same. Read the new views at the top as for any release. A register that the change adds is not on a scan chain, so the chains and their lengths stay as they are.
 
-Release 1.4 is a full-layer release, so a metal-only change of it starts from its own final database. Release 1.3.1 was such a change on release 1.3's base layers. It adds ``CTRL.WALK_LIMIT`` (bits 6:4), which bounds the number of walk contexts that are busy at once (*FEALE-ITP interface*, sections Registers and Walks and translations). There is no port, pin or timing arc that release 1.3 did not have, and no change to the LEF abstract, the pin order or the constraints; only the timing models' values and the netlist change. The field resets to 0, which limits nothing, so software written for release 1.3 sees release 1.3's behaviour. Bits 6:4 of ``CTRL`` read back as written, where release 1.3 read them as 0. To use the limit, write it together with ``WALK_EN`` (a write of ``CTRL`` with bits 6:4 at 0 clears it again). A limit of 6 or more, the number of contexts, limits nothing.
+Release 1.4 is a full-layer release, so a metal-only change of it starts from its own final database. Release 1.3.1 was such a change on release 1.3's base layers. It adds ``CTRL.WALK_LIMIT`` (bits 6:4), which bounds the number of walk contexts that are busy at once (*FEALE-ITP interface*, sections Registers and Walks and translations). There is no port, pin or timing arc that release 1.3 did not have, and no change to the LEF abstract, the pin order or the constraints; only the timing models' values and the netlist change. The field resets to 0, which limits nothing, so software written for release 1.3 sees release 1.3's behaviour. Bits 6:4 of ``CTRL`` read back as written, where release 1.3 read them as 0. To use the limit, write it together with ``WALK_EN`` (a write of ``CTRL`` with bits 6:4 at 0 clears it again). A limit equal to or above the number of contexts in ``STATUS`` limits nothing.
 
 Views
 -----
@@ -57,7 +57,7 @@ Release 1.2's views are the first built this way (run record *Release 1.2, the g
 Timing at the ports
 -------------------
 
-The budgets are the specification's and are given in *FEALE-ITP interface*, section Ports: 530 ps for ``fetch_`` and ``itlb_``, 590 ps for ``fill_``, 650 ps for ``l2_`` and ``redirect_``, 4 ns for APB, and 2 ns for ``scan_in``, ``scan_out`` and ``scan_en`` in ``shift``. Every ``-min`` budget is 0. The block's own SDC counts them from the mean clock arrival at its registers. Each stand-alone SDC gives the same checks at its corner as plain numbers relative to the clock port, with the reference register's late arrival for ``-max`` and its early arrival for ``-min`` at that corner. ``func`` and ``shift`` have the same reference registers:
+The budgets are the specification's and are given in *FEALE-ITP interface*, section Ports: 530 ps for ``fetch_`` and ``itlb_``, 590 ps for ``fill_``, 650 ps for ``l2_`` and ``redirect_``, 4 ns for APB, and 2 ns for ``scan_in`` and ``scan_out`` in ``shift``. ``scan_en`` is static, held by case analysis to 0 in ``func`` and to 1 in ``shift``, and the models carry no arc on it. Every ``-min`` budget is 0. The block's own SDC counts them from the mean clock arrival at its registers. Each stand-alone SDC gives the same checks at its corner as plain numbers relative to the clock port, with the reference register's late arrival for ``-max`` and its early arrival for ``-min`` at that corner. ``func`` and ``shift`` have the same reference registers:
 
 ======== ================ ================ ================ ==================================
 Clock    SS late, early   TT late, early   FF late, early   Example (``l2_`` input at SS)

@@ -26,11 +26,11 @@ Reset        Minimum length                            In ``func``              
 
 The ``rst_n`` figure covers its synchronizer, the time that the APB side needs to see the ``clk`` domain in reset and withdraw a pending request, and the time that this withdrawal needs to reach the ``clk`` side before it leaves reset. It is derived in *FEALE-ITP plan*, section Clocks, resets and modes.
 
-While ``rst_n`` is asserted and until its synchronizer releases the domain, ``l2_req_valid``, ``l2_rsp_ready`` and ``itlb_rsp_valid`` are 0, and fetch addresses, probes and redirects are ignored. After the ``clk`` domain leaves reset, the block clears the valid bits of all three walk caches (256 cycles), and starts no walk until this has finished. Probes are answered from the first cycle after reset, and miss, because the prefetch TLB is empty. The APB registers of the ``clk`` domain return to their reset values.
+Each domain is reset from the second rising edge of its clock at which its reset is low to the second at which it is high. Fetch slots, probes and redirects sampled at those ``clk`` edges are ignored, and ``l2_req_valid``, ``l2_rsp_ready`` and ``itlb_rsp_valid`` are 0 after each of them but the first. The first slots, probes and redirects taken after reset are those sampled at the third edge at which ``rst_n`` is high. Probes are answered from that edge on, and miss, because reset empties the prefetch TLB. After the ``clk`` domain leaves reset, the block clears the valid bits of all three walk caches (256 cycles), and starts no walk until this has finished. The APB registers of the ``clk`` domain return to their reset values.
 
-``presetn`` alone resets the APB slave. A transfer that is cut by ``presetn`` may or may not have taken effect in the ``clk`` domain. While ``presetn`` is asserted, ``apb_pready`` is 0. After it, a new transfer is held (``apb_pready`` low) until the ``clk`` side has finished any access it started for the cut transfer.
+``presetn`` alone resets the APB slave. A transfer that is cut by ``presetn`` may or may not have taken effect in the ``clk`` domain. ``apb_pready`` is 0 after each ``pclk`` edge at which the domain is reset, except the first, so a transfer can still complete at the third edge after ``presetn`` falls. After it, a new transfer is held (``apb_pready`` low) until the ``clk`` side has finished any access it started for the cut transfer.
 
-``rst_n`` alone leaves the ``pclk`` domain running. A transfer that is pending when the ``clk`` domain enters reset, and every transfer that starts while it is in reset, ends with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect.
+``rst_n`` alone leaves the ``pclk`` domain running. A transfer whose access the ``clk`` side made before it entered reset may still complete normally, within three ``pclk`` periods, and a write is then undone by the reset. Any other transfer that is pending when the ``clk`` domain enters reset, and every transfer that starts while it is in reset, ends with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect.
 
 The fill bus has no reset and keeps passing data through a reset of either domain.
 
@@ -74,13 +74,13 @@ Port                     Dir   Width Budget   Description
 ``apb_prdata``           out   32    4.0 ns
 ``apb_pready``           out   1     4.0 ns
 ``apb_pslverr``          out   1     4.0 ns
-``scan_en``              in    1     2.0 ns   Scan shift enable; 0 in ``func``
+``scan_en``              in    1     static   Scan shift enable; 0 in ``func``, 1 in ``shift``
 ``test_mode``            in    1     static   Selects the raw resets; 0 in ``func``
 ``scan_in``              in    8     2.0 ns   Chains 0 to 6 on ``clk``, chain 7 on ``pclk``
 ``scan_out``             out   8     2.0 ns   Chain outputs; 0 in the RTL, connected by the flow
 ======================== ===== ===== ======== ===========================================================
 
-Every input is driven by a ``BUFx4_ASAP7_75t_R`` cell, the clocks too, and every output drives 3 fF. The budgets of the scan ports apply in ``shift`` only.
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` cell, the clocks too, and every output drives 3 fF. The budgets of ``scan_in`` and ``scan_out`` apply in ``shift`` only.
 
 Fetch addresses
 ---------------
@@ -89,10 +89,10 @@ The branch predictor presents up to two fetch addresses a cycle, slot 0 before s
 
 A slot gives at most one candidate page:
 
-* a taken-branch crossing, if the slot's page differs from the page of the previous valid slot (slot 0 of the same cycle, or the last valid slot of an earlier cycle) and ``CTRL.TAKEN_EN`` is 1. The candidate is the slot's own page. The first valid slot after reset always counts as a crossing;
+* a taken-branch crossing, if the slot's page differs from the page of the previous valid slot (slot 0 of the same cycle, or the last valid slot of an earlier cycle) and ``CTRL.TAKEN_EN`` is 1. The candidate is the slot's own page. With ``TAKEN_EN`` at 1, the first valid slot after reset always counts as a taken-branch crossing;
 * otherwise a sequential crossing, if address bits 11:0 are at least ``LOOKAHEAD.THRESHOLD`` and ``CTRL.SEQ_EN`` is 1. The candidate is the next page (page number plus 1, modulo 2^36).
 
-Candidates whose page is in the recent-page table are dropped, and so is slot 1's candidate if it equals slot 0's. Of the rest, the first in slot order is offered to the crossing queue, and a second one waits in a one-entry holding register, from which it is offered ahead of new candidates in the next cycle. A new candidate equal to the held page is dropped. Of up to three survivors in a cycle, the held page is offered, slot 0's is held and slot 1's is discarded. The filter sees the table as it stood at the start of the cycle. The queue takes the offered crossing in the same cycle. If the queue is full and not popped in that cycle, its oldest crossing is dropped to make room. A crossing that the queue takes enters the recent-page table. A page leaves the table again when its crossing is dropped from the queue or its walk is squashed, so that it is walked when it is offered next.
+Candidates whose page is in the recent-page table are dropped, and so is slot 1's candidate if it equals slot 0's. Of the rest, the first in slot order is offered to the crossing queue, and a second one waits in a one-entry holding register, from which it is offered ahead of new candidates in the next cycle. A new candidate equal to the held page is dropped. Of up to three survivors in a cycle, the held page is offered, slot 0's is held and slot 1's is discarded. The filter sees the table as it stood at the start of the cycle. The queue takes the offered crossing in the same cycle. If the queue is full and not popped in that cycle, its oldest crossing is dropped to make room. A crossing that the queue takes enters the recent-page table, in the entry after the one written last, in turn over the 16 entries, even when another entry is empty. A page leaves the table again when its crossing is dropped from the queue, or when a redirect or an invalidate squashes walks before any walk of that page has ended since the page entered the table. The filter of the next cycle no longer sees a page that the queue dropped.
 
 A redirect in cycle r drops every fetch slot presented up to and including cycle r, every candidate in the detector and the holding register, empties the queue and squashes every walk. Slots from cycle r+1 on are kept. Every valid slot, dropped or not, becomes the previous slot of the next one.
 
@@ -101,7 +101,7 @@ Walks and translations
 
 A free walk context takes the oldest crossing in the queue when ``CTRL.WALK_EN`` is 1 and no clear is in progress. Clearing ``WALK_EN`` stops new walks, and walks already started finish. At most one walk starts in a cycle.
 
-``CTRL.WALK_LIMIT`` bounds the number of busy contexts, and with it the block's share of page-table reads and walk-cache lookups. A context is busy from the cycle after it takes a crossing until the cycle after its walk ends, and a squashed walk's context stays busy until its last lookup has returned. ``STATUS.WALKING`` is 1 while any context is busy. With ``WALK_LIMIT`` at 0 there is no limit, and a value of 6 or more, the number of contexts in ``STATUS``, limits nothing. With a value from 1 to 5, a crossing is taken in cycle t only if the contexts busy in cycle t-1, plus one if a walk started in cycle t-1, number fewer than ``WALK_LIMIT``. That sum is never below the number of contexts busy in cycle t, so in every cycle the busy contexts number at most the limit, or at most those busy in the cycle before, whichever is more. The count is taken a cycle early to keep it off the start's own timing path, and a freed context therefore counts one cycle longer: a context that is busy in cycle t and free in cycle t+1 is counted for the last time in cycle t+1, and a crossing that waits only for the limit starts in cycle t+2. A new ``WALK_LIMIT`` applies from the same cycle as a ``WALK_EN`` written with it. Lowering the limit below the number of busy contexts ends no walk. Those walks finish, as they do when ``WALK_EN`` is cleared, and no walk starts until the count falls below the new limit.
+``CTRL.WALK_LIMIT`` bounds the number of busy contexts, and with it the block's share of page-table reads and walk-cache lookups. A context is busy from the cycle after it takes a crossing until the cycle after its walk ends, and a squashed walk's context stays busy until its last lookup has returned. ``STATUS.WALKING`` is 1 while any context is busy. With ``WALK_LIMIT`` at 0 there is no limit, and a value equal to or above the number of contexts in ``STATUS`` limits nothing. With a value from 1 to one less than that number, a crossing is taken in cycle t only if the contexts busy in cycle t-1, plus one if a walk started in cycle t-1, number fewer than ``WALK_LIMIT``. That sum is never below the number of contexts busy in cycle t, so in every cycle the busy contexts number at most the limit, or at most those busy in the cycle before, whichever is more. The count is taken a cycle early to keep it off the start's own timing path, and a freed context therefore counts one cycle longer: a context that is busy in cycle t and free in cycle t+1 is counted for the last time in cycle t+1, and a crossing that waits only for the limit starts in cycle t+2. A new ``WALK_LIMIT`` applies from the same cycle as a ``WALK_EN`` written with it. Lowering the limit below the number of busy contexts ends no walk. Those walks finish, as they do when ``WALK_EN`` is cleared, and no walk starts until the count falls below the new limit.
 
 Each walk translates one guest virtual page through two dimensions of 4-level tables with 64-bit entries, rooted at ``GCR3`` (a guest physical address) and ``NCR3`` (a host physical address). A level-L table is indexed by virtual or guest physical address bits ``12+9(L-1)+8 : 12+9(L-1)``. Every guest table address, and the final guest page, is a guest physical address that is translated through the host tables.
 
@@ -116,11 +116,24 @@ large page   bit 7 (PS) at levels 3 and 2             bit 7 at levels 3 and 2
 frame        bits 51:12                               bits 51:12
 ============ ======================================== ========================================
 
-Bit 7 is ignored at level 4 and at level 1. A level-3 large page maps 1 GiB (frame bits 51:30 with address bits 29:12), a level-2 large page 2 MiB (frame bits 51:21 with address bits 20:12). Every translation is then kept as its 4 KiB page.
+A level-3 large page maps 1 GiB (frame bits 51:30 with address bits 29:12), a level-2 large page 2 MiB (frame bits 51:21 with address bits 20:12). Every translation is then kept as its 4 KiB page.
+
+An entry fails, like one that is not present, if any of its reserved bits is set. The reserved bits are those of the x86-64 4-level and EPT formats with 52-bit physical addresses:
+
+=================================== =========================== ========================
+Entry                               Guest entry                 Host entry (EPT)
+=================================== =========================== ========================
+Level 4                             bit 7                       bits 7:3
+Level 3 or 2, pointing to a table   none                        bits 6:3
+Level 3 with bit 7 set (1 GiB)      bits 29:13 (bit 12 is PAT)  bits 29:12
+Level 2 with bit 7 set (2 MiB)      bits 20:13 (bit 12 is PAT)  bits 20:12
+=================================== =========================== ========================
+
+A host entry that maps the page, at any level, also fails if its memory type (bits 5:3) is 2, 3 or 7, which EPT treats as a misconfiguration. Bit 7 is ignored at level 1 in both formats. An entry that fails ends the walk as faulted after its read. It is not cached, and the walk fills no prefetch-TLB entry.
 
 A walk fills the prefetch TLB, with the host physical page and the AND of the U/S bits of every guest entry on the walk, only if all of these hold:
 
-* every guest and host entry on the walk is present, executable and accessed;
+* every guest and host entry on the walk is present, executable and accessed, and has no reserved bit set;
 * every guest physical address on the walk (``GCR3``, each guest table pointer and the final guest page) has bits 51:48 equal to 0. A host walk translates only bits 47:12, so a higher bit would otherwise alias;
 * the walk was not squashed.
 
@@ -131,7 +144,7 @@ L2 page-table port
 
 Requests use valid/ready. A request is issued once ``l2_req_valid`` is 1 for it, and from then on ``l2_req_addr`` and ``l2_req_id`` are held unchanged until the cycle in which ``l2_req_ready`` is 1. A request is never withdrawn, not even by a redirect or an invalidate. At most eight reads are outstanding, one per ID, and an ID is not reused until its response has been taken. The order of requests is free.
 
-Responses may come in any order and may be held back by the L2. A response is taken in a cycle in which ``l2_rsp_valid`` and ``l2_rsp_ready`` are both 1. ``l2_rsp_ready`` comes from a flop and may be 0 for any number of cycles. ``l2_rsp_id`` must name an outstanding read. A response for a squashed walk still fills the walk caches and the nested TLB where its entry qualifies, but never the prefetch TLB.
+Responses may come in any order and may be held back by the L2. A response is taken in a cycle in which ``l2_rsp_valid`` and ``l2_rsp_ready`` are both 1. A response that is not taken may be changed or withdrawn. A read is outstanding from the cycle in which ``l2_req_ready`` takes it, so its response may come in that cycle. ``l2_rsp_ready`` comes from a flop and may be 0 for any number of cycles. ``l2_rsp_id`` must name an outstanding read. A response for a squashed walk still fills the walk caches and the nested TLB where its entry qualifies, but never the prefetch TLB.
 
 iTLB probe
 ----------
@@ -176,7 +189,7 @@ Offset   Name               Access Reset        Fields
 0x06C    ``ITLB_HITS``      R      0            Probe responses that hit
 ======== ================== ====== ============ ===============================================
 
-``STATUS.CLEARING`` is 1 while the valid bits are being cleared after a reset or an invalidate. ``STATUS.WALKING`` is 1 while any walk context is busy. Counters are 32 bits and wrap. Events pass through one flop before they are counted, so a counter and ``STATUS`` lag their event by one ``clk`` cycle. A ``COUNT_CLEAR`` wins over an event in the same cycle. Writes to read-only registers are ignored and end without an error. A write of ``INVALIDATE`` with bit 0 clear completes at once and does nothing. For about three ``pclk`` cycles after the ``clk`` domain leaves reset, transfers still end with ``apb_pslverr``, while its reset state crosses to ``pclk``.
+``STATUS.CLEARING`` is 1 while the valid bits are being cleared after a reset or an invalidate. ``STATUS.WALKING`` is 1 while any walk context is busy. Counters are 32 bits and wrap. An offer that a redirect or an invalidate drops is counted in neither ``CROSS_OFFERED`` nor ``CROSS_TAKEN``. Events pass through one flop before they are counted, so a counter and ``STATUS`` lag their event by one ``clk`` cycle. A ``COUNT_CLEAR`` wins over an event in the same cycle. Writes to read-only registers are ignored and end without an error. A write of ``INVALIDATE`` with bit 0 clear completes at once and does nothing. For about three ``pclk`` cycles after the ``clk`` domain leaves reset, transfers still end with ``apb_pslverr``, while its reset state crosses to ``pclk``.
 
 The throughput figures of the sustained workload are ratios of these counters, in parts per thousand:
 
@@ -186,7 +199,7 @@ The throughput figures of the sustained workload are ratios of these counters, i
 Invalidate
 ----------
 
-Write ``INVALIDATE`` with bit 0 set after changing any page table, guest or host. When the write reaches the ``clk`` domain, the block at once empties the prefetch TLB and stops filling it, squashes every walk and empties the crossing queue as a redirect does, and marks as not to be written every walk-cache and nested-TLB fill that is not yet written. It then waits until no lookup is left in the pipeline, clears every set of the three caches (256 cycles), and empties the recent-page table. Only then does ``apb_pready`` complete the write, so a probe issued after the write has completed never returns a translation from before it. The write takes about 36 ``pclk`` cycles. Reads that are outstanding at the L2 stay so, and their responses fill nothing.
+Write ``INVALIDATE`` with bit 0 set after changing any page table, guest or host. When the write reaches the ``clk`` domain, the block at once empties the prefetch TLB and stops filling it, squashes every walk and empties the front end as a redirect does (detector, holding and offer registers, queue, and the pending pages of the recent-page table), and marks as not to be written every walk-cache and nested-TLB fill that is not yet written. It then waits until no lookup is left in the pipeline, clears every set of the three caches (256 cycles), and empties the recent-page table. Only then does ``apb_pready`` complete the write, so a probe issued after the write has completed never returns a translation from before it. The write takes about 36 ``pclk`` cycles. Reads that are outstanding at the L2 stay so, and their responses fill nothing.
 
 Where requests meet
 -------------------
@@ -204,7 +217,7 @@ A redirect and an L2 request waiting for ``l2_req_ready``   The request stays on
 An invalidate and a fill of a walk cache or nested TLB      A fill not yet written when the invalidate reaches the ``clk`` domain is never written.
 A response for a squashed walk                              Fills the walk caches and nested TLB where its entry qualifies, never the prefetch TLB.
 A redirect during a clear                                   The clear goes on; the redirect empties the queue as usual.
-An APB transfer while the ``clk`` domain is in reset        Ends with ``apb_pslverr`` = 1 and no effect.
+An APB transfer while the ``clk`` domain is in reset        Ends with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect, unless the ``clk`` side made its access before it entered reset. That transfer may complete normally within three ``pclk`` periods, and a write is undone by the reset.
 Two walks completing in one cycle                           The prefetch TLB takes one fill a cycle; the order between contexts is free.
 Requests on the L2 port from several walks                  The order is free.
 ``WALK_LIMIT`` lowered with more walks in flight            Every walk in flight finishes. No walk starts until fewer contexts than the new limit are busy.

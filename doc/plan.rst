@@ -63,7 +63,7 @@ A context holds the guest virtual page, the guest level, the host level, the gue
 3. Read the guest entry from the L2 at the translated address. If it is a pointer, translate its frame (step 2) and read the next level. If it is a leaf, translate the final guest page (step 2), which gives the result.
 4. Write the result to the prefetch fill register, unless the walk is squashed or any entry failed.
 
-Before every host step, the context checks bits 51:48 of the guest physical address, and ends the walk as faulted if one is set. After every L2 response it checks present, executable and accessed, and ends as faulted if one fails. Large pages end their dimension's walk, and the 4 KiB translation inside them is formed from the frame and the address's low bits.
+Before every host step, the context checks bits 51:48 of the guest physical address, and ends the walk as faulted if one is set. After every L2 response it ends the walk as faulted unless the entry is present, executable and accessed and has no reserved bit set. The L2 port's response decode (``itp_l2_port``) makes this check, and its result qualifies both the walk's own check and every walk-cache and nested-TLB fill. Large pages end their dimension's walk, and the 4 KiB translation inside them is formed from the frame and the address's low bits.
 
 A cold walk makes 24 dependent reads: four guest entries, and five host walks of four reads each. At a 60 ns L2 latency, that is about 1,450 ns (1,230 cycles), so a context is busy far longer than its lookups, and four contexts finish at most one walk every 300 cycles when cold. Walk-cache and nested-TLB hits cut this to a few lookups per walk when warm.
 
@@ -89,7 +89,7 @@ The kit's macros have no write mask, so a fill rewrites a whole row as a read-mo
 
 L2 responses are registered at the port. In the next cycle the read table gives the response's context, target, level, key and accumulated bits. The context takes the entry at once unless it was squashed, and the entry goes to the fill queue if the cache may hold it:
 
-* a present, executable and accessed non-leaf guest entry, reached through a walk whose entries so far all passed, fills the guest cache with its frame and the accumulated U/S bit;
+* a present, executable and accessed non-leaf guest entry with no reserved bit set, reached through a walk whose entries so far all passed, fills the guest cache with its frame and the accumulated U/S bit;
 * such a non-leaf host entry fills the host cache;
 * such a host leaf (4 KiB, or a large page splintered to the guest physical page) fills the nested TLB.
 
@@ -108,7 +108,7 @@ Nested TLB     trans. 0  Ways 0 and 1, 64 bits each: host physical page (bits 39
 Nested TLB     trans. 1  Ways 2 and 3, the same
 ============== ========= =================================================================================
 
-A walk-cache entry at level L (4, 3 or 2) is keyed by the prefix of its address above level L's index, that is bits 47 down to 12+9(L-1), and is indexed by the prefix's low 6 bits. The nested TLB is indexed by bits 7:0 of the guest physical page. Only entries whose whole path from their dimension's root passed the present, executable and accessed checks are cached, so a hit never skips a failing entry, and the guest cache keeps the AND of the U/S bits above it so that a hit never loses a supervisor bit on a skipped level.
+A walk-cache entry at level L (4, 3 or 2) is keyed by the prefix of its address above level L's index, that is bits 47 down to 12+9(L-1), and is indexed by the prefix's low 6 bits. The nested TLB is indexed by bits 7:0 of the guest physical page. Only entries whose whole path from their dimension's root passed the present, executable, accessed and reserved-bit checks are cached, so a hit never skips a failing entry, and the guest cache keeps the AND of the U/S bits above it so that a hit never loses a supervisor bit on a skipped level.
 
 Squash, invalidation and clearing
 ---------------------------------
