@@ -17,6 +17,13 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests/port_cycles"
 RELEASE = "439f723"
 RELEASE_NAME = "release 1.3.1"
+MENDED_NAME = "release 1.3.1 with the reserved-bit check"
+PATCH = HERE / "reserved_bits.patch"
+
+# Release 1.3.1 lets entries with reserved bits pass. Against it, only the runs
+# of this test may differ, and only from the start of this section of the bench.
+CHANGED_TEST = "test=walks"
+CHANGED_SECTION = "walks: reserved bits"
 
 
 def say(text):
@@ -81,6 +88,16 @@ def read_edges(path):
     raise ValueError(f"{path}: the record has no end line")
 
 
+def section_start(log_path):
+    """Time in ps at which the bench log notes the section of changed behaviour."""
+    pattern = re.compile(rf"^\[\s*(\d+\.\d+) ns\] {re.escape(CHANGED_SECTION)}\s*$")
+    for line in log_path.read_text(errors="replace").splitlines():
+        match = pattern.match(line)
+        if match:
+            return round(float(match.group(1)) * 1000)
+    return None
+
+
 def record_end(path):
     """Clock edges in a record, from its end line."""
     with open(path, "rb") as record:
@@ -93,7 +110,7 @@ def record_end(path):
     return int(fields[2]), int(fields[3])
 
 
-def compare(release_path, current_path):
+def compare(release_path, current_path, name=RELEASE_NAME):
     """Return the first difference, each port's first difference and a note on the run length."""
     record_end(release_path)
     record_end(current_path)
@@ -128,7 +145,7 @@ def compare(release_path, current_path):
     ends = [heads[0][2], heads[1][2]]
     length = None
     if heads[0][0] != heads[1][0] or ends[0] != ends[1]:
-        length = (f"run ends at {heads[0][0] / 1000:.3f} ns (clk {ends[0][0]}, pclk {ends[0][1]}) on {RELEASE_NAME}, "
+        length = (f"run ends at {heads[0][0] / 1000:.3f} ns (clk {ends[0][0]}, pclk {ends[0][1]}) on {name}, "
                   f"at {heads[1][0] / 1000:.3f} ns (clk {ends[1][0]}, pclk {ends[1][1]}) on the RTL under test")
     return first, summary, length
 
@@ -159,9 +176,10 @@ def main():
         raise SystemExit(f"FAIL {len(design['macros'])} macros in design.json, {len(macro_models)} models in the sign-off")
 
     # Extract the release RTL
-    sides = {"release": work / "release", "current": work / "current"}
-    if sides["release"].exists():
-        shutil.rmtree(sides["release"])
+    sides = {"release": work / "release", "mended": work / "mended", "current": work / "current"}
+    for side in ("release", "mended"):
+        if sides[side].exists():
+            shutil.rmtree(sides[side])
     release_files = []
     for name in release_design["files"]:
         target = sides["release"] / "src" / name
@@ -170,13 +188,23 @@ def main():
         release_files.append(target)
     say(f"extracted {len(release_files)} RTL files of {RELEASE_NAME} ({RELEASE})")
 
+    # Apply the reserved-bit check to a copy of it
+    shutil.copytree(sides["release"] / "src", sides["mended"] / "src")
+    with open(PATCH, "rb") as patch:
+        result = subprocess.run(["patch", "-s", "-p1", "-d", str(sides["mended"] / "src")], stdin=patch,
+                                capture_output=True)
+    if result.returncode != 0:
+        raise SystemExit(f"FAIL {PATCH.name} does not apply to {RELEASE_NAME}: {result.stdout.decode().strip()}")
+    mended_files = [sides["mended"] / "src" / name for name in release_design["files"]]
+    say(f"applied {PATCH.name} to a copy: {MENDED_NAME}")
+
     current_files = []
     for name in design["files"]:
         path = rtl / name[len("rtl/"):] if name.startswith("rtl/") else ROOT / name
         if not path.is_file():
             raise SystemExit(f"FAIL missing {path}")
         current_files.append(path)
-    sources = {"release": release_files, "current": current_files}
+    sources = {"release": release_files, "mended": mended_files, "current": current_files}
 
     # Check that the recorder covers every port
     recorder = HERE / "port_recorder.sv"
@@ -196,7 +224,7 @@ def main():
     def build(side):
         folder = sides[side]
         folder.mkdir(parents=True, exist_ok=True)
-        command = ["verilator", "--binary", "--timing", "-j", str(max(1, threads // 2)), "-Wno-fatal",
+        command = ["verilator", "--binary", "--timing", "-j", str(max(1, threads // len(sides))), "-Wno-fatal",
                    "--timescale", bench.get("timescale", "1ns/1ps"), "--Mdir", str(folder / "obj"),
                    "--top-module", bench["top"], "-o", "bench"]
         command += [f"-I{ROOT / path}" for path in bench["inc"] + design["inc"]]
@@ -209,8 +237,8 @@ def main():
             result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
         return result.returncode
 
-    say(f"build both benches ({threads} threads)")
-    with concurrent.futures.ThreadPoolExecutor(2) as pool:
+    say(f"build the {len(sides)} benches ({threads} threads)")
+    with concurrent.futures.ThreadPoolExecutor(len(sides)) as pool:
         builds = dict(zip(sides, pool.map(build, sides)))
     for side, returncode in builds.items():
         if returncode != 0 or not (sides[side] / "obj/bench").is_file():
@@ -253,65 +281,94 @@ def main():
             say(f"  {side:8} {name:24} {verdict}")
     say(f"ran {len(jobs)} runs in {time.time() - started:.0f} s")
 
-    # Compare the records run by run
+    # Compare the records run by run, against each baseline
+    baselines = [("mended", MENDED_NAME), ("release", RELEASE_NAME)]
     failed = False
     rows = []
     details = []
+    compared = set()
     for name, _ in runs:
-        release_verdict = verdicts[("release", name)]
+        changed = CHANGED_TEST in name.split(",")
         current_verdict = verdicts[("current", name)]
-        try:
-            first, summary, length = compare(records[("release", name)], records[("current", name)])
-        except Exception as error:
-            first, summary, length = None, {}, None
-            result = f"record unreadable: {error}"
-        else:
-            if first:
-                time_ps, clock, cycle, port, old, new = first
-                result = (f"{port} differs at {time_ps / 1000:.3f} ns ({clock} cycle {cycle}): "
-                          f"{old} on {RELEASE_NAME}, {new} on the RTL under test")
-            elif length:
-                result = length
+        row = [name] + [verdicts[(side, name)] for side in sides]
+        for side, side_name in baselines:
+            verdict = verdicts[(side, name)]
+            expect_change = changed and side == "release"
+            try:
+                first, summary, length = compare(records[(side, name)], records[("current", name)], side_name)
+            except Exception as error:
+                first, summary, length = None, {}, None
+                result = f"record unreadable: {error}"
             else:
-                result = "same"
-        if result != "same" or release_verdict != "pass" or current_verdict != "pass":
-            failed = True
-            say(f"FAIL run {name}: {result}")
-            if release_verdict != "pass" or current_verdict != "pass":
-                say(f"FAIL run {name}: bench {release_verdict} on {RELEASE_NAME}, {current_verdict} on the RTL under test")
-        else:
-            say(f"same {name}")
-            if not args.keep:
-                for side in sides:
-                    records[(side, name)].unlink()
-        rows.append((name, release_verdict, current_verdict, result))
+                if first:
+                    time_ps, clock, cycle, port, old, new = first
+                    result = (f"{port} differs at {time_ps / 1000:.3f} ns ({clock} cycle {cycle}): "
+                              f"{old} on {side_name}, {new} on the RTL under test")
+                elif length:
+                    result = length
+                else:
+                    result = "same"
+            problems = []
+            if not expect_change:
+                if result != "same":
+                    problems.append(result)
+                if verdict != "pass" or current_verdict != "pass":
+                    problems.append(f"bench {verdict} on {side_name}, {current_verdict} on the RTL under test")
+            else:
+                # The change must show, and only from the section that sets reserved bits
+                start = section_start(sides[side] / "runs" / f"{name}.log")
+                if start is None or start != section_start(sides["current"] / "runs" / f"{name}.log"):
+                    problems.append(f"no common start of the section '{CHANGED_SECTION}' in both bench logs")
+                elif not first:
+                    problems.append(f"no difference, where {side_name} lets reserved bits pass ({result})")
+                elif first[0] < start:
+                    problems.append(f"{result}, before the section '{CHANGED_SECTION}' at {start / 1000:.3f} ns")
+                else:
+                    result = f"{result}; expected, the section '{CHANGED_SECTION}' starts at {start / 1000:.3f} ns"
+                if current_verdict != "pass":
+                    problems.append(f"bench {current_verdict} on the RTL under test")
+            for problem in problems:
+                failed = True
+                say(f"FAIL run {name} (against {side_name}): {problem}")
+            if not problems:
+                say(f"{'changed' if expect_change else 'same'} {name} (against {side_name})")
+                compared.add((side, name))
+            row.append(result)
 
-        # List the ports that differ up to the first input that differs. From
-        # there on the bench reacts to other outputs, so later differences are
-        # its consequences.
-        order = sorted(summary.items(), key=lambda item: item[1][0])
-        stimulus = min((entry[0] for port, entry in order if port in inputs), default=None)
-        for port, (time_ps, clock, cycle, old, new) in order:
-            if stimulus is not None and time_ps > stimulus:
-                break
-            kind = "input" if port in inputs else "output"
-            details.append((name, f"{port} ({kind})", f"{time_ps / 1000:.3f}", f"{clock} {cycle}", old, new))
+            # List the ports that differ up to the first input that differs. From
+            # there on the bench reacts to other outputs, so later differences are
+            # its consequences.
+            order = sorted(summary.items(), key=lambda item: item[1][0])
+            stimulus = min((entry[0] for port, entry in order if port in inputs), default=None)
+            for port, (time_ps, clock, cycle, old, new) in order:
+                if stimulus is not None and time_ps > stimulus:
+                    break
+                kind = "input" if port in inputs else "output"
+                details.append((name, side_name, f"{port} ({kind})", f"{time_ps / 1000:.3f}", f"{clock} {cycle}",
+                                old, new))
+        rows.append(row)
+        if not args.keep and all((side, name) in compared for side, _ in baselines):
+            for side in sides:
+                records[(side, name)].unlink()
 
     # Write the report
     report = work / "report.txt"
     with open(report, "w") as out:
-        out.write(f"Port cycles of {design['top']}, {RELEASE_NAME} ({RELEASE}) against {rtl}\n\n")
-        out.write("No port is masked.\n\n")
-        out.write("| Run | Bench on release | Bench under test | Result |\n|---|---|---|---|\n")
+        out.write(f"Port cycles of {design['top']}, {RELEASE_NAME} ({RELEASE}) and {MENDED_NAME} "
+                  f"({PATCH.name}) against {rtl}\n\n")
+        out.write(f"No port is masked. Against {RELEASE_NAME}, the runs of {CHANGED_TEST} must differ, "
+                  f"and only from the section '{CHANGED_SECTION}' on; every other comparison must be equal.\n\n")
+        out.write(f"| Run | Bench on {RELEASE_NAME} | Bench on {MENDED_NAME} | Bench under test "
+                  f"| Against {MENDED_NAME} | Against {RELEASE_NAME} |\n|---|---|---|---|---|---|\n")
         for row in rows:
             out.write("| " + " | ".join(row) + " |\n")
         if details:
             out.write("\nPorts that differ up to the first input that differs, with their first difference\n\n")
-            out.write("| Run | Port | First at (ns) | Edge | Release | Under test |\n")
-            out.write("|---|---|---|---|---|---|\n")
+            out.write("| Run | Baseline | Port | First at (ns) | Edge | Baseline | Under test |\n")
+            out.write("|---|---|---|---|---|---|---|\n")
             for row in details:
                 out.write("| " + " | ".join(row) + " |\n")
-        out.write(f"\n{len(runs)} runs, {time.time() - started:.0f} s\n")
+        out.write(f"\n{len(runs)} runs on {len(sides)} benches, {time.time() - started:.0f} s\n")
     say(f"report in {report}")
     say(f"{'FAIL' if failed else 'PASS'} port cycles, {len(runs)} runs, {time.time() - started:.0f} s")
     return 1 if failed else 0
