@@ -132,6 +132,12 @@ check-flow-cases: $(ITP_SETUP)/tech.tcl $(ITP_FLOW)/place.odb
 	$(call itp_openroad,ITP_DB=$(ITP_FLOW)/case_spares.odb) \
 	  $(ITP_ROOT)/scripts/check_spares.tcl > $(ITP_FLOW)/reports/case_spares.txt 2>&1; \
 	  grep "FAIL farthest register from a spare flop" $(ITP_FLOW)/reports/case_spares.txt
+	@rm -rf $(ITP_FLOW)/case_channel; mkdir -p $(ITP_FLOW)/case_channel
+	ln -s $(ITP_FLOW)/1_floorplan.odb $(ITP_FLOW)/case_channel/1_floorplan.odb
+	$(call itp_openroad,ITP_FLOW=$(ITP_FLOW)/case_channel ITP_CHANNEL_ROWS="14.040 14.256") \
+	  $(ITP_SCRIPTS)/macros.tcl > $(ITP_FLOW)/reports/case_channel.txt 2>&1; \
+	  grep "FAIL the cache channel needs" $(ITP_FLOW)/reports/case_channel.txt
+	test ! -e $(ITP_FLOW)/case_channel/2_macros.odb
 	@echo "flow: each check failed on its bad input"
 
 # Clock tree, routing and the final database, each stage at a fixed thread

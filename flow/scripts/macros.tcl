@@ -110,8 +110,21 @@ proc channel_rows {area height} {
 set guest_area [unit_area u_walk_pipeline.u_guest_cache.]
 set host_area [unit_area u_walk_pipeline.u_host_cache.]
 set tlb_area [unit_area u_walk_pipeline.u_nested_tlb.]
-set cache_rows [channel_rows [expr {max($guest_area, $host_area)}] $cache_height]
-set tlb_rows [channel_rows $tlb_area $tlb_height]
+set cache_need [channel_rows [expr {max($guest_area, $host_area)}] $cache_height]
+set tlb_need [channel_rows $tlb_area $tlb_height]
+
+# Keep release 1.4's channels, so that the field and every pin stay where
+# they are. Stop if a unit has outgrown its channel's rows.
+set cache_rows 15.984
+set tlb_rows 14.256
+if {[info exists ::env(ITP_CHANNEL_ROWS)]} {
+  lassign $::env(ITP_CHANNEL_ROWS) cache_rows tlb_rows
+}
+foreach {channel need rows} [list cache $cache_need $cache_rows nested-TLB $tlb_need $tlb_rows] {
+  if {$need > $rows + 1e-6} {
+    error [format "FAIL the %s channel needs %.3f um of rows and has %.3f" $channel $need $rows]
+  }
+}
 set cache_channel [expr {$cache_rows + 2 * $halo}]
 set tlb_channel [expr {$tlb_rows + 2 * $halo}]
 
@@ -204,8 +217,8 @@ foreach line [list \
   [format "guest_cache_area_um2 %.1f" $guest_area] \
   [format "host_cache_area_um2 %.1f" $host_area] \
   [format "nested_tlb_area_um2 %.1f" $tlb_area] \
-  [format "cache_channel_um %.3f (rows %.3f)" $cache_channel $cache_rows] \
-  [format "tlb_channel_um %.3f (rows %.3f)" $tlb_channel $tlb_rows] \
+  [format "cache_channel_um %.3f (rows %.3f, %.3f needed)" $cache_channel $cache_rows $cache_need] \
+  [format "tlb_channel_um %.3f (rows %.3f, %.3f needed)" $tlb_channel $tlb_rows $tlb_need] \
   [format "macro_field_um %.3f" [expr {$core_x1 - $translation_1_x}]] \
   [format "west_region_um %.3f" $west_width] \
   [format "north_band_um %.3f" [expr {$core_y1 - $stack_y1}]] \
