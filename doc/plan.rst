@@ -205,7 +205,7 @@ Two registers behind different gates now share their clock path down to the gate
 Floorplan
 ---------
 
-The outline is a rectangle of aspect 1.5, long side east-west, sized for a starting utilization of 53%, counted as OpenROAD's floorplan and the placement figure count it: standard cells and macros over the core. The floorplan stage sizes it from the synthesized netlist and the spare fabric's reserve, so each release's netlist starts at 53%. Release 1.3's netlist (5,050 um2 of cells) and a reserve of 266.7 um2 give a core of 211.302 x 140.670 um and a die of 215.622 x 144.990 um (31,263 um2, under the specification's ceiling of 31,500 um2), 1.7% more than release 1.2's 213.678 x 143.910 um without spares. The fabric that placement adds takes 229.7 um2, so the cells, the spares and the macros fill 52.88% of the core at the start.
+The outline is a rectangle of aspect 1.5, long side east-west, sized for a starting utilization of 53%, counted as OpenROAD's floorplan and the placement figure count it: standard cells and macros over the core. Release 1.3 sized it from its synthesized netlist and the spare fabric's reserve, and later releases keep it, so that the block drops into the same slot. The floorplan stage reports the utilization that each netlist reaches in it, and the stage check holds it to 53% plus or minus 1. Release 1.3's netlist (5,050 um2 of cells) and a reserve of 266.7 um2 give a core of 211.302 x 140.670 um and a die of 215.622 x 144.990 um (31,263 um2, under the specification's ceiling of 31,500 um2), 1.7% more than release 1.2's 213.678 x 143.910 um without spares. The fabric that placement adds takes 229.7 um2, so the cells, the spares and the macros fill 52.88% of the core at the start.
 
 ==================================== =================================================================================
 Region                               Content
@@ -216,6 +216,8 @@ North band, west part                Fetch and probe port flops, crossing detect
 South band, west part                L2 request and response flops beside the ``l2_`` pins.
 North and south bands, east part     The fill bus flop stages, under their pins. The bus crosses the macro field vertically on M5 and M7 over the macro bodies, clear of the pin channels, where the walk-cache read data runs on M2 to M4 and crosses macros on M6.
 ==================================== =================================================================================
+
+The macro field is release 1.4's: each walk-cache channel has 15.984 um of rows and the nested-TLB channel 14.256 um, so the macros and every pin stay where they were. The macro stage still sizes each channel's rows for 65% use from its unit's cells, and stops if a unit needs more rows than its channel has.
 
 Macros keep R0 or MY, since their pins are on M4 and must be reached along the track. The macros obstruct M1 to M4. Their inputs need 50 ps of hold at every corner, so each macro's clock pin is tapped off the tree ahead of the flops that drive it, rather than padding about 1,500 inputs with hold buffers. Signals use M1 to M7. The grid is M1 and M2 rails with straps on M8 and M9, and the block's supply pins are its M9 straps. Each rail meets every M9 strap of its net through a stack one cut wide. The M8 straps (0.08 um, 10.8 um pitch) lie midway between two rails, so that they clear the stacks' M8 pads by 75 nm, and join the M9 straps that they cross.
 

@@ -102,8 +102,8 @@ reason = "the slave starts a transfer in its setup phase and its handshake to cl
 
 [[allow]]
 what = "unread_input"
-names = ["l2_rsp_pte[1]", "l2_rsp_pte[3]", "l2_rsp_pte[4]", "l2_rsp_pte[6]", "l2_rsp_pte[9]", "l2_rsp_pte[10]", "l2_rsp_pte[11]", "l2_rsp_pte[52]", "l2_rsp_pte[53]", "l2_rsp_pte[54]", "l2_rsp_pte[55]", "l2_rsp_pte[56]", "l2_rsp_pte[57]", "l2_rsp_pte[58]", "l2_rsp_pte[59]", "l2_rsp_pte[60]", "l2_rsp_pte[61]", "l2_rsp_pte[62]"]
-reason = "a walk reads only the present, U/S or executable, accessed, large-page and no-execute bits and the frame of an entry; the writable, caching and software bits do not change a prefetch"
+names = ["l2_rsp_pte[1]", "l2_rsp_pte[9]", "l2_rsp_pte[10]", "l2_rsp_pte[11]", "l2_rsp_pte[52]", "l2_rsp_pte[53]", "l2_rsp_pte[54]", "l2_rsp_pte[55]", "l2_rsp_pte[56]", "l2_rsp_pte[57]", "l2_rsp_pte[58]", "l2_rsp_pte[59]", "l2_rsp_pte[60]", "l2_rsp_pte[61]", "l2_rsp_pte[62]"]
+reason = "a walk reads only the present, U/S or executable, accessed, large-page and no-execute bits, the reserved bits and memory type, and the frame of an entry; the writable and software bits do not change a prefetch"
 
 [[allow]]
 what = "constant_output"
