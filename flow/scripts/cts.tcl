@@ -329,23 +329,42 @@ route_estimate
 # so that the stage meets hold on the estimate that it reports. The margin
 # is the global route stage's: in shift mode a scan-in path read at least 3.7 ps less
 # hold slack than here, and one at 2 ps failed the stage's shift check.
+proc hold_touch_up {} {
+  global tech
+  foreach round {1 2 3} {
+    free_test_controls
+    repair_timing -hold -hold_margin 5 -setup_margin $tech(setup_margin,cts)
+    hold_test_controls
+    detailed_placement
+    route_estimate
+
+    # Legalizing the touch-up's buffers and routing again can reopen a few
+    # misses: at 1.0 ns one round ended at -11.5 ps at the fast corner
+    free_test_controls
+    set hold_worst [expr {min([worst_ps slow min], [worst_ps fast min])}]
+    hold_test_controls
+    puts [format "cts: hold touch-up round %d, worst hold %.1f ps" $round $hold_worst]
+    if {$hold_worst >= 0} {
+      break
+    }
+  }
+}
 note "hold touch-up"
-foreach round {1 2 3} {
-  free_test_controls
-  repair_timing -hold -hold_margin 5 -setup_margin $tech(setup_margin,cts)
-  hold_test_controls
+hold_touch_up
+
+# Repair setup again on the route's estimate if the hold buffers took it
+# near the margin: they are placed on placement's estimate, and at 1.0 ns
+# one build fell from 40.5 to 21.8 ps here, against the stage's 30 ps.
+# Keep the hold buffers, then touch up hold once more.
+set setup_worst [worst_ps slow max]
+puts [format "cts: setup after the hold repair %.1f ps" $setup_worst]
+if {$setup_worst < $tech(setup_margin,cts) + 10} {
+  note "setup touch-up"
+  repair_timing -setup -setup_margin [expr {$tech(setup_margin,cts) + 10}] -skip_buffer_removal
   detailed_placement
   route_estimate
-
-  # Legalizing the touch-up's buffers and routing again can reopen a few
-  # misses: at 1.0 ns one round ended at -11.5 ps at the fast corner
-  free_test_controls
-  set hold_worst [expr {min([worst_ps slow min], [worst_ps fast min])}]
-  hold_test_controls
-  puts [format "cts: hold touch-up round %d, worst hold %.1f ps" $round $hold_worst]
-  if {$hold_worst >= 0} {
-    break
-  }
+  hold_touch_up
+  puts [format "cts: setup after the touch-up %.1f ps" [worst_ps slow max]]
 }
 
 # Macro clock lead over the launching registers, and hold buffers at macro inputs
