@@ -43,51 +43,51 @@ set_timing_derate -late 1.0 -cell_check [get_lib_cells {itp_typical_early/itp it
 # block's SDC picks its reference pin: its late arrival for -max and its
 # early arrival for -min, as OpenSTA times a reference pin, measured at this
 # corner (typical) on final.odb with final.spef and the clock ports undriven (ps):
-#   clk   late 214.1, early 181.5 (mean 197.8) at u_walk_pipeline.gen_context[0].u_context.host_frame[5]$_DFF_P_/CLK
-#   pclk  late 72.1, early 61.2 (mean 66.3) at u_registers.held_wdata_q[26]$_DFF_P_/CLK
+#   clk   late 219.6, early 185.5 (mean 202.5) at u_prefetch_tlb.gen_entry[2].vpn_q[17]$_DFF_P_/CLK
+#   pclk  late 72.9, early 62.0 (mean 67.4) at u_registers.u_acknowledge_sync.stage1_q$_DFF_P_/CLK
 # The arrival differs from corner to corner, so each corner has its own file.
 
 # North edge: fetch and probe ports
-set_input_delay 744.1 -clock clk -max [get_ports {fetch_* itlb_req_*}]
-set_input_delay 181.5 -clock clk -min [get_ports {fetch_* itlb_req_*}]
-set_output_delay 315.9 -clock clk -max [get_ports itlb_rsp_*]
-set_output_delay -181.5 -clock clk -min [get_ports itlb_rsp_*]
+set_input_delay 749.6 -clock clk -max [get_ports {fetch_* itlb_req_*}]
+set_input_delay 185.5 -clock clk -min [get_ports {fetch_* itlb_req_*}]
+set_output_delay 310.4 -clock clk -max [get_ports itlb_rsp_*]
+set_output_delay -185.5 -clock clk -min [get_ports itlb_rsp_*]
 
 # North and south edges: fill bus
-set_input_delay 804.1 -clock clk -max [get_ports fill_in_*]
-set_input_delay 181.5 -clock clk -min [get_ports fill_in_*]
-set_output_delay 375.9 -clock clk -max [get_ports fill_out_*]
-set_output_delay -181.5 -clock clk -min [get_ports fill_out_*]
+set_input_delay 809.6 -clock clk -max [get_ports fill_in_*]
+set_input_delay 185.5 -clock clk -min [get_ports fill_in_*]
+set_output_delay 370.4 -clock clk -max [get_ports fill_out_*]
+set_output_delay -185.5 -clock clk -min [get_ports fill_out_*]
 
 # South edge: L2 page-table port
-set_input_delay 864.1 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_input_delay 181.5 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_output_delay 435.9 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
-set_output_delay -181.5 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_input_delay 869.6 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_input_delay 185.5 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_output_delay 430.4 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_output_delay -185.5 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
 
 # West edge: redirect
-set_input_delay 864.1 -clock clk -max [get_ports redirect_*]
-set_input_delay 181.5 -clock clk -min [get_ports redirect_*]
+set_input_delay 869.6 -clock clk -max [get_ports redirect_*]
+set_input_delay 185.5 -clock clk -min [get_ports redirect_*]
 
 # West edge: APB on pclk
-set_input_delay 4072.1 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
-set_input_delay 61.2 -clock pclk -min [get_ports apb_p* -filter "direction == input"]
-set_output_delay 3927.9 -clock pclk -max [get_ports apb_p* -filter "direction == output"]
-set_output_delay -61.2 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
+set_input_delay 4072.9 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
+set_input_delay 62.0 -clock pclk -min [get_ports apb_p* -filter "direction == input"]
+set_output_delay 3927.1 -clock pclk -max [get_ports apb_p* -filter "direction == output"]
+set_output_delay -62.0 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
 
 # Scan: chains 0 to 6 on clk, chain 7 on pclk
-set_input_delay 2214.1 -clock clk -max [get_ports scan_en]
-set_input_delay 181.5 -clock clk -min [get_ports scan_en]
-set_input_delay 2072.1 -clock pclk -max -add_delay [get_ports scan_en]
-set_input_delay 61.2 -clock pclk -min -add_delay [get_ports scan_en]
-set_input_delay 2214.1 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay 181.5 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay 1785.9 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -181.5 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay 2072.1 -clock pclk -max [get_ports {scan_in[7]}]
-set_input_delay 61.2 -clock pclk -min [get_ports {scan_in[7]}]
-set_output_delay 1927.9 -clock pclk -max [get_ports {scan_out[7]}]
-set_output_delay -61.2 -clock pclk -min [get_ports {scan_out[7]}]
+set_input_delay 2219.6 -clock clk -max [get_ports scan_en]
+set_input_delay 185.5 -clock clk -min [get_ports scan_en]
+set_input_delay 2072.9 -clock pclk -max -add_delay [get_ports scan_en]
+set_input_delay 62.0 -clock pclk -min -add_delay [get_ports scan_en]
+set_input_delay 2219.6 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay 185.5 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay 1780.4 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -185.5 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay 2072.9 -clock pclk -max [get_ports {scan_in[7]}]
+set_input_delay 62.0 -clock pclk -min [get_ports {scan_in[7]}]
+set_output_delay 1927.1 -clock pclk -max [get_ports {scan_out[7]}]
+set_output_delay -62.0 -clock pclk -min [get_ports {scan_out[7]}]
 # The scan budgets hold in shift mode only: the tester drives scan_in only
 # while shifting, and the clk chains' 2 ns exceeds the functional period.
 # Hold stays checked.

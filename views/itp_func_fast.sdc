@@ -43,51 +43,51 @@ set_timing_derate -late 1.0 -cell_check [get_lib_cells {itp_fast_early/itp itp_f
 # block's SDC picks its reference pin: its late arrival for -max and its
 # early arrival for -min, as OpenSTA times a reference pin, measured at this
 # corner (fast) on final.odb with final.spef and the clock ports undriven (ps):
-#   clk   late 178.3, early 151.0 (mean 164.7) at u_walk_pipeline.gen_queue[3].frame_q[17]$_DFF_P_/CLK
-#   pclk  late 60.6, early 51.6 (mean 56.2) at u_registers.held_wdata_q[23]$_DFF_P_/CLK
+#   clk   late 182.3, early 154.9 (mean 168.6) at u_walk_pipeline.gen_queue[6].frame_q[16]$_DFF_P_/CLK
+#   pclk  late 61.6, early 52.6 (mean 57.2) at u_registers.prdata_q[13]$_SDFF_PP0_/CLK
 # The arrival differs from corner to corner, so each corner has its own file.
 
 # North edge: fetch and probe ports
-set_input_delay 708.3 -clock clk -max [get_ports {fetch_* itlb_req_*}]
-set_input_delay 151.0 -clock clk -min [get_ports {fetch_* itlb_req_*}]
-set_output_delay 351.7 -clock clk -max [get_ports itlb_rsp_*]
-set_output_delay -151.0 -clock clk -min [get_ports itlb_rsp_*]
+set_input_delay 712.3 -clock clk -max [get_ports {fetch_* itlb_req_*}]
+set_input_delay 154.9 -clock clk -min [get_ports {fetch_* itlb_req_*}]
+set_output_delay 347.7 -clock clk -max [get_ports itlb_rsp_*]
+set_output_delay -154.9 -clock clk -min [get_ports itlb_rsp_*]
 
 # North and south edges: fill bus
-set_input_delay 768.3 -clock clk -max [get_ports fill_in_*]
-set_input_delay 151.0 -clock clk -min [get_ports fill_in_*]
-set_output_delay 411.7 -clock clk -max [get_ports fill_out_*]
-set_output_delay -151.0 -clock clk -min [get_ports fill_out_*]
+set_input_delay 772.3 -clock clk -max [get_ports fill_in_*]
+set_input_delay 154.9 -clock clk -min [get_ports fill_in_*]
+set_output_delay 407.7 -clock clk -max [get_ports fill_out_*]
+set_output_delay -154.9 -clock clk -min [get_ports fill_out_*]
 
 # South edge: L2 page-table port
-set_input_delay 828.3 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_input_delay 151.0 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_output_delay 471.7 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
-set_output_delay -151.0 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_input_delay 832.3 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_input_delay 154.9 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_output_delay 467.7 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_output_delay -154.9 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
 
 # West edge: redirect
-set_input_delay 828.3 -clock clk -max [get_ports redirect_*]
-set_input_delay 151.0 -clock clk -min [get_ports redirect_*]
+set_input_delay 832.3 -clock clk -max [get_ports redirect_*]
+set_input_delay 154.9 -clock clk -min [get_ports redirect_*]
 
 # West edge: APB on pclk
-set_input_delay 4060.6 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
-set_input_delay 51.6 -clock pclk -min [get_ports apb_p* -filter "direction == input"]
-set_output_delay 3939.4 -clock pclk -max [get_ports apb_p* -filter "direction == output"]
-set_output_delay -51.6 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
+set_input_delay 4061.6 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
+set_input_delay 52.6 -clock pclk -min [get_ports apb_p* -filter "direction == input"]
+set_output_delay 3938.4 -clock pclk -max [get_ports apb_p* -filter "direction == output"]
+set_output_delay -52.6 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
 
 # Scan: chains 0 to 6 on clk, chain 7 on pclk
-set_input_delay 2178.3 -clock clk -max [get_ports scan_en]
-set_input_delay 151.0 -clock clk -min [get_ports scan_en]
-set_input_delay 2060.6 -clock pclk -max -add_delay [get_ports scan_en]
-set_input_delay 51.6 -clock pclk -min -add_delay [get_ports scan_en]
-set_input_delay 2178.3 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay 151.0 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay 1821.7 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -151.0 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay 2060.6 -clock pclk -max [get_ports {scan_in[7]}]
-set_input_delay 51.6 -clock pclk -min [get_ports {scan_in[7]}]
-set_output_delay 1939.4 -clock pclk -max [get_ports {scan_out[7]}]
-set_output_delay -51.6 -clock pclk -min [get_ports {scan_out[7]}]
+set_input_delay 2182.3 -clock clk -max [get_ports scan_en]
+set_input_delay 154.9 -clock clk -min [get_ports scan_en]
+set_input_delay 2061.6 -clock pclk -max -add_delay [get_ports scan_en]
+set_input_delay 52.6 -clock pclk -min -add_delay [get_ports scan_en]
+set_input_delay 2182.3 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay 154.9 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay 1817.7 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -154.9 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay 2061.6 -clock pclk -max [get_ports {scan_in[7]}]
+set_input_delay 52.6 -clock pclk -min [get_ports {scan_in[7]}]
+set_output_delay 1938.4 -clock pclk -max [get_ports {scan_out[7]}]
+set_output_delay -52.6 -clock pclk -min [get_ports {scan_out[7]}]
 # The scan budgets hold in shift mode only: the tester drives scan_in only
 # while shifting, and the clk chains' 2 ns exceeds the functional period.
 # Hold stays checked.

@@ -43,51 +43,51 @@ set_timing_derate -late 1.0 -cell_check [get_lib_cells {itp_slow_early/itp itp_s
 # block's SDC picks its reference pin: its late arrival for -max and its
 # early arrival for -min, as OpenSTA times a reference pin, measured at this
 # corner (slow) on final.odb with final.spef and the clock ports undriven (ps):
-#   clk   late 278.2, early 235.7 (mean 256.9) at u_walk_pipeline.u_guest_cache.gen_way[2].write_level[0]$_DFF_P_/CLK
-#   pclk  late 92.4, early 78.2 (mean 84.1) at u_registers.held_wdata_q[26]$_DFF_P_/CLK
+#   clk   late 284.2, early 241.7 (mean 262.9) at u_fill_pipeline.stage2_data_q[285]$_DFF_P_/CLK
+#   pclk  late 92.2, early 77.4 (mean 85.6) at u_registers.held_wdata_q[20]$_DFF_P_/CLK
 # The arrival differs from corner to corner, so each corner has its own file.
 
 # North edge: fetch and probe ports
-set_input_delay 808.2 -clock clk -max [get_ports {fetch_* itlb_req_*}]
-set_input_delay 235.7 -clock clk -min [get_ports {fetch_* itlb_req_*}]
-set_output_delay 251.8 -clock clk -max [get_ports itlb_rsp_*]
-set_output_delay -235.7 -clock clk -min [get_ports itlb_rsp_*]
+set_input_delay 814.2 -clock clk -max [get_ports {fetch_* itlb_req_*}]
+set_input_delay 241.7 -clock clk -min [get_ports {fetch_* itlb_req_*}]
+set_output_delay 245.8 -clock clk -max [get_ports itlb_rsp_*]
+set_output_delay -241.7 -clock clk -min [get_ports itlb_rsp_*]
 
 # North and south edges: fill bus
-set_input_delay 868.2 -clock clk -max [get_ports fill_in_*]
-set_input_delay 235.7 -clock clk -min [get_ports fill_in_*]
-set_output_delay 311.8 -clock clk -max [get_ports fill_out_*]
-set_output_delay -235.7 -clock clk -min [get_ports fill_out_*]
+set_input_delay 874.2 -clock clk -max [get_ports fill_in_*]
+set_input_delay 241.7 -clock clk -min [get_ports fill_in_*]
+set_output_delay 305.8 -clock clk -max [get_ports fill_out_*]
+set_output_delay -241.7 -clock clk -min [get_ports fill_out_*]
 
 # South edge: L2 page-table port
-set_input_delay 928.2 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_input_delay 235.7 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
-set_output_delay 371.8 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
-set_output_delay -235.7 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_input_delay 934.2 -clock clk -max [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_input_delay 241.7 -clock clk -min [get_ports {l2_req_ready l2_rsp_valid l2_rsp_id* l2_rsp_pte*}]
+set_output_delay 365.8 -clock clk -max [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
+set_output_delay -241.7 -clock clk -min [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_ready}]
 
 # West edge: redirect
-set_input_delay 928.2 -clock clk -max [get_ports redirect_*]
-set_input_delay 235.7 -clock clk -min [get_ports redirect_*]
+set_input_delay 934.2 -clock clk -max [get_ports redirect_*]
+set_input_delay 241.7 -clock clk -min [get_ports redirect_*]
 
 # West edge: APB on pclk
-set_input_delay 4092.4 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
-set_input_delay 78.2 -clock pclk -min [get_ports apb_p* -filter "direction == input"]
-set_output_delay 3907.6 -clock pclk -max [get_ports apb_p* -filter "direction == output"]
-set_output_delay -78.2 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
+set_input_delay 4092.2 -clock pclk -max [get_ports apb_p* -filter "direction == input"]
+set_input_delay 77.4 -clock pclk -min [get_ports apb_p* -filter "direction == input"]
+set_output_delay 3907.8 -clock pclk -max [get_ports apb_p* -filter "direction == output"]
+set_output_delay -77.4 -clock pclk -min [get_ports apb_p* -filter "direction == output"]
 
 # Scan: chains 0 to 6 on clk, chain 7 on pclk
-set_input_delay 2278.2 -clock clk -max [get_ports scan_en]
-set_input_delay 235.7 -clock clk -min [get_ports scan_en]
-set_input_delay 2092.4 -clock pclk -max -add_delay [get_ports scan_en]
-set_input_delay 78.2 -clock pclk -min -add_delay [get_ports scan_en]
-set_input_delay 2278.2 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay 235.7 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay 1721.8 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -235.7 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay 2092.4 -clock pclk -max [get_ports {scan_in[7]}]
-set_input_delay 78.2 -clock pclk -min [get_ports {scan_in[7]}]
-set_output_delay 1907.6 -clock pclk -max [get_ports {scan_out[7]}]
-set_output_delay -78.2 -clock pclk -min [get_ports {scan_out[7]}]
+set_input_delay 2284.2 -clock clk -max [get_ports scan_en]
+set_input_delay 241.7 -clock clk -min [get_ports scan_en]
+set_input_delay 2092.2 -clock pclk -max -add_delay [get_ports scan_en]
+set_input_delay 77.4 -clock pclk -min -add_delay [get_ports scan_en]
+set_input_delay 2284.2 -clock clk -max [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay 241.7 -clock clk -min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay 1715.8 -clock clk -max [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -241.7 -clock clk -min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay 2092.2 -clock pclk -max [get_ports {scan_in[7]}]
+set_input_delay 77.4 -clock pclk -min [get_ports {scan_in[7]}]
+set_output_delay 1907.8 -clock pclk -max [get_ports {scan_out[7]}]
+set_output_delay -77.4 -clock pclk -min [get_ports {scan_out[7]}]
 # The scan budgets hold in shift mode only: the tester drives scan_in only
 # while shifting, and the clk chains' 2 ns exceeds the functional period.
 # Hold stays checked.
