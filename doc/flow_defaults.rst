@@ -162,7 +162,7 @@ grt     15 ps  grt.tcl, to the margin plus 5 ps                grt.txt, slow and
 final   0      eco.tcl, to 5 ps in each ECO round              final.txt, slow and fast      +62.1 ps
 ======= ====== =============================================== ============================= =========
 
-The placement, tree and global-route repairs aim 20, 10 and 5 ps above their margins because legalizing and rerouting the new cells took some of it back: at 1.0 GHz legalization took 10 ps after placement's repair and 7 ps after the tree's. The tree stage's hold touch-up runs again, up to three rounds, until its route estimate finds no hold miss at either corner. scripts/check_stages.py (``make own-stages``, part of ``make signoff``) reads the reports under build/flow/reports and fails any stage whose WNS is below its margin at any corner. It also requires the extracted WNS to stay within 30 ps of the post-CTS WNS, and checks the SLVT share and the floorplan utilization. ``make check-signoff-cases`` runs it on tests/cases/check_stages_margin and expects it to fail.
+The placement, tree and global-route repairs aim 20, 10 and 5 ps above their margins because legalizing and rerouting the new cells took some of it back: at 1.0 GHz legalization took 10 ps after placement's repair and 7 ps after the tree's. The tree stage's hold touch-up runs again, up to three rounds, until its route estimate finds no hold miss at either corner. Its hold repair runs on placement's estimate, so its buffers can cost setup on the route's: with release 1.5's netlist in release 1.4's macro field the stage fell from 40.5 to 21.8 ps. If the slow corner's setup ends under the margin plus 10 ps, the stage therefore repairs setup on the route estimate again, without removing buffers, and touches up hold once more (39.3 ps in release 1.5's build). scripts/check_stages.py (``make own-stages``, part of ``make signoff``) reads the reports under build/flow/reports and fails any stage whose WNS is below its margin at any corner. It also requires the extracted WNS to stay within 30 ps of the post-CTS WNS, and checks the SLVT share and the floorplan utilization. ``make check-signoff-cases`` runs it on tests/cases/check_stages_margin and expects it to fail.
 
 Note that check_stages.py carries the specification's margins itself and does not read tech.tcl. A margin that you raise in your set-up is repaired toward, but the check still holds the stage only to the specification's value.
 
@@ -182,33 +182,33 @@ The flow's stage sessions never read constraints/shift.sdc as it is. OpenSTA pas
 The 1.0 GHz grade
 -----------------
 
-Release 1.4 closes this block at 1.000 ns with every other figure of the specification unchanged, and signs the same layout off at 1.176 ns as well. For a later block these settings came with it:
+Release 1.4 closed this block at 1.000 ns with every other figure of the specification unchanged, and signed the same layout off at 1.176 ns as well; release 1.5 keeps these settings. For a later block they came with it:
 
 * The SDCs take the core clock's period in ps from ``ITP_CLK_PERIOD`` (1176 when it is not set). flow/config.mk sets the flow's (``ITP_CLK_PERIOD ?= 1000``), flow/flow.mk passes it to every session, and each sign-off configuration names its own in its modes' ``vars``. A grade's sign-off runs its power workload at its own period (``[power] workload`` with ``+period_ns``).
-* The repairs aim above the stage margins, by 20 ps at placement, 10 ps in the tree stage and 5 ps at global route, and the tree stage's hold touch-up repeats until its route estimate finds no miss (section Stage margins).
+* The repairs aim above the stage margins, by 20 ps at placement, 10 ps in the tree stage and 5 ps at global route, the tree stage's hold touch-up repeats until its route estimate finds no miss, and a setup touch-up follows it when the hold buffers took setup under the margin plus 10 ps (section Stage margins).
 * ``tech(gate_span)``, 45 um, keeps each clock-gate copy's registers together (section Clock gates and scan order).
 * The don't-use list, the clock-tree cells and the SLVT cap did not change. The repairs met every margin with 7.8% SLVT, against 10.9% at 850 MHz in release 1.3.1. Why the share fell was not traced.
 * The tree's plan did not change: no useful skew, and the macros still tap the register tree 20 ps ahead of their earliest launching register at FF. The clock-gate span was the only change to the tree.
 * Synthesis gave the same netlist at both periods, so a faster grade is closed in the RTL and the physical stages.
 
-Correlation on release 1.0.1
-----------------------------
+Correlation on release 1.5
+--------------------------
 
-The table compares the global-route capacitance of each net over 20 um with its OpenRCX figure after detailed route, grouped by the layer that carries most of the net's length. It comes from the clean-checkout run of release 1.0.1 (runs/007-release-1.0.1.rst) and is committed as flow/defaults/rc_correlation.txt. When a later run replaces it, update this section and that file together.
+The table compares the global-route capacitance of each net over 20 um with its OpenRCX figure after detailed route, grouped by the layer that carries most of the net's length. It comes from the clean-checkout run of release 1.5 (runs/018-release-1.5.rst) and is committed as flow/defaults/rc_correlation.txt. When a later run replaces it, update this section and that file together.
 
 ===== ===== ============= ============= ====== ========== ===========
 Layer Nets  Global route  OpenRCX       Ratio  Within 10% Correlation
 ===== ===== ============= ============= ====== ========== ===========
-M2    426   2,997.2 fF    2,494.6 fF    1.201  31.5%      0.932
-M3    2,545 21,776.8 fF   20,395.0 fF   1.068  53.8%      0.954
-M4    963   9,477.7 fF    8,885.8 fF    1.067  59.2%      0.936
-M5    1,106 15,928.1 fF   12,014.7 fF   1.326  26.6%      0.820
-M6    437   6,398.9 fF    5,952.2 fF    1.075  53.3%      0.886
-M7    28    446.0 fF      352.0 fF      1.267  21.4%      0.967
+M2    205   1,609.8 fF    1,366.0 fF    1.178  32.2%      0.914
+M3    2,474 20,498.5 fF   19,734.4 fF   1.039  55.5%      0.948
+M4    868   8,168.1 fF    8,054.9 fF    1.014  62.9%      0.972
+M5    1,125 16,441.2 fF   12,676.9 fF   1.297  31.0%      0.811
+M6    507   7,610.8 fF    7,201.0 fF    1.057  47.9%      0.901
+M7    31    506.7 fF      459.3 fF      1.103  19.4%      0.787
 ===== ===== ============= ============= ====== ========== ===========
 
-Of all 5,505 nets, 47.3% are within 10%, against the specification's target of 90% of nets over 20 um within 10% of extraction. The target is not met. No long net was missing from either SPEF.
+Of all 5,210 nets, 49.6% are within 10%, against the specification's target of 90% of nets over 20 um within 10% of extraction. The target is not met. No long net was missing from either SPEF.
 
-The total estimate is above the extracted figure on every layer, so pre-route timing is pessimistic on the whole, but single nets scatter both ways. ``make own-rc`` also writes build/flow/reports/rc_causes.txt, which splits the nets outside the band by cause. In release 1.0.1 the misses came from the capacitance per um, not from the route: the estimate applied to the detailed route's own wires was within 10% of itself for 85.1% of nets. The global-route estimate multiplies each layer's length by one capacitance per um, while OpenRCX sees the wires on the adjacent tracks. Nets that the estimate puts high have less coupling (44% of their capacitance) than those it puts low (74%), and the extraction rules give an M5 wire 0.076 fF/um alone and 0.227 fF/um between two neighbours at minimum spacing, against the estimate's 0.172 fF/um. High-fanout nets (scan enable, clock leaves) also read high, because the estimate adds a wire from each pin to the centre of its routing cell, and the fill-bus wires over the macros read high, because OpenRCX sees no metal inside the macros' LEF abstracts.
+The total estimate is above the extracted figure on every layer, so pre-route timing is pessimistic on the whole, but single nets scatter both ways. ``make own-rc`` also writes build/flow/reports/rc_causes.txt, which splits the nets outside the band by cause. In release 1.5 the misses came from the capacitance per um, not from the route: for 86.4% of the nets outside the band the estimate applied to the detailed route's own wires was within 10% of itself (85.1% in release 1.0.1). The global-route estimate multiplies each layer's length by one capacitance per um, while OpenRCX sees the wires on the adjacent tracks. Nets that the estimate puts high have less coupling (43.8% of their capacitance) than those it puts low (71.5%), and the extraction rules give an M5 wire 0.076 fF/um alone and 0.227 fF/um between two neighbours at minimum spacing, against the estimate's 0.172 fF/um. High-fanout nets (scan enable, clock leaves) also read high, because the estimate adds a wire from each pin to the centre of its routing cell, and the fill-bus wires over the macros read high, because OpenRCX sees no metal inside the macros' LEF abstracts.
 
 Three attempts missed the target (runs/005-capacitance-and-port-hold.rst): the set-up's per-layer figures (46.8% on release 1.0, 47.3% on release 1.0.1), a neighbour term from global-route occupancy that may only raise the estimate (47.7%), and grounded fill one free track from signal wires (53.4%, not kept because it cost 30 ps of setup and is not drawn legally). ``make rc-study-neighbour`` and ``make rc-study-fill`` repeat the two studies on your build. Expect the same limit in your block until the flow has an estimate that accounts for coupling.

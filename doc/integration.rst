@@ -1,7 +1,7 @@
 FEALE-ITP integration notes
 ===========================
 
-``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.4 (runs/017-release-1.4.rst) unless a section names another run.
+``itp`` is delivered as a hard block with its GDS, LEF abstract, Liberty timing models, gate netlist, SPEF and SDC. The ports and registers are specified in *FEALE-ITP interface*. This note says what you need to connect, time and program it. Figures are from release 1.5 (runs/018-release-1.5.rst) unless a section names another run.
 
 Connection
 ----------
@@ -18,14 +18,14 @@ Metal-only changes
 
 The block carries spare cells in its base layers (*FEALE-ITP plan*, section Spare cells and metal-only changes), so a late change of its function can be made in M1 to M7 alone. Such a change keeps the outline, the pins, every cell and the M8 and M9 grid of the release it starts from, and its sign-off holds them to that release's final database. It comes with a new GDS, netlist and SPEF and new timing models and stand-alone SDCs, since the timing of the changed paths moves; the LEF abstract stays the same. Read the new views at the top as for any release. A register that the change adds is not on a scan chain, so the chains and their lengths stay as they are.
 
-Release 1.4 is a full-layer release, so a metal-only change of it starts from its own final database. Release 1.3.1 was such a change on release 1.3's base layers. It adds ``CTRL.WALK_LIMIT`` (bits 6:4), which bounds the number of walk contexts that are busy at once (*FEALE-ITP interface*, sections Registers and Walks and translations). There is no port, pin or timing arc that release 1.3 did not have, and no change to the LEF abstract, the pin order or the constraints; only the timing models' values and the netlist change. The field resets to 0, which limits nothing, so software written for release 1.3 sees release 1.3's behaviour. Bits 6:4 of ``CTRL`` read back as written, where release 1.3 read them as 0. To use the limit, write it together with ``WALK_EN`` (a write of ``CTRL`` with bits 6:4 at 0 clears it again). A limit equal to or above the number of contexts in ``STATUS`` limits nothing.
+Releases 1.4 and 1.5 are full-layer releases, so a metal-only change of release 1.5 starts from its own final database. Release 1.3.1 was such a change on release 1.3's base layers. It adds ``CTRL.WALK_LIMIT`` (bits 6:4), which bounds the number of walk contexts that are busy at once (*FEALE-ITP interface*, sections Registers and Walks and translations). There is no port, pin or timing arc that release 1.3 did not have, and no change to the LEF abstract, the pin order or the constraints; only the timing models' values and the netlist change. The field resets to 0, which limits nothing, so software written for release 1.3 sees release 1.3's behaviour. Bits 6:4 of ``CTRL`` read back as written, where release 1.3 read them as 0. To use the limit, write it together with ``WALK_EN`` (a write of ``CTRL`` with bits 6:4 at 0 clears it again). A limit equal to or above the number of contexts in ``STATUS`` limits nothing.
 
 Views
 -----
 
 ``make views`` builds every view from the release's final database in build/flow into build/flow/views. The abstract, the timing models and the stand-alone SDCs are also committed under views/, and every sign-off run rebuilds them and compares the two. The netlist, SPEF and GDS are built only.
 
-One layout serves both speed grades. A chip that runs the core clock at 850 MHz reads views/itp_MODE_CORNER.sdc, and one that runs it at 1.0 GHz reads views/itp_1ghz_MODE_CORNER.sdc, which differs only in the ``clk`` period of ``func`` (1000 ps) and in the four bounds on the resets and the crossings, which are one core period in both modes. The timing models, the abstract, the netlist and the SPEF are the same for both grades. The models carry no period: ``make check-views`` reads them with each grade's SDC and compares them with the flat block at that period. Release 1.4's abstract has release 1.3.1's size, pins and pin order, and differs only in the extent of its obstruction, which ends 0.108 um further east, so the block drops into release 1.3.1's slot.
+One layout serves both speed grades. A chip that runs the core clock at 850 MHz reads views/itp_MODE_CORNER.sdc, and one that runs it at 1.0 GHz reads views/itp_1ghz_MODE_CORNER.sdc, which differs only in the ``clk`` period of ``func`` (1000 ps) and in the four bounds on the resets and the crossings, which are one core period in both modes. The timing models, the abstract, the netlist and the SPEF are the same for both grades. The models carry no period: ``make check-views`` reads them with each grade's SDC and compares them with the flat block at that period. Release 1.5's abstract has release 1.4's and 1.3.1's size, pins and pin order, and differs only in the extent of its obstruction, which ends at x = 213.647 um (213.899 um in release 1.4, 213.791 um in release 1.3.1), so the block drops into the same slot.
 
 ================================ ====================================== =========================================
 File                             Content                                Corners and modes
@@ -128,7 +128,7 @@ BUFx12f is one of the tables' points and BUFx3 falls between them. With each of 
 Power and clock gating
 ----------------------
 
-On the testbench's workload, with ``WALK_LIMIT`` at 0, the block draws 48.4 mW at TT at 1.0 GHz: 36.7 mW in the seven SRAM macros (the specification's fixed power per macro included), 3.69 mW in the clock tree with its gates, 3.70 mW in registers, 3.53 mW in other logic and 0.78 mW in hold buffers. At 850 MHz it draws 43.9 mW: 33.9, 3.15, 3.17, 3.02 and 0.66 mW. The spare cells draw 0.002 mW: they are tied off and off the clock. Release 1.3.1 drew 44.19 mW at 850 MHz (10.26 mW outside the macros), release 1.3 44.17 mW, release 1.2 43.95 mW (10.02 mW), release 1.1 43.7 mW (9.73 mW) and release 1.0.2 49.1 mW (15.2 mW).
+On the testbench's workload, with ``WALK_LIMIT`` at 0, the block draws 48.7 mW at TT at 1.0 GHz: 36.7 mW in the seven SRAM macros (the specification's fixed power per macro included), 3.81 mW in the clock tree with its gates, 3.71 mW in registers, 3.53 mW in other logic and 0.95 mW in hold buffers. At 850 MHz it draws 44.2 mW: 33.9, 3.25, 3.17, 3.01 and 0.80 mW. The spare cells draw 0.002 mW: they are tied off and off the clock. Release 1.4 drew 48.4 mW at 1.0 GHz and 43.9 mW at 850 MHz (9.99 mW outside the macros), release 1.3.1 44.19 mW at 850 MHz (10.26 mW outside the macros), release 1.3 44.17 mW, release 1.2 43.95 mW (10.02 mW), release 1.1 43.7 mW (9.73 mW) and release 1.0.2 49.1 mW (15.2 mW).
 
 Every register bank of 12 bits or more with an enable is clocked through its own gate in the RTL, 105 gates in all. *FEALE-ITP plan*, section Clock gating, lists them with the fraction of cycles in which each is enabled on the workload, and names the banks left free-running. The layout splits each gate into copies of 16 registers or fewer that lie within 45 um, 519 ``ICGx5_ASAP7_75t_L`` in all, so the tree that runs in every cycle reaches every copy. A workload whose fetch stream crosses pages far more often, or that keeps the counters or the APB busy, opens the gates more often and draws more; the gates change no function.
 
@@ -138,31 +138,32 @@ Estimates
 ---------
 
 * The SRAM macros have a typical Liberty view only, which sign-off uses at every corner with twice the derate (10%). Every path into or out of a macro, and the power and IR drop of the macros, are estimates.
-* Power (48.4 mW at 1.0 GHz, 43.9 mW at 850 MHz) comes from the bench's workload without cell delays, so glitch power is left out. IR drop takes the specification's macro power (2 mW per 64x256, 3 mW per 256x128) and feeds each rail at its 20 M9 pin shapes.
+* Power (48.7 mW at 1.0 GHz, 44.2 mW at 850 MHz) comes from the bench's workload without cell delays, so glitch power is left out. IR drop takes the specification's macro power (2 mW per 64x256, 3 mW per 256x128) and feeds each rail at its 20 M9 pin shapes.
 
 Margins
 -------
 
-The narrowest figure is hold at FF, 7.7 ps, at the block's inputs (7.1 ps against the FF models, which keep 0.5 to 1.1 ps of guard). Setup at SS has 38.1 ps at the 1.0 GHz grade and 214.1 ps at 850 MHz, on a recent-page entry's clock-gate enable, which compares the crossing detector's candidate page with the entry; the nested TLB's address from the slot arbiter follows at 40.5 ps. A top that runs the grade should keep its own clock arrival at the block within the port budgets that the grade's SDC states, since the block's paths into its port registers leave it little more.
+The narrowest figure is hold at FF, 7.3 ps. At the block's inputs it is 8.7 ps (8.2 ps against the FF models, which keep 0.5 to 1.1 ps of guard). Setup at SS has 15.6 ps at the 1.0 GHz grade and 191.6 ps at 850 MHz, from the host walk cache's captured frame across the macro field to a walk context's request gate; the ``l2_req_ready`` paths follow at 33.4 ps. A top that runs the grade should keep its own clock arrival at the block within the port budgets that the grade's SDC states, since the block's paths into its port registers leave it little more.
 
 =========================================== ============== =========== =========================================
-Figure                                      Release 1.4    Limit       Note
+Figure                                      Release 1.5    Limit       Note
 =========================================== ============== =========== =========================================
-Hold at FF, worst                           +7.7 ps        0           at an input; release 1.3.1: +3.8 ps
-Hold at FF against the FF models            +7.1 ps        0           0.5 to 1.1 ps of guard in the models
-Setup at SS, 1.0 GHz grade                  +38.1 ps       0           a clock-gate enable
-Setup at SS, 850 MHz                        +214.1 ps      0           release 1.3.1: +50.5 ps
-Post-route drift from the clock tree        +4.4 ps        30 ps       extracted +38.1 ps against +33.7 ps
-Port-register skew from the mean            20.0 ps        50 ps       ``clk`` ports at SS, 5% of the period
-Clock-pin slew at TT                        46.3 ps        60 ps       release 1.3.1: 56.4 ps
-IR drop at 1.0 GHz                          1.48%          2%          static, macros at the specification's
+Hold at FF, worst                           +7.3 ps        0           release 1.4: +7.7 ps
+Hold at FF at the inputs, on the models     +8.2 ps        0           0.5 to 1.1 ps of guard in the models
+Setup at SS, 1.0 GHz grade                  +15.6 ps       0           a clock-gate enable; release 1.4:
+                                                                       +38.1 ps
+Setup at SS, 850 MHz                        +191.6 ps      0           release 1.4: +214.1 ps
+Post-route drift from the clock tree        -23.7 ps       30 ps       extracted +15.6 ps against +39.3 ps
+Port-register skew from the mean            27.6 ps        50 ps       ``clk`` ports at SS, 5% of the period
+Clock-pin slew at TT                        54.4 ps        60 ps       release 1.4: 46.3 ps
+IR drop at 1.0 GHz                          1.42%          2%          static, macros at the specification's
                                                                        power
 =========================================== ============== =========== =========================================
 
 Open items
 ----------
 
-One target of the specification is not met. The global-route wire capacitance is within 10% of the extraction for 50.3% of nets over 20 um, against 90% (signoff/pending, row ``rc-correlation``). It does not change the block's timing or layout, which are judged on the extraction, but the per-layer RC in flow/defaults carries the same limit into the next block (*FEALE-ITP flow defaults*).
+One target of the specification is not met. The global-route wire capacitance is within 10% of the extraction for 49.6% of nets over 20 um, against 90% (signoff/pending, row ``rc-correlation``). It does not change the block's timing or layout, which are judged on the extraction, but the per-layer RC in flow/defaults carries the same limit into the next block (*FEALE-ITP flow defaults*).
 
 Bring-up
 --------

@@ -1,6 +1,47 @@
 FEALE-ITP release notes
 =======================
 
+Release 1.5
+-----------
+
+Release 1.5 makes a walk fail at a page-table entry that has a reserved bit set, as the x86-64 4-level and EPT formats require, so that the prefetch TLB never holds a translation that the core's demand walker would fault on. The ports, the pins and the outline are release 1.4's, and the block is built again in every layer from rtl/ at 1.000 ns. The same final database is signed off at the specification's 1.176 ns and at the grade's 1.000 ns. Figures come from *Release 1.5, reserved bits of page-table entries* (a run record) and runs/signoff.csv; release 1.4's are in brackets.
+
+What changed for an integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An entry with a reserved bit set ends the walk as faulted, after its read: no prefetch-TLB fill and no fill of the guest walk cache, host walk cache or nested TLB (*FEALE-ITP interface*, section Walks and translations, which lists the bits). ``WALKS_FAULTED`` counts such walks. On tables without reserved bits set, every port behaves as in release 1.4.
+* The interface also states the reset edges of both domains, a transfer whose access the ``clk`` side made before it entered reset, the walk limit against the number of contexts, when a page leaves the recent-page table, what an invalidate empties, which offers the counters leave out, and that ``scan_en`` is static in both modes.
+* The outline, the pins and their order are release 1.4's. The LEF abstract differs only in its obstruction, which ends at x = 213.647 um (213.899 um).
+* Setup at SS +15.6 ps at 1.000 ns (+38.1 ps) and +191.6 ps at 1.176 ns (+214.1 ps). Hold at FF +7.3 ps (+7.7 ps), at SS +21.1 ps (+19.8 ps).
+* Power on the workload 48.74 mW at 1.0 GHz (48.44 mW), of which 11.99 mW in logic and the clock tree (11.70 mW; the grade's limit is 13.28 mW), and 44.16 mW at 850 MHz (43.92 mW), 10.23 mW in logic and tree (9.99 mW). Leakage of logic and tree at SS is 0.523 mW (0.531 mW).
+* ``clk`` latency at SS 287.6 ps (282.1 ps), skew 50.3 ps (58.3 ps), port-register skew 27.6 ps (20.0 ps), clock-pin slew at TT 54.4 ps (46.3 ps).
+
+What changed inside
+~~~~~~~~~~~~~~~~~~~
+
+* RTL: ``itp_l2_port`` folds the reserved bits, by the entry's level and whether it maps the page, into the entry check that qualifies both the walk's own result and every cache fill. Bits 3, 4 and 6 of ``l2_rsp_pte`` are read now, and the sign-off's list of unread inputs no longer names them.
+* ``make check-port-cycles`` compares rtl/ with release 1.3.1 as released and with release 1.3.1 plus the same check. Only the walks runs may differ from the first, and only from the bench's section on reserved bits. ``make check-port-cycles-case`` adds rtl/ without the check as a second bad input.
+* The macro stage keeps release 1.4's channels, so that the field and the pins stay in place, and stops if a unit needs more rows than its channel has. Sized from this netlist, the guest cache's channel would have been one step narrower, and 1,321 pins moved by up to 0.24 um in the first build.
+* The tree stage repairs setup once more on its route estimate when its hold buffers took it under the margin plus 10 ps, then touches up hold again (21.8 ps before, 39.3 ps after, against 30 ps).
+
+What was run
+~~~~~~~~~~~~
+
+Two clean clones built the layout from empty folders at 8 threads, side by side, and gave the same final DEF (bfdad7237314be85c079e7620f89ea45e3a29618f8fc152d5b6ec3a9f16c5c9d). In the first, ``make -j4 views defaults THREADS=8`` wrote the views and defaults, committed as 973fb99, and ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` ran both sign-offs (SIGNOFF PASS, 28 and 29 checks) and the own scripts. ``make power-split`` on both sign-off folders, ``make leakage`` and ``make hold-causes`` ran on the same build, ``make eco-trial`` and ``make check-eco-too-large`` in the second clone, and ``signoff run --release`` of both configurations on the release commit. CI ran on a clean clone of the final commit.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+``make views-probe``, ``make enable-activity`` and ``make limit-figures`` were not run on this build, and no delay simulation was run.
+
+Open items
+~~~~~~~~~~
+
+* The global-route wire capacitance is within 10% of the extraction for 49.6% of nets over 20 um (50.3%), against the specification's 90%. It stays in signoff/pending, and the block is therefore not signed off at every target, although both sign-offs pass.
+* The stage check fails on the tree stage's own hold estimate in ``shift`` at FF, -1.0 ps at one fill-bus input. The later stages and sign-off pass there (+7.3 ps at FF).
+* ``make eco-trial`` stops at the detailed route with DRT-0218 on a net that the trial does not touch, so the metal-only stage is not shown on release 1.5.
+* Mutants stay at 90% and 95%, with the same four survivors (numbered 7, 12, 27 and 94).
+
 Release 1.4
 -----------
 

@@ -1,59 +1,59 @@
 # FEALE-ITP
 
-FEALE-ITP is the nested-walk instruction-translation prefetcher in each core of a virtualized server CPU. It watches the branch predictor's fetch addresses, predicts the pages that fetch is about to cross into, walks their two-dimensional (guest and host) translations through three walk caches and the L2, and keeps the results in a 16-entry prefetch TLB that the iTLB probes on a miss. The L2's 552-bit instruction-fill bus passes through it in two flop stages. A walk limit in `CTRL` lets system software bound its share of page-table reads. It is one flat level, `itp`, in the ASAP7 kit, signed off at the specification's 850 MHz and at a 1.0 GHz speed grade on one layout, with about 40,900 placed cells, 519 clock-gate copies, 1,938 spare cells and seven SRAM macros on a 215.6 x 145.0 um die.
+FEALE-ITP is the nested-walk instruction-translation prefetcher in each core of a virtualized server CPU. It watches the branch predictor's fetch addresses, predicts the pages that fetch is about to cross into, walks their two-dimensional (guest and host) translations through three walk caches and the L2, and keeps the results in a 16-entry prefetch TLB that the iTLB probes on a miss. The L2's 552-bit instruction-fill bus passes through it in two flop stages. A walk limit in `CTRL` lets system software bound its share of page-table reads. It is one flat level, `itp`, in the ASAP7 kit, signed off at the specification's 850 MHz and at a 1.0 GHz speed grade on one layout, with about 41,100 placed cells, 518 clock-gate copies, 1,938 spare cells and seven SRAM macros on a 215.6 x 145.0 um die.
 
-![Final layout of release 1.4, cells coloured by unit, spare cells black](runs/017-release-1.4.png)
+![Final layout of release 1.5, cells coloured by unit, spare cells black](runs/018-release-1.5.png)
 
-## Status of release 1.4
+## Status of release 1.5
 
-Release 1.4 is the last release on main. It keeps release 1.3.1's function, ports, pins and outline, and is built again in every layer from rtl/ at a core period of 1.000 ns, so that one layout serves both speed grades (doc/release_notes.rst, runs/017-release-1.4.rst). The walk limit is now in the base layers and on the scan chains. The figures come from a clean clone of 44879ec that built every stage from an empty folder at 8 threads (the targets of `make final`, named one by one, since `final` at that commit still meant the metal-only build); a second clean clone of 44879ec gave the same final DEF (6af6062e...). The views and flow defaults of that build were committed at e3ced68, where `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8` ran without rebuilding a stage. The release commit 6c174bf adds documents and the recorded figures to it, and `signoff run --release` of both configurations ran there on the same build. The commits after 6c174bf change documents only. runs/signoff.csv holds the recorded figures.
+Release 1.5 is the last release on main. A walk now fails at a page-table entry that has a reserved bit set, as the x86-64 and EPT formats require (*FEALE-ITP interface*, section Walks and translations), and such an entry fills no cache. Ports, pins and outline are release 1.4's, and the block is built again in every layer from rtl/ at a core period of 1.000 ns (doc/release_notes.rst, runs/018-release-1.5.rst). The figures come from a clean clone of 640afaa that built every stage from an empty folder at 8 threads; a second clean clone gave the same final DEF (bfdad723...). The views and flow defaults of that build were committed at 973fb99, where `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8` ran without rebuilding a stage. The release commit adds documents and the recorded figures to it, and `signoff run --release` of both configurations ran there on the same build. runs/signoff.csv holds the recorded figures.
 
-- Sign-off at the specification's 1.176 ns (signoff/itp.toml): **SIGNOFF PASS**, 29 checks in both modes at every corner, `rebuilt` finding the 12 models, the 12 stand-alone SDCs of both periods, the LEF abstract and 8 flow-defaults files equal to the build's. `signoff run --release` at 6c174bf: SIGNOFF PASS, 30 checks, the record check included.
-- Sign-off at the 1.0 GHz grade's 1.000 ns (signoff/itp_1ghz.toml): **SIGNOFF PASS**, 29 checks, the same database, with the period held at 1.000 ns by a goal. `signoff run --release` at 6c174bf: SIGNOFF PASS, 30 checks.
-- The LEF abstract has release 1.3.1's size and pins; only the obstruction on its 15 layers ends 0.108 um further east.
-- The project's own scripts: scan shift on all 8 chains, reset outputs, stage margins at 1.000 ns with the clock gates' slack in both modes, the floorplan's 53% and the timing-model check at both periods pass; the global-route capacitance correlation fails (50.3% of nets within 10%, against 90%).
+- Sign-off at the specification's 1.176 ns (signoff/itp.toml): **SIGNOFF PASS**, 28 checks in both modes at every corner (the lock was not yet beside the clone).
+- Sign-off at the 1.0 GHz grade's 1.000 ns (signoff/itp_1ghz.toml): **SIGNOFF PASS**, 29 checks, the same database.
+- `rebuilt` found the 12 timing models, the 12 stand-alone SDCs of both periods, the LEF abstract and the 8 flow-defaults files equal to the build's. The LEF abstract keeps release 1.4's size and pins; only its obstruction ends at x = 213.647 um (213.899 um).
+- The project's own scripts: scan shift on all 8 chains, reset outputs, the timing-model check at both periods and every stage margin pass. Two fail: the stage check, on the tree stage's own shift-mode hold estimate at FF (-1.0 ps at one fill-bus input, +7.3 ps at the final stage and in sign-off), and the global-route capacitance correlation (49.6% of nets within 10%, against 90%).
 - The block is therefore **not signed off**: by the specification, that needs both, and one target stays open in signoff/pending.
 
 ## Targets and results
 
-Release 1.3.1's figures are in brackets.
+Release 1.4's figures are in brackets.
 
-| Target (the specification's, and the grade's) | Release 1.4 (release 1.3.1) | Met |
+| Target (the specification's, and the grade's) | Release 1.5 (release 1.4) | Met |
 |---|---|---|
-| Core clock 850 MHz at SS, 0.63 V, 100 C | setup slack +214.1 ps (+50.5 ps), extracted, func | yes |
-| Core clock 1.0 GHz at SS (the grade) | setup slack +38.1 ps (-125.5 ps on a copy of 1.3.1's build) | yes |
-| Hold at SS and FF | +7.7 ps at FF (+3.8 ps), +19.8 ps at SS (+8.8 ps) | yes |
-| APB clock 100 MHz, scan shift 100 MHz | setup slack +337.8 ps in shift (+161.8 ps with the bounds at the grade's 1.000 ns) | yes |
+| Core clock 850 MHz at SS, 0.63 V, 100 C | setup slack +191.6 ps (+214.1 ps), extracted, func | yes |
+| Core clock 1.0 GHz at SS (the grade) | setup slack +15.6 ps (+38.1 ps) | yes |
+| Hold at SS and FF | +7.3 ps at FF (+7.7 ps), +21.1 ps at SS (+19.8 ps) | yes |
+| APB clock 100 MHz, scan shift 100 MHz | setup slack in shift +413.1 ps at 1.176 ns, +237.1 ps at 1.000 ns | yes |
 | Uncertainty 35/8 ps, 5% derates (10% on the macros), port budgets in ns from the mean clock arrival, at both periods | sign-off sdc check passes in both modes of both configurations | yes |
-| Outline and pins of release 1.3.1, starting utilization 53% plus or minus 1 with the spares | 215.622 x 144.990 um, pins unchanged; 53.10% at the floorplan (53.00%) | yes |
-| SLVT at most 35% of instances | 7.8% (10.9%) | yes |
-| Static IR drop at most 2% per rail | 1.48% at 1.0 GHz, 1.25% at 850 MHz (1.22%) | yes |
-| Stage margins 60/30/15/0 ps at the grade's period, clock gates' setup included | +81.4, +33.7, +33.2, +38.1 ps at 1.000 ns (+115.9, +51.6, +51.6, +50.5 ps at 1.176 ns) | yes |
-| Post-route extracted WNS within 30 ps of post-CTS | +4.4 ps (-1.1 ps) | yes |
-| Logic and clock-tree power at 1.0 GHz at most 13.28 mW | 11.70 mW (10.26 mW at 850 MHz; 9.99 mW now) | yes |
-| Global-route wire capacitance within 10% of extraction for 90% of nets over 20 um | 50.3% (48.9%) | no |
+| Outline and pins of release 1.4, starting utilization 53% plus or minus 1 with the spares | 215.622 x 144.990 um, pins unchanged; 53.07% at the floorplan (53.10%) | yes |
+| SLVT at most 35% of instances | 7.4% (7.8%) | yes |
+| Static IR drop at most 2% per rail | 1.42% at 1.0 GHz, 1.21% at 850 MHz (1.48%, 1.25%) | yes |
+| Stage margins 60/30/15/0 ps at the grade's period, clock gates' setup included | +74.4, +39.3, +28.0, +15.6 ps (+81.4, +33.7, +33.2, +38.1 ps) | yes |
+| Every stage meets hold in both modes (the project's stage check) | the tree stage's shift-mode estimate at FF is -1.0 ps at `u_fill_pipeline.stage1_data_q[391]/D`; every other stage and mode passes | no |
+| Post-route extracted WNS within 30 ps of post-CTS | -23.7 ps (+4.4 ps) | yes |
+| Logic and clock-tree power at 1.0 GHz at most 13.28 mW | 11.99 mW (11.70 mW); 10.23 mW at 850 MHz (9.99 mW) | yes |
+| Global-route wire capacitance within 10% of extraction for 90% of nets over 20 um | 49.6% (50.3%) | no |
 | Crossing rate and lookup rate 1,000 per mille | 1,000 and 1,000 | yes |
-| Every register on a scan chain, every chain shifting | 8,578 scan flops, the walk limit's included, and the 108 spare flops off the chains; all 8 chains shift | yes |
+| Every register on a scan chain, every chain shifting | 8,578 scan flops and the 108 spare flops off the chains; all 8 chains shift | yes |
 | DRC and routing clean | 0 DRC markers in judged rules, 0 router markers | yes |
 | LVS, equivalence, gate-level simulation, crossings, clocks, power | pass in both configurations | yes |
 | Coverage and mutants | 99.7% of lines, 99.3% of branches; 90% of mutants (95% in control logic) | yes |
 
 Timing through the macros rests on their typical-only Liberty with a 10% derate, so those figures are estimates.
 
-## Release 1.4's own targets
+## Release 1.5's own targets
 
-| Target of release 1.4 | Release 1.4 | Met |
+| Target of release 1.5 | Release 1.5 | Met |
 |---|---|---|
-| Measure 1.3.1's RTL placed at 1.000 ns and fix each long path at its cause | +51.8 ps at placement against 60 ps, 3,352 endpoints within 200 ps, led by the caches' address pins through the slot hold and the arbiter (runs/017-release-1.4.rst) | yes |
-| Every port keeps release 1.3.1's behaviour cycle for cycle | `make check-port-cycles`: every port at every edge of both clocks, in all twelve bench runs, equal to 439f723's RTL; the check fails on a port delayed by a cycle | yes |
-| No timing exception added for the grade | 22 exceptions, as in release 1.3.1 | yes |
-| Both sign-offs, `--release` and the own scripts | SIGNOFF PASS 29 and 29; `--release` SIGNOFF PASS 30 and 30; every own script passes but the capacitance correlation | yes |
-| Power at 1.0 GHz split by group, leakage at SS | clock 3.69, registers 3.70, logic 3.53, hold 0.78 mW; leakage of logic and tree 0.531 mW (0.593 mW) | yes |
-| The spare fabric placed again and measured | 54 full and 40 logic clusters; farthest register 24.3 um from a spare flop, farthest cell 24.5 um from a full cluster (reach 25.92 um) | yes |
-| The trial on 1.4's final database passes at the grade with `[frozen]` | SIGNOFF PASS, 29 checks, 0 changes to the base, 95 nets rerouted; 37 patch cells on 43 spares, farthest 24.4 um; setup +38.1 ps, the base's (release 1.3's trial: 29 cells, 35 spares) | yes |
-| `make check-eco-too-large` still stops | stopped at the 13th of 96 registers (nearest spare flop 35.5 um, reach 34.6 um) | yes |
-| One module per file | the three bound checkers in files of their own | yes |
-| A second clean build gives the same final DEF | 6af6062e... twice, both of 44879ec | yes |
+| An entry with a reserved bit set fails the walk and fills nothing | `+test=walks` and `+test=walks +seed=2` pass, with the bench's section "walks: reserved bits"; on release 1.4's RTL both failed with 13 errors | yes |
+| The rule stated in the interface | *FEALE-ITP interface*, section Walks and translations, table of reserved bits | yes |
+| Every port keeps release 1.3.1's behaviour except where a reserved bit is set | `make check-port-cycles`: all twelve runs equal to 439f723's RTL with the same check; against 439f723 itself the ten other runs equal and the walks runs differing only from the section "walks: reserved bits" on. It fails on a port delayed by a cycle and on rtl/ without the check | yes |
+| Ports, pins and outline kept | every pin of release 1.4's LEF; the macro channels are kept at release 1.4's and the stage stops if a unit outgrows one | yes |
+| No timing exception added | 22 exceptions, as in release 1.4 | yes |
+| Both sign-offs, `--release` and the own scripts | SIGNOFF PASS 28 and 29; every own script passes but the stage check (tree stage's shift hold) and the capacitance correlation | no |
+| The trial on the release's final database passes at the grade | `make eco-trial` stops at the detailed route with DRT-0218 on an untouched net, `_00168_` (cause not found) | no |
+| `make check-eco-too-large` still stops | stopped at the 15th of 96 registers (nearest spare flop 36.7 um, reach 34.6 um) | yes |
+| A second clean build gives the same final DEF | bfdad723... twice | yes |
 
 ## Using it
 
@@ -83,12 +83,12 @@ The tools are the machine's: OpenROAD-flow-scripts with the ASAP7 platform (`$FL
 | `make eco-spares`, `make eco-unobserved` | The spares that the trial took, by type and by cluster, and the patch cells that only its new registers (outside the scan chains) read |
 | `make check-eco-too-large` | Runs the stage on tests/eco_trial/too_large.patch, applied to a copy of rtl/ in build/eco-large, and expects it to stop for want of spares |
 | `make check-eco-patch` | Runs scripts/eco_patch.py on its cases in tests/cases and expects each wrong patch to be refuted |
-| `make check-port-cycles` | Runs every bench run on release 1.3.1's RTL (extracted from 439f723 at run time) and on rtl/, records every port at every rising edge of `clk` and `pclk`, and fails on the first difference; `make check-port-cycles-case` delays one output by a cycle and expects the comparison to name it |
+| `make check-port-cycles` | Runs every bench run on release 1.3.1's RTL (extracted from 439f723 at run time), on the same with the reserved-bit check (tests/port_cycles/reserved_bits.patch) and on rtl/, records every port at every rising edge of `clk` and `pclk`, and fails on any difference but the walks runs' against release 1.3.1 itself, which must differ and only from the bench's section on reserved bits (tests/port_cycles/README.md); `make check-port-cycles-case` delays one output by a cycle, and takes the check out of rtl/, and expects the comparison to fail on each |
 | `make leakage` | Leakage of build/flow/final.odb at SS by group and threshold flavour (scripts/leakage.tcl), into build/flow/reports/leakage.txt |
 | `ITP_PROFILE_STAGE=place` (or cts, grt, final) with flow/scripts/timing_profile.tcl | The setup endpoints within 200 ps of the worst by unit and by start and end, and the worst paths by depth, cell and wire delay, into build/flow/reports/profile_STAGE.txt |
 | `make hold-causes` | Splits the hold buffers of a final database by endpoint pin, by launching and capturing group (behind a gate, free-running, port register, macro, input port) and by the depth where launch and capture clocks part, into build/reports/hold_causes.txt. `ITP_HOLD_BUILD` names another build folder; `make check-hold-cases` runs it on its bad inputs |
 
-`THREADS=N` sets the thread count for synthesis and placement (4 by default; the recorded run and CI use 8); the stages from the clock tree on always use 8, so that they repeat exactly. A stage is redone when the content of its inputs changes. Build the layout with `make final THREADS=8` without `-j`: from an empty folder, `-j4` once ran two of ORFS's synthesis steps at the same time. In release 1.4 the layout took about 55 minutes, the views 8 and both sign-offs with the own scripts 33, with other runs on the machine beside them. Two builds at the same commit and thread count give the same layout: release 1.2's, 1.3's, 1.3.1's and 1.4's final DEFs each repeated in a second build.
+`THREADS=N` sets the thread count for synthesis and placement (4 by default; the recorded run and CI use 8); the stages from the clock tree on always use 8, so that they repeat exactly. A stage is redone when the content of its inputs changes. Build the layout with `make final THREADS=8` without `-j`: from an empty folder, `-j4` once ran two of ORFS's synthesis steps at the same time. In release 1.5 the layout took about 55 minutes, the views 8 and both sign-offs with the own scripts 40, with other runs on the machine beside them. Two builds at the same commit and thread count give the same layout: release 1.2's, 1.3's, 1.3.1's, 1.4's and 1.5's final DEFs each repeated in a second build.
 
 ## Rebuilding earlier releases
 
@@ -96,6 +96,7 @@ An earlier release builds from its own commit in a clean clone, with the same to
 
 | Release | Steps | Final DEF | SHA-256 of the final DEF |
 |---|---|---|---|
+| 1.4 | `git checkout 6c174bf`, then `make final THREADS=8` | build/flow/final.def | 6af6062e4f08706af855f8a5ff7344dd68b0af139b950e7378a07309d827475e |
 | 1.3.1 | `git checkout 439f723`, then `make final THREADS=8` | build/eco/final.def | 3ad07c88619f04149126d5654d61a5ae3ea36ef902f1209fb569b6d84a2b2ba1 |
 | 1.3 | `git checkout 5f8c14d`, then `make final THREADS=8` | build/flow/final.def | 9fad2479e1463e9c4a5bcce2a7c48eeaa01c9333ed4a095fed6d1f9cd6405a1b |
 | 1.2 | `git checkout 3b19cff`, then `make final THREADS=8` | build/flow/final.def | 620503ed8c0ff0051ea04da49ff5ac29145cf4b664edbcc3e8b32d657f0c71f5 |
@@ -122,16 +123,17 @@ Release 1.3.1 is a metal-only change, so its `make final` first builds release 1
 
 ## Closed and open
 
-Closed: the full-size design from RTL to GDS through the project's stages; whole sign-off runs that pass in both modes at every corner, at the specification's 1.176 ns and at the 1.0 GHz grade's 1.000 ns on one layout (runs/017-release-1.4.rst); the hand-off views and flow defaults, committed and compared by every sign-off run, with stand-alone SDCs for both grades; a build that repeats at a fixed thread count, shown for releases 1.0.1, 1.1, 1.2, 1.3, 1.3.1 and 1.4; timing models that bound the block at the ports (runs/012-views-shift-and-input-transition.rst); hold at the L2 port (runs/005-capacitance-and-port-hold.rst); APB transfers back to back, covered by the bench; clock gating of every enabled bank of 12 bits or more (runs/011-release-1.1.rst); the specification's 53% starting utilization in a fixed outline (review finding F5); a clock tree through the gates (F6, runs/013-release-1.2.rst), with each gate copy's registers within 45 um; a spare-cell fabric in the base layers with its mix, pitch and distances stated and checked (runs/014-spare-fabric-and-metal-eco.rst), and a metal-only stage shown on the trial change at the grade; the walk limit (runs/016-release-1.3.1.rst, review findings F9 to F12), now in the base layers and on the scan chains. Release 1.3's two misses, logic and clock-tree power and `clk` skew, are met again at 850 MHz in release 1.4 (9.99 mW against 10.22 mW, 58.3 ps against 60.8 + 5 ps). The RTL changed after its freeze for the clock gates (F4), for the one-way assertion (F7) and the walk limit's bound check, which synthesis drops, for the walk limit itself, and in release 1.4 for timing, with every port's cycles compared against release 1.3.1 (`make check-port-cycles`); CI runs coverage with the bench.
+Closed: the full-size design from RTL to GDS through the project's stages; whole sign-off runs that pass in both modes at every corner, at the specification's 1.176 ns and at the 1.0 GHz grade's 1.000 ns on one layout (runs/018-release-1.5.rst); the hand-off views and flow defaults, committed and compared by every sign-off run, with stand-alone SDCs for both grades; a build that repeats at a fixed thread count, shown for releases 1.0.1, 1.1, 1.2, 1.3, 1.3.1, 1.4 and 1.5; timing models that bound the block at the ports (runs/012-views-shift-and-input-transition.rst); hold at the L2 port (runs/005-capacitance-and-port-hold.rst); APB transfers back to back, covered by the bench; clock gating of every enabled bank of 12 bits or more (runs/011-release-1.1.rst); the specification's 53% starting utilization in a fixed outline (review finding F5); a clock tree through the gates (F6, runs/013-release-1.2.rst), with each gate copy's registers within 45 um; a spare-cell fabric in the base layers with its mix, pitch and distances stated and checked (runs/014-spare-fabric-and-metal-eco.rst), and a metal-only stage shown on the trial change at the grade on release 1.4; the walk limit (runs/016-release-1.3.1.rst, review findings F9 to F12), in the base layers and on the scan chains; entries with reserved bits set fail the walk (runs/018-release-1.5.rst). The RTL changed after its freeze for the clock gates (F4), for the one-way assertion (F7) and the walk limit's bound check, which synthesis drops, for the walk limit itself, in release 1.4 for timing, and in release 1.5 for the reserved bits, with every port's cycles compared against release 1.3.1 with and without that check (`make check-port-cycles`); CI runs coverage with the bench.
 
 Open:
 
-- Global-route wire capacitance reads 50.3% of 5,278 nets within 10% of extraction on release 1.4's routing (48.9% on release 1.3's), against the specification's 90%. The estimate gives each layer one capacitance per um, and the extracted figure follows the neighbouring wires (runs/005-capacitance-and-port-hold.rst). The block is not signed off while this row stays in signoff/pending.
-- The grade's margins are narrower than the specification's: setup +38.1 ps at 1.000 ns, on a recent-page entry's gate enable from the crossing detector's candidate page, and on the nested TLB's address from the slot arbiter. Hold at FF is +7.7 ps. The next steps for more room are in run 017.
-- The metal-only stage's points mode, the default, met the trial's new netlist inside the walk contexts' state logic on release 1.4 and missed setup at the grade by 111.2 ps, so the trial is made endpoint by endpoint, as release 1.3's was, and passes. Points mode has not been shown on release 1.4 with a change that suits it, and on the change too large its full check kept refuting the patch in release 1.3.1 (cause not found), so `make check-eco-too-large` makes that patch endpoint by endpoint too. The router moves some wires of untouched nets. A spare flop put to use is not scanned.
-- Mutants: 90% of all (27 of 30) and 95% in control logic (19 of 20), the bars being 85% and 70%. Four survivors stay listed with their reasons, numbered 7, 12, 27 and 94 in this release's draw (7, 12, 28 and 95 in release 1.3.1's): 7, which changes only the U/S bit of an invalid way (runs/004-clean-signoff.rst); 12, a counter gate's test enable held at 1, which only opens the gate in cycles where the counter adds 0; 27, a lowest-match bit of the guest walk cache, which shows only when two ways hold one key, and no sequence gives a set a repeated key (review finding F7); 94, bit 18 of a 32-bit counter, which needs 262,144 events.
-- The timing models are one set, made at 1.176 ns, and checked against the flat block at both periods. Their margins come from the same flat slacks that the check compares with. Input constraints are tables over the pin's transition between BUFx2 and BUFx12f at the block's pins; slower edges lie beyond the tables and were not measured. OpenSTA alone has read the models, and no chip-level run has used them. `make views-probe` ran at 1.176 ns only.
-- The flow's stage reports do not judge the clock pins' slew at TT; only sign-off's `clocks` check does, and it caught the first 1.0 GHz build at 66.95 ps.
+- Global-route wire capacitance reads 49.6% of 5,210 nets within 10% of extraction on release 1.5's routing (50.3% on release 1.4's), against the specification's 90%. The estimate gives each layer one capacitance per um, and the extracted figure follows the neighbouring wires (runs/005-capacitance-and-port-hold.rst). The block is not signed off while this row stays in signoff/pending.
+- The stage check fails on the tree stage's own hold estimate in `shift` at FF: -1.0 ps at `u_fill_pipeline.stage1_data_q[391]/D`, a fill-bus input. The global route stage reads +4.7 ps there, the final stage +7.3 ps, and sign-off's hold in `shift` at FF is +7.3 ps. The tree stage's hold touch-up judges hold in `func` with the scan paths timed, to a 5 ps margin, and the setup touch-up that release 1.5 added before it swapped 44 cells to faster thresholds (runs/018-release-1.5.rst).
+- `make eco-trial` stops at the detailed route on release 1.5 with DRT-0218 ("Guide is not connected to design") on `_00168_`, a net that the trial does not touch. The cause was not found, and a retry that routed that net again globally stopped the same way. The metal-only stage is therefore shown on release 1.4 (at 6c174bf) and not on release 1.5, and runs/signoff.csv still holds release 1.4's trial row. On release 1.4 the stage's points mode missed setup at the grade by 111.2 ps, so the trial's patch is made endpoint by endpoint; on the change too large its full check kept refuting the patch in release 1.3.1 (cause not found). The router moves some wires of untouched nets. A spare flop put to use is not scanned.
+- The grade's margins are narrower than the specification's: setup +15.6 ps at 1.000 ns, from the host cache's captured frame (an `SDFHx1` across the macro field) to a walk context's request gate. Hold at FF is +7.3 ps. Run 018 gives the next step.
+- Mutants: 90% of all (27 of 30) and 95% in control logic (19 of 20), the bars being 85% and 70%. Four survivors stay listed with their reasons, numbered 7, 12, 27 and 94 in this release's draw: 7, which changes only the U/S bit of an invalid way (runs/004-clean-signoff.rst); 12, a counter gate's test enable held at 1, which only opens the gate in cycles where the counter adds 0; 27, a lowest-match bit of the guest walk cache, which shows only when two ways hold one key, and no sequence gives a set a repeated key (review finding F7); 94, bit 18 of a 32-bit counter, which needs 262,144 events.
+- The timing models are one set, made at 1.176 ns, and checked against the flat block at both periods. Their margins come from the same flat slacks that the check compares with. Input constraints are tables over the pin's transition between BUFx2 and BUFx12f at the block's pins; slower edges lie beyond the tables and were not measured. OpenSTA alone has read the models, and no chip-level run has used them. `make views-probe` was not run on release 1.5 (it ran at 1.176 ns on release 1.4).
+- The flow's stage reports do not judge the clock pins' slew at TT; only sign-off's `clocks` check does (54.4 ps against 60 ps).
 - The enable activity that chose the gated banks comes from an RTL simulation of the workload run, not from the gate-level simulation that the power check reads.
-- The command's release bars judge only its own checks, so the open row, which belongs to the project's own scripts, does not show in the `--release` verdict.
-- The repeat is shown at 8 threads only; the second build was of 44879ec, whose stage inputs the release commit keeps.
+- The command's release bars judge only its own checks, so the open rows, which belong to the project's own scripts, do not show in the `--release` verdict.
+- The repeat is shown at 8 threads only.
