@@ -27,7 +27,7 @@ What changed inside
 What was run
 ~~~~~~~~~~~~
 
-Two clean clones built the layout from empty folders at 8 threads, side by side, and gave the same final DEF (bfdad7237314be85c079e7620f89ea45e3a29618f8fc152d5b6ec3a9f16c5c9d). In the first, ``make -j4 views defaults THREADS=8`` wrote the views and defaults, committed as 973fb99, and ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` ran both sign-offs (SIGNOFF PASS, 28 and 29 checks) and the own scripts. ``make power-split`` on both sign-off folders, ``make leakage`` and ``make hold-causes`` ran on the same build, ``make eco-trial`` and ``make check-eco-too-large`` in the second clone, and ``signoff run --release`` of both configurations on the release commit. CI ran on a clean clone of the final commit.
+Two clean clones built the layout from empty folders at 8 threads, side by side, and gave the same final DEF (bfdad7237314be85c079e7620f89ea45e3a29618f8fc152d5b6ec3a9f16c5c9d). In the first, ``make -j4 views defaults THREADS=8`` wrote the views and defaults, committed as 973fb99, and ``make -j4 signoff SIGNOFF_ARGS=--record THREADS=8`` ran both sign-offs (SIGNOFF PASS, 28 and 29 checks) and the own scripts. ``make power-split`` on both sign-off folders, ``make leakage`` and ``make hold-causes`` ran on the same build, ``make eco-trial`` and ``make check-eco-too-large`` in the second clone, and ``signoff run --release`` of both configurations on the release commit c51de68 (SIGNOFF PASS, 30 checks each). CI ran on a clean clone of the final commit.
 
 What was not run
 ~~~~~~~~~~~~~~~~

@@ -70,7 +70,12 @@ Sign-off
     SIGNOFF PASS itp: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
     SIGNOFF PASS itp_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The specification's lock was copied beside the clone only after the first run had started, so its ``lock`` check was not applicable; the grade's run and both ``--release`` runs compared it. ``record`` was not applicable because these runs wrote runs/signoff.csv. The figures were committed with the documents as the release commit, and ``signoff run --release`` of both configurations ran there on the same build.
+The specification's lock was copied beside the clone only after the first run had started, so its ``lock`` check was not applicable; the grade's run and both ``--release`` runs compared it. ``record`` was not applicable because these runs wrote runs/signoff.csv. The figures were committed with the documents as the release commit c51de68, and ``signoff run --release`` of both configurations ran there on the same build, comparing with them::
+
+    SIGNOFF PASS itp: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS itp_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``.ci/run``) on a clean clone of main at c51de68: bench, check-port-cycles, place, check-floorplan, check-flow-cases, check-eco-patch and early, ``ci: 7 passed, 0 failed``.
 
 ``rebuilt`` found the 12 timing models, the 12 stand-alone SDCs of both periods, the LEF abstract and the 8 flow-defaults files equal to the build's. The own scripts: all 8 chains shift (7 on ``clk``, 1,213 or 1,214 flops each, and 88 flops on ``pclk``), the 7 control outputs are known after reset, and the timing models pass at both periods. The stage check fails on the tree stage's shift hold above. The capacitance correlation fails as in every release, ``check_rc: FAIL 49.6% of 5210 nets within 10%, need 90%`` (signoff/pending).
 
@@ -135,6 +140,11 @@ Outline, pins and spares
 ------------------------
 
 The core is release 1.3.1's, 211.302 x 140.670 um, in a die of 215.622 x 144.990 um, and this netlist fills it to 53.07%. The LEF abstract has release 1.4's and 1.3.1's size and every pin as it was. Its obstruction on the 15 layers ends at x = 213.647 um (213.899 um in release 1.4). Every register of the RTL is on a chain: 8,578 scan flops, and the 108 spare flops outside.
+
+Hold causes
+-----------
+
+``make hold-causes`` splits the 3,561 hold buffers (3,296 in release 1.4): 2,321 on input ports into gated port registers, 823 into free-running port registers, 261 at the macros' inputs behind gates, 130 on scan hops, and the rest between banks. The worst hold at FF among them is 8.0 ps.
 
 The metal-only stage on release 1.5
 -----------------------------------

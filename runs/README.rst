@@ -75,7 +75,7 @@ metal-eco.rst                   development                                     
                                 a clean                                                                    the grade endpoint by endpoint
                                 build,
                                 recorded
-018-release-1.5.rst     973fb99 GDS, every    +15.6    0        +7.3 (FF) 0        0 + 0     6,514 cells + Release 1.5: reserved bits fail the walk;
+018-release-1.5.rst     c51de68 GDS, every    +15.6    0        +7.3 (FF) 0        0 + 0     6,514 cells + Release 1.5: reserved bits fail the walk;
                                 layer, both   (1.000                               router    10,438 macros pins kept by keeping 1.4's macro field;
                                 grades from   ns)                                                          tree-stage setup touch-up; SIGNOFF PASS
                                 a clean                                                                    at both; trial stops (DRT-0218); stage

@@ -6,10 +6,10 @@ FEALE-ITP is the nested-walk instruction-translation prefetcher in each core of 
 
 ## Status of release 1.5
 
-Release 1.5 is the last release on main. A walk now fails at a page-table entry that has a reserved bit set, as the x86-64 and EPT formats require (*FEALE-ITP interface*, section Walks and translations), and such an entry fills no cache. Ports, pins and outline are release 1.4's, and the block is built again in every layer from rtl/ at a core period of 1.000 ns (doc/release_notes.rst, runs/018-release-1.5.rst). The figures come from a clean clone of 640afaa that built every stage from an empty folder at 8 threads; a second clean clone gave the same final DEF (bfdad723...). The views and flow defaults of that build were committed at 973fb99, where `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8` ran without rebuilding a stage. The release commit adds documents and the recorded figures to it, and `signoff run --release` of both configurations ran there on the same build. runs/signoff.csv holds the recorded figures.
+Release 1.5 is the last release on main. A walk now fails at a page-table entry that has a reserved bit set, as the x86-64 and EPT formats require (*FEALE-ITP interface*, section Walks and translations), and such an entry fills no cache. Ports, pins and outline are release 1.4's, and the block is built again in every layer from rtl/ at a core period of 1.000 ns (doc/release_notes.rst, runs/018-release-1.5.rst). The figures come from a clean clone of 640afaa that built every stage from an empty folder at 8 threads; a second clean clone gave the same final DEF (bfdad723...). The views and flow defaults of that build were committed at 973fb99, where `make -j4 signoff SIGNOFF_ARGS=--record THREADS=8` ran without rebuilding a stage. The release commit c51de68 adds documents and the recorded figures to it, and `signoff run --release` of both configurations ran there on the same build. The commits after c51de68 change documents only. runs/signoff.csv holds the recorded figures.
 
-- Sign-off at the specification's 1.176 ns (signoff/itp.toml): **SIGNOFF PASS**, 28 checks in both modes at every corner (the lock was not yet beside the clone).
-- Sign-off at the 1.0 GHz grade's 1.000 ns (signoff/itp_1ghz.toml): **SIGNOFF PASS**, 29 checks, the same database.
+- Sign-off at the specification's 1.176 ns (signoff/itp.toml): **SIGNOFF PASS**, 28 checks in both modes at every corner (the lock was not yet beside the clone). `signoff run --release` at c51de68: SIGNOFF PASS, 30 checks, the lock and record checks included.
+- Sign-off at the 1.0 GHz grade's 1.000 ns (signoff/itp_1ghz.toml): **SIGNOFF PASS**, 29 checks, the same database. `signoff run --release` at c51de68: SIGNOFF PASS, 30 checks.
 - `rebuilt` found the 12 timing models, the 12 stand-alone SDCs of both periods, the LEF abstract and the 8 flow-defaults files equal to the build's. The LEF abstract keeps release 1.4's size and pins; only its obstruction ends at x = 213.647 um (213.899 um).
 - The project's own scripts: scan shift on all 8 chains, reset outputs, the timing-model check at both periods and every stage margin pass. Two fail: the stage check, on the tree stage's own shift-mode hold estimate at FF (-1.0 ps at one fill-bus input, +7.3 ps at the final stage and in sign-off), and the global-route capacitance correlation (49.6% of nets within 10%, against 90%).
 - The block is therefore **not signed off**: by the specification, that needs both, and one target stays open in signoff/pending.
@@ -50,7 +50,7 @@ Timing through the macros rests on their typical-only Liberty with a 10% derate,
 | Every port keeps release 1.3.1's behaviour except where a reserved bit is set | `make check-port-cycles`: all twelve runs equal to 439f723's RTL with the same check; against 439f723 itself the ten other runs equal and the walks runs differing only from the section "walks: reserved bits" on. It fails on a port delayed by a cycle and on rtl/ without the check | yes |
 | Ports, pins and outline kept | every pin of release 1.4's LEF; the macro channels are kept at release 1.4's and the stage stops if a unit outgrows one | yes |
 | No timing exception added | 22 exceptions, as in release 1.4 | yes |
-| Both sign-offs, `--release` and the own scripts | SIGNOFF PASS 28 and 29; every own script passes but the stage check (tree stage's shift hold) and the capacitance correlation | no |
+| Both sign-offs, `--release` and the own scripts | SIGNOFF PASS 28 and 29; `--release` SIGNOFF PASS 30 and 30; every own script passes but the stage check (tree stage's shift hold) and the capacitance correlation | no |
 | The trial on the release's final database passes at the grade | `make eco-trial` stops at the detailed route with DRT-0218 on an untouched net, `_00168_` (cause not found) | no |
 | `make check-eco-too-large` still stops | stopped at the 15th of 96 registers (nearest spare flop 36.7 um, reach 34.6 um) | yes |
 | A second clean build gives the same final DEF | bfdad723... twice | yes |
