@@ -32,7 +32,7 @@ Two clean clones built the layout from empty folders at 8 threads, side by side,
 What was not run
 ~~~~~~~~~~~~~~~~
 
-``make views-probe``, ``make enable-activity`` and ``make limit-figures`` were not run on this build, and no delay simulation was run.
+``make views-probe`` ran at 1.176 ns only (every case passes, model less flat -1.1 to -0.1 ps). ``make enable-activity`` and ``make limit-figures`` were not run on this build, and no delay simulation was run.
 
 Open items
 ~~~~~~~~~~

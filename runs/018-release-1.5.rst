@@ -146,6 +146,11 @@ Hold causes
 
 ``make hold-causes`` splits the 3,561 hold buffers (3,296 in release 1.4): 2,321 on input ports into gated port registers, 823 into free-running port registers, 261 at the macros' inputs behind gates, 130 on scan hops, and the rest between banks. The worst hold at FF among them is 8.0 ps.
 
+Views probe
+-----------
+
+``make views-probe`` at 1.176 ns, on the release build after the release commit, model slack less flat slack over every port and check at SS and FF: -1.1 to -0.1 ps with 10 fF loads, -0.5 ps with BUFx12f on the data inputs, and -0.7 to -0.3 ps with BUFx3. Every case passes.
+
 The metal-only stage on release 1.5
 -----------------------------------
 
@@ -165,4 +170,4 @@ What failed or went unchecked
 * ``make eco-trial`` stops at the detailed route with DRT-0218 on an untouched net.
 * The capacitance correlation (49.6%) stays in signoff/pending.
 * Setup at the grade is +15.6 ps, 22.5 ps less than release 1.4's.
-* ``make views-probe``, ``make enable-activity`` and ``make limit-figures`` were not run on this build.
+* ``make enable-activity`` and ``make limit-figures`` were not run on this build, and ``make views-probe`` ran at 1.176 ns only.

@@ -132,7 +132,7 @@ Open:
 - `make eco-trial` stops at the detailed route on release 1.5 with DRT-0218 ("Guide is not connected to design") on `_00168_`, a net that the trial does not touch. The cause was not found, and a retry that routed that net again globally stopped the same way. The metal-only stage is therefore shown on release 1.4 (at 6c174bf) and not on release 1.5, and runs/signoff.csv still holds release 1.4's trial row. On release 1.4 the stage's points mode missed setup at the grade by 111.2 ps, so the trial's patch is made endpoint by endpoint; on the change too large its full check kept refuting the patch in release 1.3.1 (cause not found). The router moves some wires of untouched nets. A spare flop put to use is not scanned.
 - The grade's margins are narrower than the specification's: setup +15.6 ps at 1.000 ns, from the host cache's captured frame (an `SDFHx1` across the macro field) to a walk context's request gate. Hold at FF is +7.3 ps. Run 018 gives the next step.
 - Mutants: 90% of all (27 of 30) and 95% in control logic (19 of 20), the bars being 85% and 70%. Four survivors stay listed with their reasons, numbered 7, 12, 27 and 94 in this release's draw: 7, which changes only the U/S bit of an invalid way (runs/004-clean-signoff.rst); 12, a counter gate's test enable held at 1, which only opens the gate in cycles where the counter adds 0; 27, a lowest-match bit of the guest walk cache, which shows only when two ways hold one key, and no sequence gives a set a repeated key (review finding F7); 94, bit 18 of a 32-bit counter, which needs 262,144 events.
-- The timing models are one set, made at 1.176 ns, and checked against the flat block at both periods. Their margins come from the same flat slacks that the check compares with. Input constraints are tables over the pin's transition between BUFx2 and BUFx12f at the block's pins; slower edges lie beyond the tables and were not measured. OpenSTA alone has read the models, and no chip-level run has used them. `make views-probe` was not run on release 1.5 (it ran at 1.176 ns on release 1.4).
+- The timing models are one set, made at 1.176 ns, and checked against the flat block at both periods. Their margins come from the same flat slacks that the check compares with. Input constraints are tables over the pin's transition between BUFx2 and BUFx12f at the block's pins; slower edges lie beyond the tables and were not measured. OpenSTA alone has read the models, and no chip-level run has used them. `make views-probe` ran at 1.176 ns only (model less flat -1.1 to -0.1 ps, runs/018-release-1.5.rst).
 - The flow's stage reports do not judge the clock pins' slew at TT; only sign-off's `clocks` check does (54.4 ps against 60 ps).
 - The enable activity that chose the gated banks comes from an RTL simulation of the workload run, not from the gate-level simulation that the power check reads.
 - The command's release bars judge only its own checks, so the open rows, which belong to the project's own scripts, do not show in the `--release` verdict.
